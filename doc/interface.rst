@@ -486,7 +486,7 @@ Register-port reset alone
 Resets together
 ~~~~~~~~~~~~~~~
 
-Resets may overlap in any order. Each clears what it clears alone. The block is ready for traffic once the last reset is released and the initialization and flushes have ended.
+Resets may overlap in any order. Each clears what it clears alone. A port reset that falls wholly within a core reset starts no flush and sets no STATUS bit, because the core reset has already cleared the port's core side. A register request that is waiting when a core reset comes is served after the initialization. The block is ready for traffic once the last reset is released and the initialization and flushes have ended.
 
 Where requests meet
 -------------------

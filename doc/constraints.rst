@@ -1,0 +1,317 @@
+Timing constraints
+==================
+
+Each level is constrained in two modes, ``func`` and ``shift``, by one SDC file per level and mode in ``flow/sdc``. The same files serve the flow and sign-off. Times are in ps and loads in fF, as the ASAP7 Liberty has them.
+
+The flow reads the functional SDC before the clock tree is built and reads it again after the tree with ``::clock_tree_built`` set. Port delays come from ``at_mean_arrival`` of the sign-off tool (``/opt/signoff/sdc.tcl``). Before the tree that is the plain clock edge. After the tree it adds a reference pin, the register whose clock arrival is nearest the mean of its clock's registers, so every budget below counts from the mean clock arrival at the registers and not from the clock pin.
+
+Clocks
+------
+
+All clocks are asynchronous to each other in ``func``. In ``shift`` every clock pin carries the 5 ns test clock. We keep one clock per pin with its functional name in both modes, and in ``shift`` all of them have the same waveform and are timed together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Level
+     - ``func`` period
+     - ``func`` setup uncertainty
+     - ``shift`` period
+     - ``shift`` setup uncertainty
+   * - ``core_clk``
+     - both
+     - 888
+     - 27
+     - 5,000
+     - 150
+   * - ``port_clk``
+     - ``txe_port``
+     - 1,000
+     - 30
+     - 5,000
+     - 150
+   * - ``port_clk0`` to ``port_clk3``
+     - ``txe_top``
+     - 1,000
+     - 30
+     - 5,000
+     - 150
+   * - ``cfg_clk``
+     - ``txe_top``
+     - 10,000
+     - 300
+     - 5,000
+     - 150
+
+Setup uncertainty is 3% of the period, rounded up to a whole picosecond (26.6 ps becomes 27 ps on ``core_clk``). Hold uncertainty is 8 ps on every clock in both modes. Note that ``cfg_clk`` runs twice as fast in ``shift`` as in ``func``.
+
+Derates
+-------
+
+Cells and nets carry a 5% derate, 0.95 early and 1.05 late, in both modes and at both levels. The SRAM macros (fakeram_256x64, fakeregfile_128x64 and fakeregfile_64x64) have only a typical timing view, so their cell arcs get 0.90 early and 1.10 late at the top. Figures that rest on those arcs are estimates.
+
+The partition is timed at the top from its own views. It gets the ordinary 5% derate as long as the partition hands off an SS, a TT and an FF view. If only a typical view were handed off, the 10% rule would apply to it as well.
+
+Drivers and loads
+-----------------
+
+Every input, the clock pins included, is driven by a ``BUFx4_ASAP7_75t_R``, and every output drives 4 fF. At the top that stands for the port shim's buffer at the edge. In a partition it stands for the top's port buffer or register stage next to the pin. The load is one buffer input (0.51 fF for a BUFx4 at SS) and about 20 um of wire at 0.173 fF/um, which the platform gives for signal wires.
+
+Port budgets at the top
+-----------------------
+
+The top's functional budgets come from the specification (Design specification, section Targets) and are locked in the sign-off limits. The minimum delay is 0 on every port, so hold is checked with the outside changing right at the mean clock arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` delay, in and out
+     - ``shift`` delay, in and out
+   * - ``p{i}_disp_*``, ``p{i}_ret_*``
+     - ``port_clk{i}``
+     - 350
+     - 2,000
+   * - ``x{i}_disp_*``, ``x{i}_ret_*``, ``xf_*``
+     - ``core_clk``
+     - 445
+     - 2,000
+   * - ``cfg_*``
+     - ``cfg_clk``
+     - 4,000
+     - 2,000
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - the clock of chain *k*
+     - 10% of that clock's period (89, 100 or 1,000)
+     - 2,000
+
+Chains 3\ *i* and 3\ *i* + 1 run on ``core_clk`` and chain 3\ *i* + 2 on ``port_clk{i}``, in partition *i*. Chains 12 to 14 are on ``core_clk`` and chain 15 on ``cfg_clk``.
+
+Nothing samples the chains in ``func``, so there the scan pins leave 90% of the period inside. The sign-off tool wants a budget above zero on every timed port, which is why they keep 10% rather than nothing. The ``shift`` budgets are our own choice. The tester gets 40% of the 5 ns period on each side, which leaves 1 ns (less 150 ps of uncertainty) for a path from a pin to the first flop of a chain or from the last flop to a pin. At the top those paths are a buffer and some wire, and the partition's share of them is set below.
+
+At the top a port clock reaches no register of the top's own, only its partition. ``at_mean_arrival`` then has no register to average and the ``p{i}`` budgets count from the clock pin. The partition's budgets below make up for that, since they count from the mean arrival at the partition's own registers.
+
+Port budgets in the partition
+-----------------------------
+
+Every partition port other than the clocks, the resets and the south-edge buses is registered inside the partition and on the top's side, so those paths run flop to flop across the boundary. The partition keeps 25% of the period and the top has 75%, so the partition is constrained with 75% of the period as its input and output delay. On ``core_clk`` that is 666 ps outside and 222 ps inside.
+
+On the south edge the top only buffers the pin. The partition's budget there is the top's budget plus the top's buffer and wire, which leaves the partition the top's inside time less that buffer and wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top's buffer and wire at SS
+     - ps
+   * - BUFx4_ASAP7_75t_R driving 4 fF, slowest edge
+     - 46.5
+   * - wire RC, 5.4 um strip between the pin and the partition, up to 20 um in all
+     - under 1
+   * - with the 5% late derate
+     - 49.8
+   * - budget taken
+     - 50
+
+The buffer delay was read from OpenSTA on the SS Liberty, with the buffer driven by a BUFx4 and loaded by 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` delay, in and out
+     - Inside, less uncertainty
+     - ``shift`` delay, in and out
+   * - ``p_disp_*``, ``p_ret_*``
+     - ``port_clk``
+     - 400 (350 + 50)
+     - 570
+     - 3,750
+   * - ``x_disp_*``, ``x_ret_*``
+     - ``core_clk``
+     - 495 (445 + 50)
+     - 366
+     - 3,750
+   * - ``slot_*``, ``flag_*``, ``acc_*``, ``ctl_*``, ``evt_*``
+     - ``core_clk``
+     - 666 (75%)
+     - 195
+     - 3,750
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 444 (50%), input
+     - 417
+     - 3,750
+   * - ``scan_in[0:1]``, ``scan_out[0:1]``
+     - ``core_clk``
+     - 89 (10%)
+     - 772
+     - 3,750
+   * - ``scan_in[2]``, ``scan_out[2]``
+     - ``port_clk``
+     - 100 (10%)
+     - 870
+     - 3,750
+
+For example, ``slot_gnt_index`` leaves the grant register of ``u_slot`` and is captured by an input register in the partition. The top has 666 ps for clock-to-output and the wire from the centre strip, and the partition has 888 - 666 - 27 = 195 ps for its input buffer and the register's setup.
+
+``core_rst_n`` is not registered again in the partition, because the top and the partitions must leave reset on the same edge (Design specification, section Resets). The top drives each partition's pin from a distribution register of its own, and the partition spreads the level over its reset tree to every control flop. Both sides have a fan-out to drive, so each gets half the period.
+
+The scan pins are registered too, but a chain can start or end on a flop anywhere in the partition. In the first placed partition (ideal clocks, estimated wires) the last flop of chain 2 was 256 ps from its pin, over the 220 ps that the 75% rule leaves. Nothing samples the chains in ``func``, so the scan pins take the same 10% as at the top there.
+
+In ``shift`` the partition applies its 75% rule to the 5 ns test period on every port. That is stricter than the top's 2,000 ps plus the 50 ps of buffer and wire, and even the 256 ps chain end above needs far less than the 1,100 ps that it leaves.
+
+Asynchronous inputs and crossings
+---------------------------------
+
+The raw resets are asynchronous inputs. Each is sampled only by a two-flop ``txe_reset_sync`` in its own domain: ``core_rst_n`` and ``cfg_rst_n`` at the top, ``port_rst_n`` in each partition (``port_rst_n0`` to ``port_rst_n3`` at the top run straight to the partitions). A reset input gets a zero input delay on the clock that synchronizes it, so the timer has a clocked start point, and then a bound in place of a budget. Resets keep the same bound in ``shift``, where they are still asynchronous.
+
+In ``func`` every path between two clocks is a crossing, and every crossing ends on a ``txe_sync`` or on a word whose read is qualified by a synchronized signal. So the exceptions are given from clock to clock, with a maximum delay and no hold check, and never as clock groups or full false paths. In ``shift`` there are no crossing exceptions. The crossings run on one test clock there and are timed as ordinary paths, hold included, which is why the port and cfg trees are built to the core tree's insertion (Design specification, section Port and register clocks).
+
+Every bound is 888 ps with ``-ignore_clock_latency``, one period of ``core_clk``, the faster clock of every crossing. A Gray pointer changes one bit per edge of its own clock, and with every bit's path under one period of either clock the receiver never sees two bits in change at once. A held word (a FIFO entry, or the register port's held address and data) is read at least two edges after it was written, when its qualifying pointer or toggle has passed the synchronizer, so one period is more than enough for it to settle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Level and mode
+     - Reason
+   * - ``set_max_delay 888`` and ``set_false_path -hold`` from ``port_rst_n``
+     - ``txe_port``, both modes
+     - asynchronous reset into its synchronizer
+   * - the same from ``core_rst_n``, ``cfg_rst_n`` and ``port_rst_n0`` to ``port_rst_n3``
+     - ``txe_top``, both modes
+     - asynchronous resets into their synchronizers, at the top or in the partitions
+   * - ``set_max_delay 888`` and ``set_false_path -hold`` between ``port_clk`` and ``core_clk``, both directions
+     - ``txe_port``, ``func``
+     - FIFO pointers and words, and the open, run and reset levels of the flush handshake
+   * - the same between ``cfg_clk`` and ``core_clk``, both directions
+     - ``txe_top``, ``func``
+     - register request and acknowledge toggles, held request and read data, and the core-up and cfg reset levels
+   * - ``set_case_analysis 0`` on ``scan_en`` and ``scan_mode``
+     - both levels, ``func`` in sign-off
+     - holds the scan muxes in their functional position
+   * - ``set_false_path`` from ``scan_en`` and ``scan_mode``
+     - both levels, ``func`` in the flow
+     - both pins are static through each test phase
+   * - ``set_case_analysis 1`` on ``scan_en`` and ``scan_mode``
+     - both levels, ``shift``
+     - selects the scan input of every scan flop
+
+The scan controls are handled differently in the flow and in sign-off. In sign-off the functional mode sets ``SCAN_HELD`` (a variable of the mode in the sign-off configuration), which holds both pins at 0, so that the crossing search sees every synchronizer with its scan mux held. The flow leaves them free instead, so that the chain links are timed at the functional clocks and get hold repair there. Note that a scan flop's D pin keeps its setup and hold checks with ``scan_en`` at 1 (the Liberty has an unconditioned arc besides the conditioned ones), so ``shift`` still times the functional crossing paths.
+
+Crossing list
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - From
+     - To
+     - Signals
+     - Scheme
+   * - ``txe_port``
+     - ``port_clk``
+     - ``core_clk``
+     - dispatch and return FIFO write pointers (Gray)
+     - two-flop synchronizer
+   * - ``txe_port``
+     - ``port_clk``
+     - ``core_clk``
+     - dispatch and return FIFO entries
+     - qualified by the synchronized write pointer
+   * - ``txe_port``
+     - ``core_clk``
+     - ``port_clk``
+     - dispatch and return FIFO read pointers (Gray)
+     - two-flop synchronizer
+   * - ``txe_port``
+     - ``port_clk``
+     - ``core_clk``
+     - port side live level (the port reset and flush request)
+     - two-flop synchronizer
+   * - ``txe_port``
+     - ``core_clk``
+     - ``port_clk``
+     - core open and run levels (flush end and core reset)
+     - two-flop synchronizer
+   * - ``txe_port``
+     - ``port_rst_n``
+     - ``port_clk``
+     - raw port reset
+     - reset synchronizer
+   * - ``txe_top``
+     - ``cfg_clk``
+     - ``core_clk``
+     - request toggle, and the synchronized cfg reset level
+     - two-flop synchronizer
+   * - ``txe_top``
+     - ``cfg_clk``
+     - ``core_clk``
+     - held write flag, address and write data
+     - qualified by the synchronized request toggle
+   * - ``txe_top``
+     - ``core_clk``
+     - ``cfg_clk``
+     - acknowledge toggle and core-up level
+     - two-flop synchronizer
+   * - ``txe_top``
+     - ``core_clk``
+     - ``cfg_clk``
+     - read data
+     - qualified by the synchronized acknowledge toggle
+   * - ``txe_top``
+     - ``core_rst_n``, ``cfg_rst_n``
+     - ``core_clk``, ``cfg_clk``
+     - raw resets
+     - reset synchronizer
+   * - ``txe_top``
+     - ``port_rst_n0`` to ``port_rst_n3``
+     - partition *i*
+     - raw port resets, synchronized in the partition
+     - checked at the partition's level
+
+The sign-off configurations list the same crossings under their register names.
+
+Power feed in sign-off
+----------------------
+
+The top's IR analysis is fed from the bump grid of the specification (Design specification, section Bump pitch). For the present outline of 366.12 x 183.06 um, the VDD bumps sit at x = 25 + 50 *m* and y = 25 + 50 *n*, and the VSS bumps at x = 50 + 50 *m* and y = 50 + 50 *n*. Each bump is fed at three points, 6 um apart along the M9 strap under its pad. The M9 straps of each rail must therefore run on those columns, and the list must be written again when the outline changes.
+
+Checks run so far
+-----------------
+
+Both sign-off configurations pass ``signoff validate`` and the lock and design checks. The early run (``signoff run --early``), which judges sdc, constrained and exceptions in both modes at SS, TT and FF, gave these verdicts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Database
+     - sdc
+     - constrained
+     - exceptions
+     - Verdict
+   * - ``txe_port``
+     - the flow's synthesized netlist
+     - 23 of 23
+     - 19 of 19
+     - 3 of 3
+     - PARTIAL
+   * - ``txe_port``
+     - the flow's placed and stitched database
+     - 23 of 23
+     - 19 of 19
+     - 3 of 3
+     - PARTIAL
+   * - ``txe_top``
+     - the flow's synthesized netlist, with the partition's SS view from the flow and TT and FF views written from the same placed partition
+     - 27 of 27
+     - 19 of 19
+     - 3 of 3
+     - PARTIAL
+
+The crossing check passed on the partition's placed database (72,316 crossings, none unlisted) and on the top's synthesized netlist (89 crossings, none unlisted). The register names in the crossing entries are those of the flow's netlists, and they must be checked again when synthesis settings change. Slack, clock, electrical and IR checks need the routed layout and have not been run.

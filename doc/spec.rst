@@ -1,0 +1,517 @@
+Design specification
+====================
+
+Dezful-TXE is the token exchange engine for four ports of the switch. For each port it takes decode-phase dispatch messages from the link layer, gives each message a receive slot and a sequence number for its (rank, expert) key, and sends it to the crossbar. When the crossbar has reported every data flit of a message written at its destination, the engine releases the slot's flag on the flag bus. In the return direction it multiplies the returned BF16 expert outputs by the gating weight, accumulates them in FP32, and sends the sums of a window to the crossbar with the window's last contribution.
+
+What can be seen at the ports and registers is fixed in the Interface specification, and the ports between the partition and the top in the Partition interface. A rule given there is referred to and not repeated.
+
+Levels and units
+----------------
+
+The engine is built in ASAP7 at 1.125 GHz as two levels. The top level ``txe_top`` places four copies of the hardened port partition ``txe_port``, 18 SRAM macros and four units of its own. A partition is placed with no parameter override and does not know which port it serves, so the top adds the port number wherever one is needed (the port field of the flag message, for example).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Level
+     - Contents
+     - Estimate
+   * - ``u_port0`` to ``u_port3``
+     - ``txe_port``
+     - port input registers, dispatch and return async FIFOs (8 x 128 bits each), 8-flit staging buffer and header parse, slot request and grant merge, crossbar output stages, done tracking, combine unit (LANES lanes of BF16 multiply and FP32 add), accumulator bank scheduler
+     - 24,000 cells each
+   * - ``u_slot``
+     - ``txe_top``
+     - 4-entry request queue per port, round-robin arbiter, slot table (fakeregfile_128x64), grant pipeline with two forward registers
+     -
+   * - ``u_flag``
+     - ``txe_top``
+     - order table (fakeregfile_64x64), done, error and port bits in flops, release in tag order onto ``xf_*``
+     -
+   * - ``u_acc0`` to ``u_acc3``
+     - ``txe_top``
+     - four fakeram_256x64 banks per port, with a register stage on both sides of each bank
+     -
+   * - ``u_regs``
+     - ``txe_top``
+     - ``cfg_clk`` front end, request/acknowledge handshake into ``core_clk``, control, status and counter registers
+     -
+   * - top glue
+     - ``txe_top``
+     - reset synchronizers and distribution registers, south-edge port buffers
+     - 18,000 cells for the top's logic in all
+
+LANES is a package constant (``txe_pkg::LANES``), planned at 2 and allowed from 1 to 3. It is set once, after the first synthesis count, to the value that brings a partition nearest 24,000 cells. A constant is used rather than a parameter because a hardened partition cannot take an override.
+
+Data flow
+~~~~~~~~~
+
+A dispatch flit enters ``u_port{i}`` from ``p{i}_disp``, crosses to ``core_clk`` through the dispatch FIFO and waits in the staging buffer. Each header sends a request to ``u_slot``, and when its grant is back the header leaves on ``x{i}_disp`` with slot, sequence number and tag filled in, followed by its data flits. ``u_port{i}`` counts the ``x{i}_disp_done`` pulses and reports the tag to ``u_flag`` after the last one. ``u_flag`` writes each grant's flag message into the order table at grant time and releases the messages in tag order on ``xf_*``.
+
+A return flit enters ``u_port{i}`` from ``p{i}_ret`` and crosses through the return FIFO. The combine unit reads the partial sums of the window from ``u_acc{i}``, adds the weighted products and writes them back. A last or only message also sends its sums on ``x{i}_ret``.
+
+``u_regs`` drives the static controls (``ctl_*``) of the other units and counts the events (``evt_*``) that the partitions report.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Pin
+     - Drives
+   * - ``core_clk``
+     - 888 ps
+     - core PLL
+     - south edge, centre channel
+     - all core logic at both levels, the SRAMs
+   * - ``port_clk0`` to ``port_clk3``
+     - 1.000 ns
+     - transmit PLL of port *i*
+     - south edge, quarter *i*
+     - the port side of ``u_port{i}`` (``port_clk`` inside the partition)
+   * - ``cfg_clk``
+     - 10 ns
+     - management bus
+     - north edge
+     - the front end of ``u_regs``
+
+All clocks are asynchronous to each other. Data crosses from a port clock to ``core_clk`` through the two async FIFOs of each partition, which use Gray-coded pointers and two-flop synchronizers. Register accesses cross between ``cfg_clk`` and ``core_clk`` through a toggle request and acknowledge, with address and data held stable while the toggle crosses. All crossings and reset inputs use the project's synchronizer wrappers (``txe_sync`` and ``txe_reset_sync``).
+
+There are two modes. In ``func`` the clocks run as above. In ``shift`` all clock pins carry the 5 ns (200 MHz) test clock, so the crossings and the scan chains that run across partition ports become timed paths with hold checks. A partition has three chains (two on ``core_clk``, one on ``port_clk``) and the top has three on ``core_clk`` and one on ``cfg_clk``. No chain mixes clock domains, and the chain numbering at the pins is given in the Interface specification, section Scan.
+
+Resets
+------
+
+Each reset is active low and belongs to one clock domain. It enters through a ``txe_reset_sync`` (two flops) in its domain, and all control flops have a synchronous reset, since ASAP7 scan flops have no asynchronous one. The visible effect of each reset, alone and together, is given in the Interface specification, section Resets. The internal structure behind it is below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronized in
+     - Clears
+     - Carried into other domains by
+   * - ``core_rst_n``
+     - ``txe_top`` (two flops), then one distribution register used by the top and all four partitions
+     - all core logic at both levels. SRAM contents are not cleared, and the slot table is initialized afterwards.
+     - the core's run status (``ctl_run``), which stays low until the 128-cycle table initialization has ended
+   * - ``port_rst_n{i}``
+     - ``u_port{i}``, on ``port_clk``
+     - the port side of partition *i*
+     - the port side's live level, synchronized into the partition's core side, whose fall starts the flush
+   * - ``cfg_rst_n``
+     - ``u_regs``, on ``cfg_clk``
+     - the register port front end
+     - a reset level, synchronized into the core side of the handshake
+
+The top uses the same registered core reset as the partitions, so both levels leave reset on the same ``core_clk`` edge.
+
+An effect that must outlast the reset pulse in another domain is carried by a level that the sending logic holds until the other side has answered. After a port reset the port side reports itself live again only once it has seen the core side close its FIFOs, so the core side always sees the port go away before the pointers move. A port reset that falls wholly inside a core reset starts no flush, because the core reset has already cleared everything that a flush would clear, and STATUS bit 4 + *i* then stays clear. The cfg side learns of a core reset from the run status, which stays low for the 128 cycles of initialization (114 ns, more than 11 ``cfg_clk`` cycles) whatever the length of the reset pulse.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+The minimum low times are given in the Interface specification, section Clocks and resets. A pulse of *N* cycles of its clock is sampled low by the first synchronizer stage on at least *N* - 1 edges, because an edge at either end may fall in the setup window. The table checks that this covers the synchronizer, the distribution register and the slowest receiver of the level that the reset drives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Reset edges seen by each control flop
+     - Longest crossing it must start
+     - Check
+   * - ``core_rst_n``, 8 cycles
+     - at least 7
+     - none, the run status holds the other domains
+     - one edge clears a flop with a synchronous reset
+   * - ``port_rst_n{i}``, 8 port cycles
+     - at least 7
+     - flush request into ``core_clk``, at most 3 core cycles
+     - the port side stays not live until it has seen the core side closed, so any pulse that resets the port side of a running port starts the flush
+   * - ``cfg_rst_n``, 4 cycles
+     - at least 3
+     - reset level into ``core_clk``, at most 3 core cycles
+     - the internal reset lasts at least 30 ns, about 33 core cycles
+
+The flush and the table initialization are timed by the logic and end when their conditions are met, so their length does not depend on the reset pulse. A flush lasts until the crossbar has returned the done pulses of all started messages, which the crossbar can delay for any time.
+
+Dispatch path
+-------------
+
+A dispatch message is a header flit followed by 1 to 15 data flits, with the formats and rules of the Interface specification, section Dispatch. A flit is captured in the port input register at the ``port_clk`` edge that accepts it and written into the dispatch FIFO at the next port edge. On the core side it moves into the 8-flit staging buffer. A header sends its slot request, a one-cycle pulse with its 7-bit key, in the cycle in which it enters staging. The header leaves staging when its grant is back, and its data flits follow without a gap when they are there.
+
+Latency
+~~~~~~~
+
+The table follows a header through an idle engine, with a credit in hand and the crossbar ready. Times count from the accepting ``port_clk`` edge, and each step ends at a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Worst case (ns)
+     - Core cycles
+   * - Input register to FIFO write, one port cycle
+     - 1.000
+     - 1.13
+   * - First core edge after the pointer update (up to one cycle of phase)
+     - 1.888
+     - 2.13
+   * - Edge lost to the synchronizer's setup window
+     - 2.776
+     - 3.13
+   * - Second synchronizer stage
+     - 3.664
+     - 4.13
+   * - FIFO read into staging, header parse, request registered at the partition output
+     - 4.552
+     - 5.13
+   * - Arbitration at the top, table address captured by the SRAM
+     - 5.440
+     - 6.13
+   * - Table read, data registered
+     - 6.328
+     - 7.13
+   * - Key compare, forward and increment, grant registered and table written
+     - 7.216
+     - 8.13
+   * - Grant registered at the partition input
+     - 8.104
+     - 9.13
+   * - Header registered at the crossbar output
+     - 8.992
+     - 10.13
+
+The worst case is 10.13 core cycles against the limit of 14 (12.43 ns). The 3.44 ns left hold three boundary registers (2.66 ns) with 0.78 ns to spare, and we keep them for the floorplan, since a partition input or the grant path across the centre strip may need one. The implemented stages are listed in the dispatch unit description, and the bench measures the figure (``bench_max_dispatch_latency_cycles``).
+
+Throughput
+~~~~~~~~~~
+
+A port delivers at most one flit per port clock, which is 0.888 flits per core cycle. A message of *n* flits in all (header included) therefore needs 0.888 / *n* grants per core cycle on its port. Two limits apply.
+
+The first is the credit loop of one port. A credit is taken when a request is registered at the partition output (cycle *t*). The grant is at the partition input at *t* + 4, and the credit can be used again for a request registered at *t* + 5. With four credits a port is granted up to 4 / 5 = 0.8 times per core cycle. If all three spare boundary registers land in this loop it grows to 8 cycles and the bound to 0.5.
+
+The second is the allocator itself, which grants once per core cycle over all four ports and the register port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flits per message
+     - Grants needed, one port
+     - Grants needed, four ports
+     - Result with the crossbar ready
+   * - 2
+     - 0.444
+     - 1.78
+     - one port alone runs at the full port rate. Four ports share one grant per cycle and each runs at 0.56 of its port rate.
+   * - 3
+     - 0.296
+     - 1.18
+     - four ports run at 0.84 of the port rate
+   * - 4
+     - 0.222
+     - 0.89
+     - all ports at the full rate
+   * - 8
+     - 0.111
+     - 0.444
+     - all ports at the full rate, with the allocator 44% busy
+
+Two-flit messages on one port need 0.444 grants per cycle. The credit loop gives that even at 8 cycles (0.5), and the allocator's one grant per cycle covers it, so one port runs at the full rate with about 12% to spare. On four ports at once, 2-flit and 3-flit messages are bound by the allocator. For 8-flit messages on all four ports each port needs 0.111 grants per cycle, far below both limits, so the dispatch rate is set by the port clock alone. The bench measures it on all four ports with 8-flit messages (``bench_dispatch_flits_per_port_cycle``, at least 0.98 flits per port clock).
+
+The FIFO depth covers the pointer round trip. The read of an entry is at most 3.55 ns after its write, and the read pointer reaches the port side at most three port edges later. The write side therefore sees at most seven of its eight entries in use when the core side reads at full rate, and it never holds back the port.
+
+Outstanding flags add a third limit that depends on the crossbar. A tag stays outstanding from its grant until its flag leaves, and only 64 may be outstanding. For 8-flit messages on four ports (0.444 grants per cycle) a tag lives about 14 core cycles plus the crossbar's done latency, so that latency must stay below about 130 core cycles to sustain the full rate. For 2-flit messages at one grant per cycle the bound is about 57 core cycles.
+
+Slot allocator
+--------------
+
+Each entry of the slot table holds the key's next slot index (12 bits) and its next sequence number (32 bits). The assignment rules, ring masking included, are those of the Interface specification, section Slot and sequence assignment. The request queues take at most one request per port per cycle and cannot overflow, because a port makes a request only with one of its four credits. A round-robin arbiter picks one of the queue heads or the register port in each cycle.
+
+The grant pipeline runs one grant per core cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 1
+     - arbitration, table read address at the SRAM
+   * - 2
+     - table read, data registered
+   * - 3
+     - key compare against the two previous grants, forward, mask and increment, grant registered, table write issued
+   * - 4
+     - grant at the partition input register
+
+Why two forward registers suffice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A grant reads its entry at the end of cycle 1 and writes it back at the end of cycle 3, two edges later. The two-port table returns the old data when a read and a write of one entry fall on the same edge. Take grants A, B and C for one key in three consecutive cycles.
+
+- B reads one edge after A, before A's write, and gets stale data. In B's cycle 3, A is the last grant, so B takes A's result from the first forward register.
+- C reads on the edge at which A writes, and also gets stale data. In C's cycle 3, A is in the second forward register and B in the first. C takes the newer match, B, or A if B had another key.
+- A fourth grant, one cycle after C, reads after A's write has landed, so it needs A from neither register. B is in the second register if it is needed.
+
+A grant more than two cycles back has always reached the table, so two forward registers cover all cases. The forward registers hold the key with the post-increment index and sequence number, and the ring mask is applied to their output as to the table's, so a ring made smaller under traffic never issues an index outside the ring.
+
+Table initialization and the register-port table accesses (TCMD) enter the same pipeline as a fifth requester. Their writes go through the forward registers like a grant's result, so no grant writes over them, and a pending one wins the next arbitration to avoid starving it under full traffic. After a core reset the initialization writes all 128 entries (128 cycles) before the first grant.
+
+Each grant also claims the next order tag. When 64 tags are outstanding the arbiter grants nothing until a flag leaves.
+
+Flag sequencer
+--------------
+
+A partition tracks the messages that the crossbar has accepted, in acceptance order, with the number of data flits each still needs done. Each ``x{i}_disp_done`` pulse counts against the oldest, and when its count reaches zero the partition reports the tag on ``flag_done_*``. The four partitions can report in the same cycle, and ``u_flag`` sets all four done bits then.
+
+``u_flag`` keeps the 64-bit flag message of each outstanding tag in the order table (written at grant time) and the done, error and port bits in flops. A read pointer walks the tags in grant order. When the entry under it is done, the entry is read and its flag message goes out on ``xf_*``. The valid/ready rule and the field layout are in the Interface specification, section Flag bus.
+
+Releasing in one global grant order is what keeps flags in sequence order for a key whose messages come from several ports. The price is a coupling between ports. Suppose port 1's crossbar output stalls while tag 17 still has data flits to send. Flags for tags 18 onward wait, whichever port sent them. Grants go on until 64 tags are outstanding, at which point no port is granted, the staging buffers fill and the port readies fall. Traffic resumes by itself when port 1's crossbar output moves again. We accept this coupling for the decode-phase small-message class, because keeping per-key order across ports any other way would take per-key or per-port order tables for a case that does not arise without a crossbar stall.
+
+A tag reported with the error bit leaves as a flag with the error bit set, still in grant order, so that no flag overtakes the data of an earlier slot.
+
+Combine and accumulators
+------------------------
+
+Each port has 2,048 FP32 partial sums in its four banks. The combine unit takes LANES elements per core cycle, multiplies each by the message's weight and applies the product as the message's phase asks. The arithmetic rules are those of the Interface specification, section Combine operation. Return flits are held back on ``p{i}_ret_ready`` to the combine rate. With LANES = 2 a data flit of eight elements takes four core cycles, so the return path carries about 0.28 flits per port clock.
+
+Word and bank mapping
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+   * - word *w* of element *e*
+     - *w* = *e* / 2, rounded down
+   * - half of the word
+     - even *e* in bits 31:0, odd *e* in bits 63:32
+   * - bank
+     - *w* mod 4
+   * - row
+     - *w* / 4, rounded down, which is also the flit number *e* / 8
+
+For example element 1,235 is in word 617, upper half, bank 1, row 154. Because a return header gives its base in whole flits, data flit *k* of a message fills row (base + *k*) of all four banks. Output data flit *m* of a last message reads banks 0 and 1 for even *m* and banks 2 and 3 for odd *m*, in row base + *m* / 2.
+
+Bank scheduling
+~~~~~~~~~~~~~~~
+
+The partition drives each bank separately through ``acc_ce``, ``acc_we``, ``acc_addr`` and ``acc_wdata``, with read data four cycles after the access leaves the partition (Partition interface, section Accumulator timing). The read-to-write distance D is about 9 cycles. Four of them are the read through the top's two register stages, and the rest are the FP32 add and the write back through the top's input stage. Every word of a message is read once and written once, and the lanes take their elements from a small word buffer, so LANES of 1, 2 and 3 all fit the schedule. A cycle can hold up to two reads and two writes on four different banks. With LANES = 3 the unit reads and writes three words every two cycles.
+
+Two hazards are handled in the partition. Each cycle the bank of each read is compared with the banks written in that cycle, and on a match the write goes first and the read waits a cycle, because gaps in the return flits and message boundaries shift D. A read of a word whose write is still in flight waits for the adder output and takes the sum from there. So back-to-back contributions to one window (the top-k outputs of one token, for example) stall for the adder's latency, not for D.
+
+The exact combine rate, and the message length below which the adder latency shows, are derived in the combine unit description. The sign-off goal is a rate of at least 0.95 LANES elements per cycle on the workload.
+
+Timing across the boundary
+--------------------------
+
+All paths between a partition and the top run flop to flop. For those ports the partition keeps 25% of the ``core_clk`` period inside (222 ps) and the top has 75% (666 ps), so the partition is constrained with 666 ps of input and output delay on them. On the south edge the top only buffers the pin, and the partition's budgets are the specification's port budgets (see Targets) less the top's buffer and wire. The exact values, and the budgets in shift mode, are set in the constraints description.
+
+The SRAMs' clock-to-output of 218 ps (240 ps with the 10% derate) is taken by the register stage next to each bank, so no macro path crosses a partition boundary.
+
+Clock plan
+----------
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Planned (ps)
+     - With 5% late derate (ps)
+     - Limit (ps)
+   * - ``core_clk`` pin to partition clock pin (top tree)
+     - 120
+     - 126
+     - 350 per level
+   * - partition clock pin to partition flops
+     - 170
+     - 179
+     - 350 per level
+   * - root to partition flops
+     - 290
+     - 305
+     - 595
+   * - root to top flops
+     - 290
+     - 305
+     - 350 per level
+   * - root to SRAM clock pins
+     - 240
+     - 252
+     - 350 per level
+
+Skew is held to 80 ps within a partition and 100 ps across the hierarchy (all ``core_clk`` sinks at both levels). The top balances its flops to the partitions' flops at about 290 ps, which leaves 45 ps under the per-level limit once derated.
+
+Early SRAM clock
+~~~~~~~~~~~~~~~~
+
+The macros ask 50 ps of hold at all corners, and each SRAM input is driven from a register stage a few microns away. With the 8 ps hold uncertainty and a little OCV on the clock paths that the two do not share, an input needs about 61 ps of data delay after a common clock edge, while the register's clock-to-output at FF is only 35 to 45 ps (SDFHx1). Clocked with their register stage, the 1,342 inputs that are not tied (all bank inputs and the tables' inputs without their write masks) would each need a delay cell of 20 ps or more. At one HB2xp67 (0.073 um2) per input that is 98 um2, about 4.5% of the top's standard-cell area, and with the two cells per input that longer wires often need it nears the 10% limit.
+
+We therefore take the SRAM clock pins off the macro tree and hang them on the register tree, about 50 ps ahead of the register stage beside them (240 against 290 ps at SS). At FF the offset shrinks with the insertion to roughly 30 ps, which together with the register's clock-to-output meets the 61 ps with a few picoseconds to spare. The offset is checked at FF, and it can grow if that check falls short, because the write-side paths into a macro are only a few microns long and the read path gains from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read path at SS
+     - ps
+   * - SRAM clock pin, late derate
+     - 252
+   * - clock-to-output with the macro derate
+     - 240
+   * - wire into the register stage, about
+     - 30
+   * - arrival
+     - 522
+   * - required: register stage clock (290, early derate 276) plus 888, less 27 of uncertainty and about 25 of setup
+     - 1,112
+   * - slack
+     - about 590
+
+Port and register clocks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A port clock reaches only its partition, and ``cfg_clk`` only the front end of ``u_regs``. Both trees are still built to the core tree's insertion (about 290 ps at the flops), because in shift mode one test clock drives every root and any difference in insertion appears as skew on the crossing and chain paths. Shorter trees would give 130 to 250 ps of skew there, which would cost hold buffers in shift mode.
+
+The long port tree makes the port-edge inputs need hold delay in ``func`` too, since their minimum input delay is zero. At FF the insertion is roughly 175 ps, and each of the 258 port inputs of a partition needs about that much delay, some four or five HB4xp67 cells. That is roughly 120 um2, about 4% of a partition's cell area against its 8% limit.
+
+Power plan
+----------
+
+Both levels have one supply (VDD) and ground (VSS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rails and straps
+     - Supply pins or feed
+   * - ``txe_port``
+     - M1 and M2 rails, straps up to M6
+     - pins on M6
+   * - ``txe_top``
+     - M1 and M2 rails for its standard cells, macro grids over the banks and tables, straps on M7 to M9
+     - bumps on M9, joined down to the partitions' M6 pins
+
+The static IR limit of 3% per rail is split between the levels because their drops add. A partition fed on its M6 pins drops about 0.2%, while the top's drop from the bumps binds, so we give 0.5% to the partition and 2.5% to the top. For the analysis each 256x64 bank is taken at 1.5 mW and each two-port table at 1.0 mW.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The estimate is for TT (0.70 V), which is the corner of the power sign-off, at 1.125 GHz on a busy workload. The flop figure comes from the Liberty of SDFHx1 (about 0.6 fJ of clock-pin internal energy and 0.48 fF of clock-pin load per cycle) with the clock tree's share and some data activity added. The other cells are taken at about 1.2 fF switched per toggle at 15% activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Count
+     - Each
+     - Power (mW)
+   * - flops, with their share of the clock tree
+     - about 20,000 (16,800 in the partitions)
+     - 2 uW
+     - 40
+   * - other standard cells
+     - about 94,000
+     - 0.15 uW
+     - 14
+   * - 256x64 banks
+     - 16
+     - 1.5 mW
+     - 24
+   * - two-port tables
+     - 2
+     - 1.0 mW
+     - 2
+   * - leakage at TT
+     -
+     -
+     - under 1
+   * - total
+     - about 114,000 cells and 18 macros
+     -
+     - about 80
+
+Over the top's core of about 0.067 mm2 that is 1.2 W/mm2 on average. The density is not even. A partition comes to about 11.4 mW on its 5,400 um2 core (2.1 W/mm2), and a bank row to about 7 mW on 3,900 um2 (1.8 W/mm2). The bumps over the partitions carry the densest load, so the pitch is chosen for 2.1 W/mm2.
+
+Bump pitch
+~~~~~~~~~~
+
+M9 is about 0.4 ohm per square in sign-off, so a bump's pad width matters. The sign-off tool's closing notes for ASAP7 (section asap7, at 20,000 cells and more) report that at 1.6 W/mm2, with each rail's bumps 50 um apart, one source point per bump read 2.7% of drop, and source points on the straps under a 16 um pad read 1.3%. The drop grows in proportion to the power density and with the square of the pitch (a little faster, through the pad-size term).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed at 2.1 W/mm2
+     - 50 um pitch
+     - Pitch for 2.5%
+   * - one source point per bump
+     - 3.5%
+     - about 42 um
+   * - points on the straps under a 16 um pad
+     - 1.7%
+     - about 58 um
+
+We place the bumps of each rail on a 50 um square grid, with the VSS grid offset by 25 um in both directions from the VDD grid, and 16 um pads on M9. The M9 straps run under the bump columns, so each pad lands on straps of its rail, and sign-off feeds every bump at points along those straps. The estimate at 50 um is 1.7% against the 2.5% budget, which leaves room for about 45% more power than estimated. The partition's own drop is in its 0.5% budget.
+
+Area
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - flops per partition
+     - about 4,200 as SDFHx1 at 0.3645 um2, 1,530 um2
+   * - other cells per partition
+     - about 20,000 at 0.08 um2, 1,600 um2
+   * - partition cell area
+     - about 3,100 um2
+   * - partition core at 58% utilization
+     - 5,400 um2 (for example 87 x 62 um on a 93 um pitch)
+   * - top's standard cells
+     - about 2,200 um2
+   * - SRAMs
+     - 16 x 702 um2 (16.72 x 42 um) plus 281 and 234 um2, 11,750 um2 in all
+   * - partition footprints
+     - 4 x 5,400 um2
+   * - top core at 53% utilization
+     - about 67,000 um2 (for example 366 x 183 um, about 2:1)
+
+Utilization is measured by a project script. For a partition it is standard-cell area over core area. For the top it is standard cells, SRAMs and partition footprints over the top's core area, as ``report_design_area`` counts it. The four partitions and three 6 um channels fill the 366 um south edge, and each partition's four banks (two mirrored pairs with a 10 um channel between their pin edges, 86.9 um wide) fit within its 87 um width. These sizes are estimates. The floorplan description derives the outline again from the first synthesis, and the outline is fixed from measured area at RTL freeze.
+
+Targets
+-------
+
+The targets below are those not already derived above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - setup
+     - SS (0.63 V, 100 C), 5% OCV
+   * - hold
+     - SS, TT and FF, 5% OCV
+   * - uncertainty
+     - setup 3% of the period, hold 8 ps
+   * - port budgets
+     - 350 ps on port buses, 445 ps on crossbar buses and the flag bus, 4 ns on the register port
+   * - hold buffers
+     - under 8% of standard-cell area in each partition, under 10% at the top
+   * - SLVT
+     - at most 28% of cells at each level
+   * - channels between partitions
+     - at most 12 um
+
+Figures that rest on the SRAMs' timing are estimates, because the macros have only a typical view and their arcs carry a 10% derate in sign-off.
