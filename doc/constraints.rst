@@ -51,7 +51,7 @@ Derates
 
 Cells and nets carry a 5% derate, 0.95 early and 1.05 late, in both modes and at both levels. The SRAM macros (fakeram_256x64, fakeregfile_128x64 and fakeregfile_64x64) have only a typical timing view, so their cell arcs get 0.90 early and 1.10 late at the top. Figures that rest on those arcs are estimates.
 
-The partition is timed at the top from its own views. It gets the ordinary 5% derate as long as the partition hands off an SS, a TT and an FF view. If only a typical view were handed off, the 10% rule would apply to it as well.
+The partition is timed at the top from its own views, and the top's sign-off configuration expects three of them (``txe_port_ss.lib``, ``txe_port_tt.lib`` and ``txe_port_ff.lib``), each written in a session with only that corner loaded. With a view for each corner the partition gets the ordinary 5% derate. Sign-off takes a view that times the same at the slow or fast corner as at the typical one for a typical-only view, and would then ask for the 10% derate on the partition as well. Note that one SS view used at every corner would also make the top's hold at FF optimistic, so the TT and FF views are needed in any case.
 
 Drivers and loads
 -----------------
@@ -155,7 +155,7 @@ The buffer delay was read from OpenSTA on the SS Liberty, with the buffer driven
      - 870
      - 3,750
 
-For example, ``slot_gnt_index`` leaves the grant register of ``u_slot`` and is captured by an input register in the partition. The top has 666 ps for clock-to-output and the wire from the centre strip, and the partition has 888 - 666 - 27 = 195 ps for its input buffer and the register's setup.
+For example, ``slot_gnt_index`` leaves the grant register of ``u_slot`` and is captured by an input register in the partition. The top has 666 ps for clock-to-output and the wire from the centre strip, and the partition has 888 - 666 - 27 = 195 ps for its input buffer and the register's setup. Outputs are the tighter side. An SDFHx1 has only QN, so an output register drives its pin through an inverter and the port buffer. At SS that is 104 to 135 ps to QN, about 30 ps for the inverter and 46 ps for the buffer, close to 195 ps before any wire. In the first placed partition (ideal clocks) the worst of these outputs (``flag_done_tag``, ``acc_wdata``) missed by 52 to 56 ps. The output registers must therefore be placed at their pins, or use a stronger flop.
 
 ``core_rst_n`` is not registered again in the partition, because the top and the partitions must leave reset on the same edge (Design specification, section Resets). The top drives each partition's pin from a distribution register of its own, and the partition spreads the level over its reset tree to every control flop. Both sides have a fan-out to drive, so each gets half the period.
 
@@ -168,7 +168,7 @@ Asynchronous inputs and crossings
 
 The raw resets are asynchronous inputs. Each is sampled only by a two-flop ``txe_reset_sync`` in its own domain: ``core_rst_n`` and ``cfg_rst_n`` at the top, ``port_rst_n`` in each partition (``port_rst_n0`` to ``port_rst_n3`` at the top run straight to the partitions). A reset input gets a zero input delay on the clock that synchronizes it, so the timer has a clocked start point, and then a bound in place of a budget. Resets keep the same bound in ``shift``, where they are still asynchronous.
 
-In ``func`` every path between two clocks is a crossing, and every crossing ends on a ``txe_sync`` or on a word whose read is qualified by a synchronized signal. So the exceptions are given from clock to clock, with a maximum delay and no hold check, and never as clock groups or full false paths. In ``shift`` there are no crossing exceptions. The crossings run on one test clock there and are timed as ordinary paths, hold included, which is why the port and cfg trees are built to the core tree's insertion (Design specification, section Port and register clocks).
+In ``func`` every path between two clocks is a crossing, and every crossing ends on a ``txe_sync`` or on a word whose read is qualified by a synchronized signal. So the exceptions are given from clock to clock, with a maximum delay and no hold check, and never as clock groups or full false paths. In ``shift`` there are no crossing exceptions. The crossings run on one test clock there and are timed as ordinary paths, hold included, which is why the port and cfg trees are built to the core tree's insertion (Design specification, section Port and register clocks). A trial tree from the stock ``clock_tree_synthesis`` on the first placed partition shows why. It reached the port-side flops at 145 to 185 ps and the core-side flops at 200 to 244 ps (SS), and in ``shift`` at FF the dispatch FIFO's Gray write pointer then missed hold into its synchronizer by 18 ps.
 
 Every bound is 888 ps with ``-ignore_clock_latency``, one period of ``core_clk``, the faster clock of every crossing. A Gray pointer changes one bit per edge of its own clock, and with every bit's path under one period of either clock the receiver never sees two bits in change at once. A held word (a FIFO entry, or the register port's held address and data) is read at least two edges after it was written, when its qualifying pointer or toggle has passed the synchronizer, so one period is more than enough for it to settle.
 
@@ -314,4 +314,4 @@ Both sign-off configurations pass ``signoff validate`` and the lock and design c
      - 3 of 3
      - PARTIAL
 
-The crossing check passed on the partition's placed database (72,316 crossings, none unlisted) and on the top's synthesized netlist (89 crossings, none unlisted). The register names in the crossing entries are those of the flow's netlists, and they must be checked again when synthesis settings change. Slack, clock, electrical and IR checks need the routed layout and have not been run.
+The crossing check passed on the partition's placed database (10,572 crossings, none unlisted) and on the top's synthesized netlist (89 crossings, none unlisted). The register names in the crossing entries are those of the flow's netlists, and they must be checked again when synthesis settings change. Slack, clock, electrical and IR checks need the routed layout and have not been run.

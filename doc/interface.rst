@@ -267,7 +267,7 @@ For each of the 128 keys the block keeps a next slot index and a next sequence n
 - slot = stored index AND (ring size - 1), and the stored index becomes (slot + 1) AND (ring size - 1).
 - seq = stored sequence number, and the stored number becomes seq + 1, modulo 2\ :sup:`32`.
 
-The ring size is 2\ :sup:`RING`, from the RING register. The table is cleared to index 0 and sequence 0 by the initialization that follows every core reset, and by a write of 1 to INIT.
+The ring size is 2\ :sup:`RING`, from the RING register. The block does not check that a slot is free before it issues it again. At most 64 messages are outstanding, so with RING at 6 or more a slot is never reissued while its flag is outstanding. With a smaller ring, software must keep the outstanding messages of each key at or below the ring size. The table is cleared to index 0 and sequence 0 by the initialization that follows every core reset, and by a write of 1 to INIT.
 
 Messages are assigned in a single global grant order, at most one per ``core_clk`` cycle over all four ports. Within one port, messages are assigned and sent to the crossbar in the order in which their headers were accepted on ``p{i}_disp``. Between ports the order is free, except that a port with a pending request is granted within four grants. A message's assignment reflects every earlier assignment to the same key, however close together the two are (same key in consecutive cycles, or two cycles apart, from the same or different ports).
 

@@ -97,7 +97,7 @@ Each reset is active low and belongs to one clock domain. It enters through a ``
      - Clears
      - Carried into other domains by
    * - ``core_rst_n``
-     - ``txe_top`` (two flops), then one distribution register used by the top and all four partitions
+     - ``txe_top`` (two flops), then five distribution registers in parallel, one for each partition and one for the top's units, all loaded on the same edge
      - all core logic at both levels. SRAM contents are not cleared, and the slot table is initialized afterwards.
      - the core's run status (``ctl_run``), which stays low until the 128-cycle table initialization has ended
    * - ``port_rst_n{i}``
@@ -109,7 +109,7 @@ Each reset is active low and belongs to one clock domain. It enters through a ``
      - the register port front end
      - a reset level, synchronized into the core side of the handshake
 
-The top uses the same registered core reset as the partitions, so both levels leave reset on the same ``core_clk`` edge.
+The distribution registers of the top and of the partitions are loaded from the same synchronizer output, so both levels leave reset on the same ``core_clk`` edge.
 
 An effect that must outlast the reset pulse in another domain is carried by a level that the sending logic holds until the other side has answered. After a port reset the port side reports itself live again only once it has seen the core side close its FIFOs, so the core side always sees the port go away before the pointers move. A port reset that falls wholly inside a core reset starts no flush, because the core reset has already cleared everything that a flush would clear, and STATUS bit 4 + *i* then stays clear. The cfg side learns of a core reset from the run status, which stays low for the 128 cycles of initialization (114 ns, more than 11 ``cfg_clk`` cycles) whatever the length of the reset pulse.
 

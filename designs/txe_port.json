@@ -1,0 +1,94 @@
+{
+  "top": "txe_port",
+  "files": [
+    "rtl/common/txe_pkg.sv",
+    "rtl/common/txe_reset_sync.sv",
+    "rtl/common/txe_sync.sv",
+    "rtl/port/txe_afifo.sv",
+    "rtl/port/txe_bf16_mul.sv",
+    "rtl/port/txe_comb_out.sv",
+    "rtl/port/txe_combine.sv",
+    "rtl/port/txe_disp_grant.sv",
+    "rtl/port/txe_disp_out.sv",
+    "rtl/port/txe_disp_queue.sv",
+    "rtl/port/txe_disp_stage.sv",
+    "rtl/port/txe_disp_track.sv",
+    "rtl/port/txe_flush_ctrl.sv",
+    "rtl/port/txe_flush_port.sv",
+    "rtl/port/txe_fp32_add.sv",
+    "rtl/port/txe_port.sv",
+    "rtl/port/txe_port_frame.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    },
+    {
+      "port": "port_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "port_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "txe_tb",
+    "files": [
+      "rtl/top/txe_acc.sv",
+      "rtl/top/txe_cfg_front.sv",
+      "rtl/top/txe_flag_seq.sv",
+      "rtl/top/txe_ram_sp256x64.sv",
+      "rtl/top/txe_regs.sv",
+      "rtl/top/txe_rf_128x64.sv",
+      "rtl/top/txe_rf_64x64.sv",
+      "rtl/top/txe_slot_alloc.sv",
+      "rtl/top/txe_top.sv",
+      "rtl/macros/fakeram_256x64.sv",
+      "rtl/macros/fakeregfile_128x64.sv",
+      "rtl/macros/fakeregfile_64x64.sv",
+      "tb/txe_tb_pkg.sv",
+      "tb/txe_tb.sv",
+      "tb/txe_xbar_model.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_port0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/partition.rst",
+  "model": null,
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config/txe_port.mk",
+    "sdc": [
+      "flow/sdc/txe_port_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,53 @@
+# txe_port constraints, scan shift mode (ps, fF)
+
+# Test clock
+# Every clock pin carries the 5 ns test clock in shift. Both clocks keep their names and are timed together,
+# so the paths that cross between the two trees are checked for setup and hold.
+create_clock -name core_clk -period 5000 [get_ports core_clk]
+create_clock -name port_clk -period 5000 [get_ports port_clk]
+set_clock_uncertainty -setup 150 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Scan controls
+# Shift holds scan_en and scan_mode high, which selects the scan input of every scan flop.
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+source /opt/signoff/sdc.tcl
+
+# Link-layer buses and scan chain 2, port_clk
+set outside [at_mean_arrival port_clk]
+set port_inputs [get_ports {p_disp_valid p_disp_data* p_ret_valid p_ret_data* scan_in[2]}]
+set port_outputs [get_ports {p_disp_ready p_ret_ready scan_out[2]}]
+set_input_delay {*}$outside -max 3750 $port_inputs
+set_input_delay {*}$outside -min 0 $port_inputs
+set_output_delay {*}$outside -max 3750 $port_outputs
+set_output_delay {*}$outside -min 0 $port_outputs
+
+# Port reset, port_clk
+set_input_delay {*}$outside -min 0 [get_ports port_rst_n]
+set_input_delay {*}$outside -max 0 [get_ports port_rst_n]
+# port_rst_n stays asynchronous in shift and feeds only its synchronizer, so it keeps the functional bound.
+set_max_delay -ignore_clock_latency 888 -from [get_ports port_rst_n]
+# The synchronizer takes the edge at any time, so hold is not checked on the raw reset.
+set_false_path -hold -from [get_ports port_rst_n]
+
+# Crossbar, slot, flag, accumulator, control and event ports, and scan chains 0 and 1, core_clk
+set outside [at_mean_arrival core_clk]
+set core_inputs [get_ports {x_disp_ready x_disp_done x_ret_ready slot_gnt_* acc_rdata* ctl_* core_rst_n scan_in[0] scan_in[1]}]
+set core_outputs [get_ports {x_disp_valid x_disp_data* x_ret_valid x_ret_data* slot_req_* flag_done_* acc_ce* acc_we* acc_addr* acc_wdata* evt_* scan_out[0] scan_out[1]}]
+set_input_delay {*}$outside -max 3750 $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max 3750 $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs

@@ -1,0 +1,93 @@
+# txe_top constraints, scan shift mode (ps, fF)
+
+# Test clock
+# Every clock pin carries the 5 ns test clock in shift. The clocks keep their names and are timed together,
+# so the paths that cross between trees are checked for setup and hold.
+create_clock -name core_clk -period 5000 [get_ports core_clk]
+foreach i {0 1 2 3} {
+  create_clock -name port_clk$i -period 5000 [get_ports port_clk$i]
+}
+create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
+set_clock_uncertainty -setup 150 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Scan controls
+# Shift holds scan_en and scan_mode high, which selects the scan input of every scan flop.
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# The SRAM macros have only a typical timing view, so their arcs carry twice the usual derate.
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+source /opt/signoff/sdc.tcl
+
+# Link-layer buses and scan chains 2, 5, 8 and 11, port_clk0 to port_clk3
+foreach i {0 1 2 3} {
+  set outside [at_mean_arrival port_clk$i]
+  set chain [expr {3 * $i + 2}]
+  set link_inputs [get_ports "p${i}_disp_valid p${i}_disp_data* p${i}_ret_valid p${i}_ret_data* scan_in\[$chain\]"]
+  set link_outputs [get_ports "p${i}_disp_ready p${i}_ret_ready scan_out\[$chain\]"]
+  set_input_delay {*}$outside -max 2000 $link_inputs
+  set_input_delay {*}$outside -min 0 $link_inputs
+  set_output_delay {*}$outside -max 2000 $link_outputs
+  set_output_delay {*}$outside -min 0 $link_outputs
+
+  # Port reset
+  set_input_delay {*}$outside -min 0 [get_ports port_rst_n$i]
+  set_input_delay {*}$outside -max 0 [get_ports port_rst_n$i]
+}
+# The port resets stay asynchronous in shift and run to the partitions' synchronizers, so they keep the functional bound.
+set_max_delay -ignore_clock_latency 888 -from [get_ports port_rst_n*]
+# A synchronizer takes the edge at any time, so hold is not checked on a raw reset.
+set_false_path -hold -from [get_ports port_rst_n*]
+
+# Crossbar and flag buses, and the core scan chains, core_clk
+set outside [at_mean_arrival core_clk]
+set core_inputs [get_ports {x*_disp_ready x*_disp_done x*_ret_ready xf_ready
+  scan_in[0] scan_in[1] scan_in[3] scan_in[4] scan_in[6] scan_in[7] scan_in[9] scan_in[10]
+  scan_in[12] scan_in[13] scan_in[14]}]
+set core_outputs [get_ports {x*_disp_valid x*_disp_data* x*_ret_valid x*_ret_data* xf_valid xf_data*
+  scan_out[0] scan_out[1] scan_out[3] scan_out[4] scan_out[6] scan_out[7] scan_out[9] scan_out[10]
+  scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$outside -max 2000 $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max 2000 $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+
+# Core reset
+set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$outside -max 0 [get_ports core_rst_n]
+# core_rst_n stays asynchronous in shift and feeds only its synchronizer, so it keeps the functional bound.
+set_max_delay -ignore_clock_latency 888 -from [get_ports core_rst_n]
+# The synchronizer takes the edge at any time, so hold is not checked on the raw reset.
+set_false_path -hold -from [get_ports core_rst_n]
+
+# Register port and scan chain 15, cfg_clk
+set outside [at_mean_arrival cfg_clk]
+set register_inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata* scan_in[15]}]
+set register_outputs [get_ports {cfg_ack cfg_rdata* scan_out[15]}]
+set_input_delay {*}$outside -max 2000 $register_inputs
+set_input_delay {*}$outside -min 0 $register_inputs
+set_output_delay {*}$outside -max 2000 $register_outputs
+set_output_delay {*}$outside -min 0 $register_outputs
+
+# Register-port reset
+set_input_delay {*}$outside -min 0 [get_ports cfg_rst_n]
+set_input_delay {*}$outside -max 0 [get_ports cfg_rst_n]
+# cfg_rst_n stays asynchronous in shift and feeds only its synchronizer, so it keeps the functional bound.
+set_max_delay -ignore_clock_latency 888 -from [get_ports cfg_rst_n]
+# The synchronizer takes the edge at any time, so hold is not checked on the raw reset.
+set_false_path -hold -from [get_ports cfg_rst_n]

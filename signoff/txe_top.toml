@@ -1,0 +1,131 @@
+# txe_top sign-off configuration
+include = "signoff/txe_top.limits.toml"
+design = "designs/txe_top.json"
+
+[vars]
+build = "build/top"
+port = "build/port"
+
+[files]
+synth = "$build/orfs/results/asap7/txe_top/base/1_2_yosys.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/txe_top_func.sdc"]
+vars = { SCAN_HELD = "1" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/txe_top_shift.sdc"]
+
+[timing]
+max_delay_ns = 0.888
+
+# Drivers and loads at every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Scan pins in func, 10% of the chain's period outside
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.089]
+output_ns = [0.0, 0.089]
+
+# Every port in shift but the clocks and resets, 40% of the test period outside
+[[timing.port]]
+name = ["p*_disp_valid", "p*_disp_ready", "p*_disp_data", "p*_ret_valid", "p*_ret_ready", "p*_ret_data",
+        "x*_disp_valid", "x*_disp_ready", "x*_disp_data", "x*_disp_done", "x*_ret_valid", "x*_ret_ready", "x*_ret_data",
+        "xf_valid", "xf_ready", "xf_data",
+        "cfg_req", "cfg_ack", "cfg_write", "cfg_addr", "cfg_wdata", "cfg_rdata",
+        "scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# The hardened partition, from its own hand-off views
+[[macro]]
+name = "txe_port"
+lef = "$port/txe_port.lef"
+gds = "$port/final.gds"
+lib = { slow = "$port/txe_port_ss.lib", typical = "$port/txe_port_tt.lib", fast = "$port/txe_port_ff.lib" }
+
+# SRAMs, the kit's views with our own models
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# Register-port toggles and levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_front.req_toggle", "u_regs.ack_toggle", "u_regs.core_up", "u_cfg_rst_sync.rst_out_n"]
+reason = "request and acknowledge toggles, and the core-up and synchronized cfg reset levels, each through a two-flop synchronizer"
+
+# Held request and read data
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_front.held_write", "u_regs.u_front.held_addr", "u_regs.u_front.held_wdata", "u_regs.core_rdata"]
+reason = "held stable from before the toggle is sent until the other side's toggle has come back, and read only after the synchronized toggle"
+
+# Raw resets into the top's synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+reason = "asynchronous resets, each sampled only by its two-flop reset synchronizer"
+
+# Raw port resets into the partitions
+[[crossing]]
+scheme = "other"
+from = ["port_rst_n*"]
+reason = "each port reset runs straight to its partition, where the reset synchronizer is checked at the partition's own level"
+
+# Scan is stitched in the layout, after synthesis
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Bump feed on M9, three points under each pad of the specification's bump grid
+[power]
+sources.VDD = [
+  ["M9", 25.0, 19.0], ["M9", 25.0, 25.0], ["M9", 25.0, 31.0], ["M9", 25.0, 69.0], ["M9", 25.0, 75.0], ["M9", 25.0, 81.0],
+  ["M9", 25.0, 119.0], ["M9", 25.0, 125.0], ["M9", 25.0, 131.0], ["M9", 25.0, 169.0], ["M9", 25.0, 175.0], ["M9", 25.0, 181.0],
+  ["M9", 75.0, 19.0], ["M9", 75.0, 25.0], ["M9", 75.0, 31.0], ["M9", 75.0, 69.0], ["M9", 75.0, 75.0], ["M9", 75.0, 81.0],
+  ["M9", 75.0, 119.0], ["M9", 75.0, 125.0], ["M9", 75.0, 131.0], ["M9", 75.0, 169.0], ["M9", 75.0, 175.0], ["M9", 75.0, 181.0],
+  ["M9", 125.0, 19.0], ["M9", 125.0, 25.0], ["M9", 125.0, 31.0], ["M9", 125.0, 69.0], ["M9", 125.0, 75.0], ["M9", 125.0, 81.0],
+  ["M9", 125.0, 119.0], ["M9", 125.0, 125.0], ["M9", 125.0, 131.0], ["M9", 125.0, 169.0], ["M9", 125.0, 175.0], ["M9", 125.0, 181.0],
+  ["M9", 175.0, 19.0], ["M9", 175.0, 25.0], ["M9", 175.0, 31.0], ["M9", 175.0, 69.0], ["M9", 175.0, 75.0], ["M9", 175.0, 81.0],
+  ["M9", 175.0, 119.0], ["M9", 175.0, 125.0], ["M9", 175.0, 131.0], ["M9", 175.0, 169.0], ["M9", 175.0, 175.0], ["M9", 175.0, 181.0],
+  ["M9", 225.0, 19.0], ["M9", 225.0, 25.0], ["M9", 225.0, 31.0], ["M9", 225.0, 69.0], ["M9", 225.0, 75.0], ["M9", 225.0, 81.0],
+  ["M9", 225.0, 119.0], ["M9", 225.0, 125.0], ["M9", 225.0, 131.0], ["M9", 225.0, 169.0], ["M9", 225.0, 175.0], ["M9", 225.0, 181.0],
+  ["M9", 275.0, 19.0], ["M9", 275.0, 25.0], ["M9", 275.0, 31.0], ["M9", 275.0, 69.0], ["M9", 275.0, 75.0], ["M9", 275.0, 81.0],
+  ["M9", 275.0, 119.0], ["M9", 275.0, 125.0], ["M9", 275.0, 131.0], ["M9", 275.0, 169.0], ["M9", 275.0, 175.0], ["M9", 275.0, 181.0],
+  ["M9", 325.0, 19.0], ["M9", 325.0, 25.0], ["M9", 325.0, 31.0], ["M9", 325.0, 69.0], ["M9", 325.0, 75.0], ["M9", 325.0, 81.0],
+  ["M9", 325.0, 119.0], ["M9", 325.0, 125.0], ["M9", 325.0, 131.0], ["M9", 325.0, 169.0], ["M9", 325.0, 175.0], ["M9", 325.0, 181.0],
+]
+sources.VSS = [
+  ["M9", 50.0, 44.0], ["M9", 50.0, 50.0], ["M9", 50.0, 56.0], ["M9", 50.0, 94.0], ["M9", 50.0, 100.0], ["M9", 50.0, 106.0],
+  ["M9", 50.0, 144.0], ["M9", 50.0, 150.0], ["M9", 50.0, 156.0], ["M9", 100.0, 44.0], ["M9", 100.0, 50.0], ["M9", 100.0, 56.0],
+  ["M9", 100.0, 94.0], ["M9", 100.0, 100.0], ["M9", 100.0, 106.0], ["M9", 100.0, 144.0], ["M9", 100.0, 150.0], ["M9", 100.0, 156.0],
+  ["M9", 150.0, 44.0], ["M9", 150.0, 50.0], ["M9", 150.0, 56.0], ["M9", 150.0, 94.0], ["M9", 150.0, 100.0], ["M9", 150.0, 106.0],
+  ["M9", 150.0, 144.0], ["M9", 150.0, 150.0], ["M9", 150.0, 156.0], ["M9", 200.0, 44.0], ["M9", 200.0, 50.0], ["M9", 200.0, 56.0],
+  ["M9", 200.0, 94.0], ["M9", 200.0, 100.0], ["M9", 200.0, 106.0], ["M9", 200.0, 144.0], ["M9", 200.0, 150.0], ["M9", 200.0, 156.0],
+  ["M9", 250.0, 44.0], ["M9", 250.0, 50.0], ["M9", 250.0, 56.0], ["M9", 250.0, 94.0], ["M9", 250.0, 100.0], ["M9", 250.0, 106.0],
+  ["M9", 250.0, 144.0], ["M9", 250.0, 150.0], ["M9", 250.0, 156.0], ["M9", 300.0, 44.0], ["M9", 300.0, 50.0], ["M9", 300.0, 56.0],
+  ["M9", 300.0, 94.0], ["M9", 300.0, 100.0], ["M9", 300.0, 106.0], ["M9", 300.0, 144.0], ["M9", 300.0, 150.0], ["M9", 300.0, 156.0],
+  ["M9", 350.0, 44.0], ["M9", 350.0, 50.0], ["M9", 350.0, 56.0], ["M9", 350.0, 94.0], ["M9", 350.0, 100.0], ["M9", 350.0, 106.0],
+  ["M9", 350.0, 144.0], ["M9", 350.0, 150.0], ["M9", 350.0, 156.0],
+]
