@@ -19,7 +19,7 @@ else
   mkdir -p "$build"
 fi
 
-verilator --binary --timing --assert --timescale 1ns/1ps -j 3 -Wno-INITIALDLY -CFLAGS -O1 \
+verilator --binary --timing --assert --timescale 1ns/1ps -j "${JOBS:-3}" -Wno-INITIALDLY -CFLAGS -O1 \
   --top-module tb_combine --Mdir "$build/obj" -o tb_combine \
   "$package" \
   "$root/rtl/port/txe_bf16_mul.sv" \

@@ -1,0 +1,243 @@
+Verification
+============
+
+The top-level testbench drives ``txe_top`` from its ports alone and checks every output against a behavioural reference model written from the interface specification. It never looks inside ``dut``, so the same bench runs on RTL and on netlists. It is built with Verilator (``--binary --timing``) from three files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/txe_tb_pkg.sv``
+     - scoreboard record types, the BF16 x BF16 product and the FP32 add of the reference model, random value generators
+   * - ``tb/txe_xbar_model.sv``
+     - one port of the crossbar: random acceptance stalls on ``x{i}_disp`` and ``x{i}_ret``, completion pulses on ``x{i}_disp_done``
+   * - ``tb/txe_tb.sv``
+     - clocks and resets, link-layer drivers, the register-port driver, the scoreboard and the runs
+
+Each run is selected by ``+test=NAME`` and reseeded by ``+seed=N``. The seed also sets the phase of every clock. A run ends with ``BENCH PASS`` only when no check failed, and prints each failure with its time in ps.
+
+Bench structure
+---------------
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``core_clk`` takes its period from ``+period_ns`` (0.888 ns by default). The port clocks run at 1.000, 1.002, 0.998 and 1.004 ns, so that their phase against ``core_clk`` drifts through every alignment during a run, and ``cfg_clk`` runs at 10 ns. Every clock starts at a random phase.
+
+A reset is asserted and released a random fraction of a cycle after an edge of its own clock, so its low time is an exact number of sampling edges. The power-on sequence releases the port and register resets 32 ``core_clk`` cycles before ``core_rst_n``, and then waits for the table initialization.
+
+Link layer and crossbar
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port has a dispatch driver and a return driver with their own flit queues. They keep valid and data stable until the transfer and insert random gaps after a transfer. A port reset is also the link layer's reset, so the driver drops valid at once and discards the rest of a message that was cut. Through a core reset the drivers keep their valid asserted, as a link layer that is not reset would. In the first cycle after a reset ends, valid is already high when traffic is queued.
+
+The crossbar model accepts flits with a set stall probability and returns one done pulse for each data flit after a random delay, in acceptance order and at most one per cycle. Each port can also be given a limit on accepted flits, on done pulses and on accepted combined-output flits, which is how the directed cases stop the crossbar at an exact point of a message. The model is reset with ``core_rst_n``, holds every ready low while it is low and discards the completions it still owed.
+
+Register port
+~~~~~~~~~~~~~
+
+One process serves every register access, so a test queues an operation and waits for it. An access is the four-phase handshake of the specification, with a time-out of 2,000 ``cfg_clk`` cycles. When ``cfg_rst_n`` is asserted during an access, the driver lowers ``cfg_req`` and gives the access up.
+
+Reference model
+---------------
+
+Dispatch and flags
+~~~~~~~~~~~~~~~~~~
+
+The scoreboard follows the block's own framing of ``p{i}_disp`` and keeps every accepted message with its data flits. On ``x{i}_disp`` each header must be the next message of its port with only the slot, seq and tag fields changed, and each data flit must be the flit accepted at the link. Headers with a length of 0 make no message.
+
+The flag bus gives the grant order, so the slot table is checked there. Each flag is matched to the oldest message of its port still waiting for a flag. Its key must be the message's key, its slot and seq must be the values that the message's header carried, and the header's tag must be the flag's position in grant order modulo 64. The slot and seq must follow from every earlier flag of the same key, with the slot masked by the ring size and the sequence number incremented by one. The flag must also come after the last done pulse of its message, and the bench fails a header that reuses the tag of a message whose flag is still outstanding.
+
+Combine
+~~~~~~~
+
+The model keeps the 2,048 accumulators of each port and applies each return data flit in acceptance order. Products are exact with the exponent saturated to infinity or flushed to zero, and sums are FP32 with rounding to nearest even, denormal inputs and results read and written as zero, and every NaN result equal to 32'h7FC00000. For a last or only message it queues the expected header and 2 *L* data flits, and every flit on ``x{i}_ret`` is compared exactly. A header whose base plus length is above 256 is dropped with its data and sets the expected STATUS bit.
+
+Registers
+~~~~~~~~~
+
+Every register read is compared with the model. The per-port counters count what the bench sees at the ports (headers and data flits on ``x{i}_disp``, combined elements, and cycles with ``x{i}_disp_valid`` high and ``x{i}_disp_ready`` low). Under traffic a counter read must lie between the bench's count when ``cfg_req`` rose and its count when ``cfg_ack`` rose, and OUTSTANDING is bounded the same way. At a quiet point both bounds are equal, so the read is exact.
+
+Checks in every cycle
+~~~~~~~~~~~~~~~~~~~~~
+
+- ``x{i}_disp``, ``x{i}_ret`` and ``xf`` hold valid and data while valid is high and ready is low.
+- ``p{i}_disp_ready`` and ``p{i}_ret_ready`` are low while the port reset is asserted, from the core reset to the end of the initialization, and until every message of a flush has all of its done pulses.
+- ``x{i}_disp_valid``, ``x{i}_ret_valid`` and ``xf_valid`` are low while ``core_rst_n`` is low.
+- ``cfg_ack`` is low while ``cfg_rst_n`` is low, never rises without a request, and does not rise for a request that started in a core reset until the initialization has ended.
+- Bits 63:54 of ``xf_data`` are zero, and every done pulse belongs to a data flit accepted since the last core reset.
+
+Dispatch latency is measured on headers sent into an idle engine, as the ``core_clk`` edges from the accepting port edge to the edge at which ``x{i}_disp`` accepts the header, and must be at most 14.
+
+Open orders and timing
+----------------------
+
+The specification leaves some orders and delays free. The bench accepts every allowed outcome and narrows its model as soon as an output settles the choice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What the bench accepts
+   * - Grant order between ports
+     - any order, taken from the flag bus
+   * - RING or TCMD write under traffic
+     - each message accepted before ``cfg_ack`` rose may see the old or the new value, once a message has seen the new one every later message must, and a message accepted after ``cfg_ack`` must see the new value
+   * - TCMD read under traffic
+     - any state of the entry between the grants flagged before the request and the messages accepted before the acknowledge
+   * - Reset assertion to its effect
+     - outputs and readies may still be active for 6 ``core_clk`` edges after ``core_rst_n`` falls, 5 port edges after ``port_rst_n{i}`` falls and 4 ``cfg_clk`` edges after ``cfg_rst_n`` falls
+   * - Start of a port flush
+     - pre-reset traffic may keep its data until 5 port cycles plus 24 ``core_clk`` cycles after the assertion, and after that at most two flits already in the output stages
+   * - Messages queued in a flushed port
+     - either no flag (no request made) or a flag with the error bit, in port order
+   * - Combined output at a port reset
+     - either not sent or sent in full, each sum correct until the first replaced one and 32'h7FC00000 from there on
+   * - STATUS after a port reset
+     - bit 4 + *i* set, bit 8 + *i* set when a sum was replaced and open when an output was in flight without a visible replacement
+   * - Write cut by ``cfg_rst_n`` or ``core_rst_n``
+     - the old or the new value, settled by the next read
+   * - Port reset released within 30 ns of ``core_rst_n``
+     - STATUS bit 4 + *i* open, because the flush may start after the core reset ends
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Plusargs
+     - What it checks
+     - Covers
+   * - latency
+     - ``+test=latency``
+     - 40 headers into an idle engine, ten on each port at varied phases, latency at most 14 core cycles
+     - latency target
+   * - throughput
+     - ``+test=throughput``
+     - four ports with 8-flit messages back to back, 2-flit messages on one port (at least 0.98 flits per port cycle), same-key headers back to back on one port, on all ports and alternating two keys
+     - DR-3, DR-4
+   * - workload
+     - ``+test=workload``
+     - 12 us of dispatch on all four ports with combine traffic of top-8 windows back to back, combine rate over the last 10 us, then exact counters
+     - DR-9, power activity
+   * - crossbar
+     - ``+test=crossbar +seed=1``, ``+test=crossbar +seed=2``
+     - random stalls on every crossbar bus and the flag bus, completion delays of 1 to 40 cycles, link gaps, six colliding keys, zero-length headers, special BF16 values, range drops, counter and OUTSTANDING reads under traffic, CTRL enables toggled under traffic
+     - DR-5
+   * - table
+     - ``+test=table``
+     - TCMD write under full traffic on the same key, TCMD reads under traffic, RING shrunk to 8, 1 and 4 entries under traffic, a written index above the ring, INIT
+     - DR-6, DR-15
+   * - combine
+     - ``+test=combine``
+     - return gaps of 0 to 7 cycles with back-to-back messages of 1 to 15 flits, top-8 contributions on one window, product range edges, infinities and cancellation, base + length of 256 accepted and 257 dropped with the STATUS bit
+     - DR-1, DR-9, DR-14, DR-15
+   * - regs
+     - ``+test=regs``
+     - reset values, every RW register with four patterns, the RING clamp for 0 to 15, read-only and unmapped addresses, counters after traffic with stalls, CTRL enables, TCMD read and write, INIT busy, W1C of STATUS
+     - register map
+   * - port_reset
+     - ``+test=port_reset``
+     - each port reset alone in mid-traffic, the three directed port-reset cases below, a port reset at each of 24 cycles of a message with the crossbar stalled
+     - DR-8
+   * - core_reset
+     - ``+test=core_reset``
+     - core reset in mid-traffic and mid-message on every port, a core reset with completions owed by the crossbar, a core reset at each of 10 cycles of a FIFO crossing
+     - DR-7
+   * - cfg_reset
+     - ``+test=cfg_reset``
+     - ``cfg_rst_n`` at each of 10 cycles of a write and 8 cycles of a read handshake under traffic, a core reset at 14 points of a register handshake, an access in the first cycle after each reset
+     - register-port resets
+   * - resets
+     - ``+test=resets +seed=3``
+     - every reset at exactly its minimum length from a random state, alone and all together, and a port reset at each cycle of a FIFO crossing
+     - reset lengths
+
+For a run by hand, the bench is built from the RTL file list and the three bench files, and each run is one call of the binary:
+
+.. code-block:: sh
+
+   verilator --binary --timing --timescale 1ns/1ps --top-module txe_tb -Mdir build/tb -o txe_tb \
+     rtl/common/txe_pkg.sv rtl/common/txe_sync.sv rtl/common/txe_reset_sync.sv \
+     rtl/port/*.sv rtl/top/*.sv rtl/macros/*.sv tb/txe_tb_pkg.sv tb/txe_xbar_model.sv tb/txe_tb.sv
+   build/tb/txe_tb +test=port_reset +seed=1 +period_ns=0.888
+
+Adding ``+trace_cfg`` prints the register port at every ``cfg_clk`` edge.
+
+Directed cases
+~~~~~~~~~~~~~~
+
+The port_reset and core_reset runs hold four directed cases.
+
+1. Port 0 has sent all eight data flits of message A with three done pulses back, and the header and two data flits of message B, when ``port_rst_n0`` is asserted. A's flag must wait for its last done pulse and leave without the error bit. B's flag leaves with the error bit after its zero-filled flits are done.
+2. A port reset cuts a last message whose output has started. The rest of the output must arrive as 32'h7FC00000 and STATUS bit 8 must be set.
+3. Port 1's crossbar output is stalled until OUTSTANDING reads 64, port 0 has a queued request, and ``port_rst_n0`` is pulsed for 8 cycles before a message with another key is sent on port 0. Once port 1 resumes, every flag must carry its own key's slot and seq, and the new message must complete without the error bit.
+4. A core reset comes while the crossbar still owes done pulses on every port. The bench's crossbar model must hold no completion after the reset, and a done pulse that matches no flit accepted since the reset fails the run.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Measured as
+     - Goal
+   * - ``dispatch_latency_cycles``
+     - latency
+     - worst latency over the 40 idle-engine headers
+     - at most 14
+   * - ``dispatch_flits_per_port_cycle``
+     - throughput
+     - the lowest over the four ports of the flits accepted per port cycle on ``p{i}_disp`` and on ``x{i}_disp``, over 1,500 port cycles after 300 of warm-up
+     - at least 0.98
+   * - ``combine_elements_per_cycle``
+     - workload
+     - the lowest over the four ports of the combined elements accepted on ``p{i}_ret`` per ``core_clk`` cycle, over 10 us with ``x{i}_ret_ready`` high
+     - at least 0.95 of LANES
+   * - ``combine_lanes``
+     - workload
+     - LANES from the package
+     -
+   * - ``dispatch_two_flit_flits_per_port_cycle``
+     - throughput
+     - as above for 2-flit messages on port 0 alone
+     - at least 0.98, checked by the bench
+   * - ``top8_elements_per_cycle``
+     - combine
+     - the lowest over windows of 1, 2, 4 and 8 flits of the elements accepted on ``p0_ret`` per ``core_clk`` cycle, with 16 tokens of eight contributions each, from a quarter of the way in
+     -
+
+Results
+-------
+
+The twelve runs pass on the current RTL with LANES = 2. They take about 17 s of CPU time together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``dispatch_latency_cycles``
+     - 12
+   * - ``dispatch_flits_per_port_cycle``
+     - 1.0000
+   * - ``dispatch_two_flit_flits_per_port_cycle``
+     - 0.9992
+   * - ``combine_elements_per_cycle``
+     - 1.9999
+   * - ``combine_lanes``
+     - 2
+   * - ``top8_elements_per_cycle``
+     - 1.2092
+
+Eight contributions back to back on a window of one flit combine at 1.21 elements per cycle, while windows of 2, 4 and 8 flits reach 2.0. The interface specification gives the LANES rate for messages of every length, so this is an open point against the design. The bench prints the figure and does not fail on it.
+
+Not covered
+-----------
+
+The bench does not exercise scan, which has its own shift simulation, and it cannot reach a counter wrap at 2\ :sup:`32`. It checks only the LANES of the build. The start of a port flush is bounded by the margins in the table above rather than to the cycle, because the specification gives no cycle for it.
