@@ -100,23 +100,22 @@
       "tb/txe_tb.sv",
       "tb/txe_xbar_model.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=latency",
       "+test=throughput",
       "+test=workload",
-      "+test=crossbar",
+      "+test=crossbar +seed=1",
+      "+test=crossbar +seed=2",
       "+test=table",
       "+test=combine",
       "+test=regs",
       "+test=port_reset",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=resets"
+      "+test=resets +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3,7 +3,7 @@ Combine unit
 
 ``txe_combine`` (instance ``u_combine`` in ``txe_port``) takes return messages from the return FIFO, multiplies every BF16 element by the message weight and accumulates the product in FP32 in the port's four accumulator banks. A last or only message also sends its sums to the crossbar. The unit applies LANES elements per ``core_clk`` cycle (``txe_pkg::LANES``, 2 in this build, and 1 or 3 also work).
 
-It is built from ``txe_combine.sv`` (framing, word buffer, bank scheduler), ``txe_bf16_mul.sv`` (two stages), ``txe_fp32_add.sv`` (six stages) and ``txe_comb_out.sv`` (output queues and flush completion).
+It is built from ``txe_combine.sv`` (framing, word buffer, bank scheduler), ``txe_bf16_mul.sv``, ``txe_fp32_add.sv`` and ``txe_comb_out.sv`` (output queues and flush completion).
 
 Ports
 -----
@@ -96,46 +96,36 @@ The timing below is for one word whose first element is fed in cycle *F*, for a 
    * - F + 4
      - read data on ``acc_rdata``, captured at the end of the cycle
    * - F + 5
-     - read data written into the word buffer. At LANES = 1 and 3 the word also issues in this cycle.
+     - issue: read data taken straight from the input register into the adder operand flops
    * - F + 6
-     - issue at LANES = 2: operands from the word buffer into the adder operand flops
+     - adder stage 1: classify, order by magnitude, align with guard, round and sticky
    * - F + 7
-     - adder stage 1: classify, compare magnitudes, exponent difference
+     - adder stage 2: add or subtract, leading-zero count
    * - F + 8
-     - adder stage 2: order the operands, align with guard and round bits, sticky from a mask, invert for a subtract
+     - adder stage 3: normalize, round to nearest even, special cases
    * - F + 9
-     - adder stage 3: 28-bit add
-   * - F + 10
-     - adder stage 4: leading-zero count, exponent plus one and plus two
-   * - F + 11
-     - adder stage 5: normalize, range checks for both rounding outcomes, special result
-   * - F + 12
-     - adder stage 6: round to nearest even
-   * - F + 13
      - sum register. The write is loaded into the ``acc_*`` flops, the output flit is assembled, and waiting words take the sum.
-   * - F + 14
-     - the write leaves the partition, 13 cycles after the read (12 at LANES = 1 and 3, where every step from issue on is one cycle earlier)
-
-At LANES = 2 we hold read data in the word buffer for one cycle before it can issue. With a distance of 12 cycles a steady stream of one word per cycle would read and write the same bank in every cycle, and the bank check would then cost one cycle in twelve. At 13 the write bank stays one behind the read bank. At LANES = 3 (1.5 words a cycle) the distance of 12 is the clear one, and LANES = 1 never meets the problem, so both issue straight from the input register.
+   * - F + 10
+     - the write leaves the partition, 9 cycles after the read
 
 Word buffer depth
 ~~~~~~~~~~~~~~~~~
 
-A word holds its slot from the end of *F* to the end of its issue cycle, and the allocation check uses the count registered the cycle before. At LANES = 1 and 3 that is six cycles of words at LANES/2 words a cycle, so the buffer holds 3 LANES slots, plus one for LANES = 3 because a feed group can allocate two words at once. At LANES = 2 the extra cycle gives seven slots. This gives 4, 7 and 10 slots for LANES of 1, 2 and 3.
+A word holds its slot from the end of *F* to the end of its issue cycle *F* + 5, and the allocation check uses the count registered the cycle before. That is six cycles of words at LANES/2 words a cycle, so the buffer holds 3 LANES slots, plus one for odd LANES because a feed group can allocate two words at once. This gives 4, 6 and 10 slots for LANES of 1, 2 and 3.
 
 Output queues
 ~~~~~~~~~~~~~
 
-A data-queue slot is reserved when the element that completes an output flit issues, and it is released when that flit moves into the output register, eight cycles later. At LANES/4 flits a cycle that needs 2 LANES slots, and the header cycles in the output register need (LANES + 1)/2 more, so the data queue holds 3, 5 and 8 flits. The header queue holds LANES + 2 headers, which keeps a stream of one-flit only messages at full rate through the longer adder.
+A data-queue slot is reserved when the element that completes an output flit issues, and it is released when that flit moves into the output register, about six cycles later. At LANES/4 flits a cycle the data queue needs (3 LANES + 1)/2 flits (2, 3 and 5). The header queue holds LANES + 1 headers, which keeps a stream of one-flit only messages at full rate.
 
 Bank schedule
 -------------
 
-A bank takes one access a cycle. Up to two reads (from the feed) and two writes (from the sum register) can go out in one cycle, always on four different banks. Two new words in one feed group are consecutive and so sit in different banks, and the same holds for two words completed together. Writes are never delayed. When a middle or last word of the feed group uses a bank that is written in the same cycle, the whole feed group waits one cycle and the check is made again. The check does not look at the in-flight search, so a word that will follow the adder and make no read can also wait. We accept that stall because the search is too slow to gate the feed in the same cycle.
+A bank takes one access a cycle. Up to two reads (from the feed) and two writes (from the sum register) can go out in one cycle, always on four different banks. Two new words in one feed group are consecutive and so sit in different banks, and the same holds for two words completed together. Writes are never delayed. When a read would use a bank that is written in the same cycle, the whole feed group waits one cycle and the check is made again.
 
-In steady streaming at LANES = 2 a word is written 13 words after it is read, so the write bank is one behind the read bank and no conflict arises. A pause in the input shifts that distance.
+In steady streaming a word is written 9 words after it is read at LANES = 2, so the write bank is one behind the read bank and no conflict arises. A pause in the input shifts that distance.
 
-Example (LANES = 2): message A, middle, base 5, length 2, fed in cycles 0 to 7, then five empty cycles, then message B, middle, base 9, length 1.
+Example (LANES = 2): message A, middle, base 5, length 2, fed in cycles 0 to 7, then one empty cycle, then message B, middle, base 9, length 1.
 
 .. list-table::
    :header-rows: 1
@@ -148,23 +138,23 @@ Example (LANES = 2): message A, middle, base 5, length 2, fed in cycles 0 to 7, 
      - A words 0 to 7: (0,5) (1,5) (2,5) (3,5) (0,6) (1,6) (2,6) (3,6)
      -
      -
-   * - 8 to 12
+   * - 8
      -
      -
      - input empty
-   * - 13
+   * - 9
      - B word 0 (0,9) wanted
      - A word 0 (0,5)
      - same bank, B waits
-   * - 14
+   * - 10
      - B word 0 (0,9)
      - A word 1 (1,5)
      -
-   * - 15
+   * - 11
      - B word 1 (1,9)
      - A word 2 (2,5)
      -
-   * - 16, 17
+   * - 12, 13
      - B words 2, 3
      - A words 3, 4
      - one bank apart from here on
@@ -177,9 +167,10 @@ Hazards
 A word is in flight from its allocation until its bank write is loaded into the ``acc_*`` flops. The in-flight search at allocation compares the new word's address (row and bank) with every valid word-buffer slot, every adder stage (including the sum register) and the pending-half register.
 
 - No match: the bank already holds every older contribution, or will before the read reaches it, because a read that leaves in a later cycle than a write sees that write.
-- Match: the word takes its old value from the adder output and makes no read. A sum produced in the allocation cycle, or a lower half waiting in the pending-half register, is copied in at once. For each half the search also counts the older contributions whose sums are still to come: matching word-buffer slots (except the lower half of the head slot once it has issued) and matching elements in adder stages 0 to 5. The slot then takes every sum the adder produces for its address and half, and counts down. The half is ready when the count reaches zero, and the last sum taken is the youngest older contribution, because sums come out in stream order.
+- Match: the word takes its old value from the adder output. A sum produced in the allocation cycle, or a lower half waiting in the pending-half register, is copied in at once. After that the slot takes every sum the adder produces for its address and half, the last one winning. This is safe because sums come out in stream order, so the last sum before the word issues is the youngest older contribution.
+- Issue of such a word waits while an older element with the same address and half is in adder stages 0 to 2. A sum in the sum register is passed to issue in the same cycle. Two dependent elements therefore issue at least 4 cycles apart, which is the adder latency plus the issue step.
 
-A sum in the sum register is passed to issue in the same cycle, so two dependent elements issue at least 7 cycles apart (the six adder stages and the issue step). The count needs three bits, because contributions to one element are at least 8 elements apart and no more than five fit in the buffer and the adder. A first or only message needs none of this, since it writes in stream order behind any older write.
+We do not need an age order in the search. A first or only message needs none of this, since it writes in stream order behind any older write.
 
 Rate
 ----
@@ -187,14 +178,9 @@ Rate
 With return flits waiting and ``out_ready`` high, the unit combines LANES elements every cycle. Two further bounds apply:
 
 - A last or only message of length *L* needs 2 *L* + 1 output flits for its 8 *L* elements, at one flit a cycle, so the rate is at most 8 *L*/(2 *L* + 1). This matters only for LANES = 3 and *L* = 1 (2.67).
-- Back-to-back contributions to one window of *L* flits put 8 *L* elements between dependent elements, which must issue at least 7 cycles apart. The sustained rate is min(LANES, 8 *L*/7) elements per cycle, so the adder latency shows when 8 *L* < 7 LANES, that is for *L* = 1 at LANES = 2 and for *L* of 1 and 2 at LANES = 3.
+- Back-to-back contributions to one window of *L* flits put 8 *L* elements between dependent elements, which must issue at least 4 cycles apart. The sustained rate is min(LANES, 2 *L*) elements per cycle, so the stall shows only when *L* < LANES/2. With LANES = 2 it never shows. With LANES = 3 it shows for *L* = 1, where the top-8 contributions of one token to a one-flit window combine at 2 elements per cycle instead of 3.
 
-For example, eight one-flit messages to one window at LANES = 2 take 8 x 7 = 56 cycles instead of 8 x 4 = 32, which is 1.14 elements per cycle. With two-flit windows the dependent elements are 16 elements or 8 cycles apart, so LANES = 2 holds its full rate.
-
-At LANES = 3 the feed's bank check also stalls on following words, and windows of 2 to 4 flits combine at 2.35, 2.74 and 2.90 elements per cycle (seed 1) against 2.29, 3 and 3.
-
-Floating point
---------------
+For example, eight one-flit messages to one window at LANES = 3 take 8 x 4 = 32 cycles instead of 8 x 8/3 = 21.3.
 
 Floating point
 --------------
@@ -223,7 +209,7 @@ Floating point
    * - sum overflow
      - infinity (round to nearest even)
 
-The product of two 8-bit significands has 16 bits, so it is exact in FP32 and is stored in the word buffer without its low 8 fraction bits. The adder keeps guard, round and sticky bits. It forms the exponent plus one and plus two before normalizing, and the range checks for a rounding carry and for none before rounding, so the last stage only picks between them. A sum in the denormal range of two normal numbers is always exact, so flushing it after rounding gives the same result as flushing before.
+The product of two 8-bit significands has 16 bits, so it is exact in FP32 and is stored in the word buffer without its low 8 fraction bits. The adder keeps guard, round and sticky bits. A sum in the denormal range of two normal numbers is always exact, so flushing it after rounding gives the same result as flushing before.
 
 Flush
 -----
@@ -231,7 +217,7 @@ Flush
 While ``flush`` is high:
 
 - every flit offered by the FIFO is popped and dropped, and the framing returns to expecting a header.
-- the flit buffer, the word buffer with its wait counts, the multiplier and adder lanes, the read tags and the pending half are cleared. No new bank access is made. An access already in the ``acc_*`` flops completes as a whole access. The windows of every message that was in progress hold undefined values.
+- the flit buffer, the word buffer, the multiplier and adder lanes, the read tags and the pending half are cleared. No new bank access is made. An access already in the ``acc_*`` flops completes as a whole access. The windows of every message that was in progress hold undefined values.
 - the header and data queues are cleared.
 
 An output message has started once its header is in the output register. If it has flits left to load, every remaining data flit is sent as four copies of 32'h7FC00000, ``evt_abort`` pulses once and ``busy`` stays high until the last of those flits has been accepted. A flit that was already in the output register is sent unchanged, as the valid/ready rule requires. Outside a flush, no flit is popped while ``busy`` is high. Once the flush ends and ``busy`` is low the unit is idle, and the next flit it takes is a header.
@@ -251,7 +237,7 @@ The unit bench is in ``tests/unit/combine``. ``run.sh [LANES] [SEED]`` builds it
    * - gaps
      - return-flit gaps of 0 to 7 cycles, short messages of every phase back to back, so that the read-to-write distance takes every bank offset
    * - same_window
-     - eight contributions to one window of 1 to 4 flits, 8 rounds each, rate checked against min(LANES, 8 *L*/7) (90% of it at LANES = 3 for 2 flits or more), and overlapping windows with shifted bases
+     - eight contributions to one window of 1 to 4 flits, 8 rounds each, rate checked against min(LANES, 2 *L*), and overlapping windows with shifted bases
    * - product_range
      - both edges of the product exponent (2\ :sup:`127` x 2, 1.99 x 2\ :sup:`127` x 1.0078, 2\ :sup:`-126` x 0.5, and random exponent sums near both ends)
    * - specials
@@ -269,8 +255,6 @@ The unit bench is in ``tests/unit/combine``. ``run.sh [LANES] [SEED]`` builds it
    * - random
      - 600 random messages with gaps and stalls
 
-The unit also has its own synthesis and timing run. ``timing.sh [LANES]`` synthesizes ``txe_combine`` flat with Yosys (``synth.ys``, every flop mapped to SDFHx1 with the scan input held, register names kept), repairs it in OpenROAD without placement and reports setup at SS (``sta.tcl``): 888 ps, 27 ps uncertainty, 5% OCV, RVT cells, and the partition's port budgets (495 ps on ``out_*``, 666 ps on ``acc_*`` and ``evt_*``, 444 ps on ``rst_n``, 200 ps on the FIFO side). ``groups.tcl`` lists the worst slack of each register.
-
 Measured rates (seed 5):
 
 .. list-table::
@@ -283,53 +267,16 @@ Measured rates (seed 5):
    * - streaming, middle messages
      - 1.000
      - 2.000
-     - 3.000
+     - 2.999
    * - only messages, *L* = 1
      - 1.000
      - 2.000
      - 2.674
    * - same window, *L* = 1
      - 1.000
-     - 1.208
-     - 1.237
-   * - same window, *L* = 2
-     - 0.998
      - 2.000
-     - 2.354
+     - 2.081
    * - same window, *L* = 4
      - 0.999
-     - 1.994
-     - 2.905
-
-Synthesis results
------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - LANES
-     - Cells after synthesis
-     - Flops
-     - Area after repair (um2)
-     - WNS (ps)
-     - TNS (ns)
-   * - 1
-     - 15,632
-     - 3,137
-     - 2,061
-     - -110
-     - -2.9
-   * - 2
-     - 27,017
-     - 4,527
-     - 3,347
-     - -825
-     - -61.4
-   * - 3
-     - 44,391
-     - 6,040
-     - 5,130
-     - -1,292
-     - -580
-
-Timing is not closed. The adder alone, synthesized and repaired the same way, has its worst stage at about +50 ps, but in the full unit the adder's 28-bit add still misses by up to 370 ps at LANES = 2. The worst paths run from the flit buffer state (``buf_count``, ``buf_offset``) through the word address, the in-flight search and the count of awaited sums into ``ent_old_ok`` and ``ent_wait``. Those counts are first needed when the product arrives, two cycles after allocation, so they can be summed in the cycle after the search. The next worst are the issue state (``head``, ``ent_count``, ``u_out.reserved``) and the bank request flops (``acc_ce``, ``acc_addr``, ``ret_slot``), all within 200 ps.
+     - 1.996
+     - 2.985

@@ -2,7 +2,7 @@
 package txe_pkg;
 
   // Combine lanes per port, set from the first synthesis count
-  localparam int LANES = 2;
+  localparam int LANES = 1;
 
   // Bus widths
   localparam int FLIT_W = 128;

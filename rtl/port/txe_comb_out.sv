@@ -17,8 +17,8 @@ module txe_comb_out (
   output logic         busy
 );
 
-  localparam int HDR_DEPTH = txe_pkg::LANES + 2;
-  localparam int DATA_DEPTH = 2 * txe_pkg::LANES + (txe_pkg::LANES + 1) / 2;
+  localparam int HDR_DEPTH = txe_pkg::LANES + 1;
+  localparam int DATA_DEPTH = (3 * txe_pkg::LANES + 1) / 2;
   localparam int HDR_PTR_W = $clog2(HDR_DEPTH);
   localparam int DATA_PTR_W = $clog2(DATA_DEPTH);
   localparam int HDR_COUNT_W = $clog2(HDR_DEPTH + 1);

@@ -27,11 +27,10 @@ module txe_combine (
 
   localparam int LANES = txe_pkg::LANES;
   localparam int BANKS = txe_pkg::BANKS;
-  localparam int DEPTH = (LANES == 2) ? 7 : 3 * LANES + LANES % 2;
+  localparam int DEPTH = 3 * LANES + LANES % 2;
   localparam int SLOT_W = $clog2(DEPTH);
   localparam int COUNT_W = $clog2(DEPTH + 1);
   localparam int RET_STAGES = 5;
-  localparam int LAST = 6;
 
   // -0 is the exact identity of the adder, including for a -0 product, so first and only
   // messages add their products to it instead of reading the bank.
@@ -145,7 +144,6 @@ module txe_combine (
   logic [1:0]        ent_prod_ok [DEPTH];
   logic [31:0]       ent_old [DEPTH][2];
   logic [1:0]        ent_old_ok [DEPTH];
-  logic [2:0]        ent_wait [DEPTH][2];
   logic [SLOT_W-1:0] head;
   logic              head_half;
   logic [SLOT_W-1:0] tail;
@@ -159,11 +157,11 @@ module txe_combine (
   logic [15:0]       mul_weight [LANES];
   logic [31:0]       mul_product [LANES];
 
-  // Adder lanes: stage 0 holds the operands, stage LAST the sums
-  logic        add_valid [LAST+1][LANES];
-  logic [9:0]  add_addr [LAST+1][LANES];
-  logic        add_half [LAST+1][LANES];
-  logic        add_out [LAST+1][LANES];
+  // Adder lanes: stage 0 holds the operands, stage 3 the sums
+  logic        add_valid [4][LANES];
+  logic [9:0]  add_addr [4][LANES];
+  logic        add_half [4][LANES];
+  logic        add_out [4][LANES];
   logic [31:0] add_old [LANES];
   logic [31:0] add_prod [LANES];
   logic [31:0] add_sum [LANES];
@@ -195,13 +193,13 @@ module txe_combine (
     end
     write_mask = 4'd0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (add_valid[LAST][lane] && add_half[LAST][lane]) begin
-        write_mask[add_addr[LAST][lane][1:0]] = 1'b1;
-        write_row[add_addr[LAST][lane][1:0]] = add_addr[LAST][lane][9:2];
+      if (add_valid[3][lane] && add_half[3][lane]) begin
+        write_mask[add_addr[3][lane][1:0]] = 1'b1;
+        write_row[add_addr[3][lane][1:0]] = add_addr[3][lane][9:2];
         if (lane == 0) begin
-          write_word[add_addr[LAST][lane][1:0]] = {add_sum[lane], pend_sum};
+          write_word[add_addr[3][lane][1:0]] = {add_sum[lane], pend_sum};
         end else begin
-          write_word[add_addr[LAST][lane][1:0]] = {add_sum[lane], add_sum[lane - 1]};
+          write_word[add_addr[3][lane][1:0]] = {add_sum[lane], add_sum[lane - 1]};
         end
       end
     end
@@ -213,9 +211,9 @@ module txe_combine (
       pend_valid <= 1'b0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (add_valid[LAST][lane]) begin
-          pend_valid <= !add_half[LAST][lane];
-          pend_addr <= add_addr[LAST][lane];
+        if (add_valid[3][lane]) begin
+          pend_valid <= !add_half[3][lane];
+          pend_addr <= add_addr[3][lane];
           pend_sum <= add_sum[lane];
         end
       end
@@ -236,9 +234,9 @@ module txe_combine (
     out_flit = 128'd0;
     out_push = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (add_valid[LAST][lane] && add_out[LAST][lane]) begin
-        collect[{add_addr[LAST][lane][0], add_half[LAST][lane]}] = add_sum[lane];
-        if ({add_addr[LAST][lane][0], add_half[LAST][lane]} == 2'd3) begin
+      if (add_valid[3][lane] && add_out[3][lane]) begin
+        collect[{add_addr[3][lane][0], add_half[3][lane]}] = add_sum[lane];
+        if ({add_addr[3][lane][0], add_half[3][lane]} == 2'd3) begin
           out_flit = {collect[3], collect[2], collect[1], collect[0]};
           out_push = 1'b1;
         end
@@ -248,8 +246,8 @@ module txe_combine (
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (add_valid[LAST][lane] && add_out[LAST][lane] && ({add_addr[LAST][lane][0], add_half[LAST][lane]} != 2'd3)) begin
-        out_part[{add_addr[LAST][lane][0], add_half[LAST][lane]}] <= add_sum[lane];
+      if (add_valid[3][lane] && add_out[3][lane] && ({add_addr[3][lane][0], add_half[3][lane]} != 2'd3)) begin
+        out_part[{add_addr[3][lane][0], add_half[3][lane]}] <= add_sum[lane];
       end
     end
   end
@@ -306,68 +304,53 @@ module txe_combine (
   end
 
   // A word is in flight from its allocation until its bank write leaves, so the
-  // search covers the buffer, every adder stage and the pending half. A following
-  // word also counts the older contributions whose sums are still to come.
-  logic        word_busy [2];
+  // search covers the buffer, every adder stage and the pending half.
+  logic word_busy [2];
   logic [31:0] word_fwd [2][2];
-  logic [2:0]  word_wait [2][2];
+  logic [1:0]  word_fwd_ok [2];
 
   always_comb begin
     for (int word = 0; word < 2; word++) begin
       word_busy[word] = pend_valid && (pend_addr == word_addr[word]);
       word_fwd[word][0] = pend_sum;
       word_fwd[word][1] = 32'd0;
-      word_wait[word][0] = 3'd0;
-      word_wait[word][1] = 3'd0;
+      word_fwd_ok[word] = {1'b0, word_busy[word]};
       for (int slot = 0; slot < DEPTH; slot++) begin
         if (ent_valid[slot] && (ent_addr[slot] == word_addr[word])) begin
           word_busy[word] = 1'b1;
-          word_wait[word][1] = word_wait[word][1] + 3'd1;
-          // The lower half of the head word may already be in the adder.
-          if (!((SLOT_W'(slot) == head) && head_half)) begin
-            word_wait[word][0] = word_wait[word][0] + 3'd1;
-          end
         end
       end
-      for (int stage = 0; stage <= LAST; stage++) begin
+      for (int stage = 0; stage < 4; stage++) begin
         for (int lane = 0; lane < LANES; lane++) begin
           if (add_valid[stage][lane] && (add_addr[stage][lane] == word_addr[word])) begin
             word_busy[word] = 1'b1;
-            if (stage < LAST) begin
-              word_wait[word][add_half[stage][lane]] = word_wait[word][add_half[stage][lane]] + 3'd1;
-            end
           end
         end
       end
       for (int lane = 0; lane < LANES; lane++) begin
-        if (add_valid[LAST][lane] && (add_addr[LAST][lane] == word_addr[word])) begin
-          word_fwd[word][add_half[LAST][lane]] = add_sum[lane];
+        if (add_valid[3][lane] && (add_addr[3][lane] == word_addr[word])) begin
+          word_fwd[word][add_half[3][lane]] = add_sum[lane];
+          word_fwd_ok[word][add_half[3][lane]] = 1'b1;
         end
       end
     end
   end
 
-  // Bank reads. The clash check assumes a read for every middle or last word, so that
-  // the feed decision does not wait for the in-flight search.
+  // Bank reads, held back a cycle when a write takes the same bank
   logic       word_needs_read [2];
   logic [3:0] read_mask;
-  logic [3:0] maybe_read;
   logic       read_clash;
   logic       feed_go;
 
   always_comb begin
     read_mask = 4'd0;
-    maybe_read = 4'd0;
     for (int word = 0; word < 2; word++) begin
       word_needs_read[word] = word_valid[word] && word_read[word] && !word_busy[word];
       if (word_needs_read[word]) begin
         read_mask[word_addr[word][1:0]] = 1'b1;
       end
-      if (word_valid[word] && word_read[word]) begin
-        maybe_read[word_addr[word][1:0]] = 1'b1;
-      end
     end
-    read_clash = (maybe_read & write_mask) != 4'd0;
+    read_clash = (read_mask & write_mask) != 4'd0;
     feed_go = !flush && (feed_count != 2'd0) && !read_clash
       && ({{(COUNT_W - 2){1'b0}}, new_words} <= COUNT_W'(DEPTH) - ent_count);
   end
@@ -454,9 +437,6 @@ module txe_combine (
   logic [1:0]  now_prod_ok [DEPTH];
   logic [31:0] now_old [DEPTH][2];
   logic [1:0]  now_old_ok [DEPTH];
-  logic [2:0]  now_wait [DEPTH][2];
-  logic [31:0] issue_old [DEPTH][2];
-  logic [1:0]  issue_old_ok [DEPTH];
 
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
@@ -470,32 +450,20 @@ module txe_combine (
           now_prod_ok[slot][mul_half[2][lane]] = 1'b1;
         end
       end
-      // A following word takes every sum for its address and is ready when its count of
-      // awaited sums runs out. Sums leave the adder in stream order, so the last one taken
-      // is the youngest older contribution.
-      now_wait[slot] = ent_wait[slot];
-      if (ent_follow[slot]) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (add_valid[LAST][lane] && (add_addr[LAST][lane] == ent_addr[slot])) begin
-            now_old[slot][add_half[LAST][lane]] = add_sum[lane];
-            now_wait[slot][add_half[LAST][lane]] = ent_wait[slot][add_half[LAST][lane]] - 3'd1;
-            now_old_ok[slot][add_half[LAST][lane]] = ent_wait[slot][add_half[LAST][lane]] == 3'd1;
-          end
-        end
-      end
-      // At LANES = 2 issue sees read data one cycle after it lands, which puts 13 cycles
-      // between a read and its write. At 12 a steady stream would read and write one bank
-      // in every cycle, while LANES = 1 and 3 are clear at 12.
-      issue_old[slot] = now_old[slot];
-      issue_old_ok[slot] = now_old_ok[slot];
       for (int bank = 0; bank < BANKS; bank++) begin
         if (ret_valid[RET_STAGES - 1][bank] && (ret_slot[RET_STAGES - 1][bank] == SLOT_W'(slot))) begin
           now_old[slot][0] = rdata_q[64 * bank +: 32];
           now_old[slot][1] = rdata_q[64 * bank + 32 +: 32];
           now_old_ok[slot] = 2'b11;
-          if (LANES != 2) begin
-            issue_old[slot] = now_old[slot];
-            issue_old_ok[slot] = 2'b11;
+        end
+      end
+      // A following word takes every sum for its address. Sums leave the adder in stream
+      // order, so the last one before issue is the youngest older contribution.
+      if (ent_follow[slot]) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (add_valid[3][lane] && (add_addr[3][lane] == ent_addr[slot])) begin
+            now_old[slot][add_half[3][lane]] = add_sum[lane];
+            now_old_ok[slot][add_half[3][lane]] = 1'b1;
           end
         end
       end
@@ -514,6 +482,7 @@ module txe_combine (
   always_comb begin
     logic in_order;
     logic [1:0] position;
+    logic blocked;
     logic needs_room;
     in_order = !flush;
     reserve = 1'b0;
@@ -522,11 +491,20 @@ module txe_combine (
       position = {1'b0, head_half} + 2'(lane);
       issue_slot[lane] = slot_step(head, int'(position[1]));
       issue_half[lane] = position[0];
+      blocked = 1'b0;
+      for (int stage = 0; stage < 3 && ent_follow[issue_slot[lane]]; stage++) begin
+        for (int other = 0; other < LANES; other++) begin
+          if (add_valid[stage][other] && (add_addr[stage][other] == ent_addr[issue_slot[lane]])
+              && (add_half[stage][other] == issue_half[lane])) begin
+            blocked = 1'b1;
+          end
+        end
+      end
       needs_room = ent_out[issue_slot[lane]] && ent_addr[issue_slot[lane]][0] && issue_half[lane];
       in_order = in_order && ent_valid[issue_slot[lane]]
         && now_prod_ok[issue_slot[lane]][issue_half[lane]]
-        && issue_old_ok[issue_slot[lane]][issue_half[lane]]
-        && (!needs_room || data_room);
+        && now_old_ok[issue_slot[lane]][issue_half[lane]]
+        && !blocked && (!needs_room || data_room);
       issue_take[lane] = in_order;
       if (in_order) begin
         issue_count = issue_count + 2'd1;
@@ -545,12 +523,12 @@ module txe_combine (
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      add_old[lane] <= issue_old[issue_slot[lane]][issue_half[lane]];
+      add_old[lane] <= now_old[issue_slot[lane]][issue_half[lane]];
       add_prod[lane] <= {now_prod[issue_slot[lane]][issue_half[lane]], 8'd0};
       add_addr[0][lane] <= ent_addr[issue_slot[lane]];
       add_half[0][lane] <= issue_half[lane];
       add_out[0][lane] <= ent_out[issue_slot[lane]];
-      for (int stage = 1; stage <= LAST; stage++) begin
+      for (int stage = 1; stage < 4; stage++) begin
         add_addr[stage][lane] <= add_addr[stage - 1][lane];
         add_half[stage][lane] <= add_half[stage - 1][lane];
         add_out[stage][lane] <= add_out[stage - 1][lane];
@@ -561,12 +539,12 @@ module txe_combine (
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (!rst_n || flush) begin
-        for (int stage = 0; stage <= LAST; stage++) begin
+        for (int stage = 0; stage < 4; stage++) begin
           add_valid[stage][lane] <= 1'b0;
         end
       end else begin
         add_valid[0][lane] <= issue_take[lane];
-        for (int stage = 1; stage <= LAST; stage++) begin
+        for (int stage = 1; stage < 4; stage++) begin
           add_valid[stage][lane] <= add_valid[stage - 1][lane];
         end
       end
@@ -588,13 +566,11 @@ module txe_combine (
     for (int slot = 0; slot < DEPTH; slot++) begin
       ent_prod[slot] <= now_prod[slot];
       ent_old[slot] <= now_old[slot];
-      ent_wait[slot] <= now_wait[slot];
       for (int word = 0; word < 2; word++) begin
         if (feed_go && word_valid[word] && (slot_step(tail, word) == SLOT_W'(slot))) begin
           ent_addr[slot] <= word_addr[word];
           ent_out[slot] <= word_out[word];
           ent_follow[slot] <= word_read[word] && word_busy[word];
-          ent_wait[slot] <= word_wait[word];
           if (!word_read[word]) begin
             ent_old[slot][0] <= FP32_NEG_ZERO;
             ent_old[slot][1] <= FP32_NEG_ZERO;
@@ -627,8 +603,7 @@ module txe_combine (
             if (!word_read[word]) begin
               ent_old_ok[slot] <= 2'b11;
             end else if (word_busy[word]) begin
-              ent_old_ok[slot][0] <= word_wait[word][0] == 3'd0;
-              ent_old_ok[slot][1] <= word_wait[word][1] == 3'd0;
+              ent_old_ok[slot] <= word_fwd_ok[word];
             end else begin
               ent_old_ok[slot] <= 2'b00;
             end
@@ -743,7 +718,7 @@ module txe_combine (
     end else begin
       evt_elem <= 2'd0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (add_valid[LAST][lane] && !flush) begin
+        if (add_valid[3][lane] && !flush) begin
           evt_elem <= 2'(lane + 1);
         end
       end

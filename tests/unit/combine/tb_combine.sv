@@ -503,12 +503,7 @@ module tb_combine;
       end
       wait_idle();
       rate = measured_rate();
-      // Dependent elements issue 7 cycles apart. At LANES = 3 the feed also stalls when a
-      // following word meets a bank write, which costs up to 10% on these windows.
-      want = (8.0 * real'(length) / 7.0 < real'(LANES)) ? 8.0 * real'(length) / 7.0 : real'(LANES);
-      if ((LANES == 3) && (length >= 2)) begin
-        want = 0.9 * want;
-      end
+      want = (2 * length < LANES) ? real'(2 * length) : real'(LANES);
       $display("same window, length %0d: %.3f elements per cycle", length, rate);
       if (rate < 0.95 * want) begin
         fail($sformatf("same-window rate %.3f for length %0d, expected about %.2f", rate, length, want));
