@@ -395,7 +395,7 @@ Addresses are byte addresses of 32-bit registers. A read of an unmapped address 
      - RING
      - RW
      - 12
-     - [3:0] log2 of the slot ring size. A written value above 12 is stored as 12.
+     - [3:0] log2 of the slot ring size. A write whose whole 32-bit value is above 12 stores 12.
    * - 12'h008
      - INIT
      - RW
@@ -462,7 +462,7 @@ While the logic behind a port is in reset, flushing or initializing, that port d
 Port reset alone
 ~~~~~~~~~~~~~~~~
 
-``port_rst_n{i}`` clears port *i*'s link-layer side and starts a flush of its core side. The other ports carry on. During the flush:
+``port_rst_n{i}`` clears port *i*'s link-layer side and starts a flush of its core side. The other ports carry on. ``p{i}_disp_ready`` and ``p{i}_ret_ready`` fall within 3 ``port_clk{i}`` cycles of the assertion. The flush starts within 5 ``port_clk{i}`` cycles plus 24 ``core_clk`` cycles of it, and until then the core side runs on. When the flush starts, up to two dispatch flits already in the output stage of ``x{i}_disp``, and one flit already on ``x{i}_ret``, still leave with their real contents. During the flush:
 
 - Flits waiting in the port's FIFOs and staging are dropped, and their messages make no request.
 - A message whose header and some data flits have been accepted by the crossbar is completed with zero data flits, so that the crossbar sees its full length. Its flag leaves with the error bit set after the done pulse of its last data flit.

@@ -1,0 +1,59 @@
+Runs
+====
+
+Each row is one run of the flow. Timing is at SS (0.63 V, 100 C) with placement parasitics and ideal clocks unless the stage says otherwise. Hold is the worst hold slack at the same corner. Overflow and DRC count are empty before global and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - core_clk WNS (ps)
+     - core_clk TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - P1
+     - f51c5b4
+     - txe_port, LANES 2
+     - detailed placement
+     - -55.7
+     - -24.2
+     -
+     -
+     -
+     - 47,840
+     - 6,728.5
+   * - P2
+     - 93b56b9 with the first combine, LANES 1
+     - txe_port
+     - detailed placement
+     - -88.5
+     - -11.4
+     - 30.0
+     -
+     -
+     - 37,539
+     - 5,434.7
+   * - P3
+     - 93b56b9, LANES 1
+     - txe_port
+     - detailed placement
+     - -87.0
+     - -12.8
+     - 29.8
+     -
+     -
+     - 39,280
+     - 5,754.6
+
+Records of the runs that decided something are in this folder, one file a decision.
+
+.. toctree::
+   :maxdepth: 1
+
+   lanes
