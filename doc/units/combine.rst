@@ -1,7 +1,7 @@
 Combine unit
 ============
 
-``txe_combine`` (instance ``u_combine`` in ``txe_port``) takes return messages from the return FIFO, multiplies every BF16 element by the message weight and accumulates the product in FP32 in the port's four accumulator banks. A last or only message also sends its sums to the crossbar. The unit applies LANES elements per ``core_clk`` cycle (``txe_pkg::LANES``, 2 in this build, and 1 or 3 also work).
+``txe_combine`` (instance ``u_combine`` in ``txe_port``) takes return messages from the return FIFO, multiplies every BF16 element by the message weight and accumulates the product in FP32 in the port's four accumulator banks. A last or only message also sends its sums to the crossbar. The unit applies LANES elements per ``core_clk`` cycle (``txe_pkg::LANES``, 1 in this build, and 2 or 3 also work).
 
 It is built from ``txe_combine.sv`` (framing, word buffer, bank scheduler), ``txe_bf16_mul.sv``, ``txe_fp32_add.sv`` and ``txe_comb_out.sv`` (output queues and flush completion).
 
@@ -115,6 +115,8 @@ A word holds its slot from the end of *F* to the end of its issue cycle *F* + 5,
 
 Output queues
 ~~~~~~~~~~~~~
+
+``x_ret_ready`` arrives late in the cycle, so the output stage computes the next value of each of its registers twice, once for a free output slot and once for a held one, and ``out_ready`` picks one of the two at the flop. The queue counts, the read pointers, the message framing and the output register therefore see the ready input only through that last mux. ``out_valid`` comes from its own flop, apart from the one that the slot logic reads. Both carry ``(* keep *)`` so that synthesis does not merge them. ``acc_addr`` and ``acc_wdata`` are stored inverted and driven straight from the flops' QN outputs, because ASAP7 flops have no Q output and the accumulator ports leave about 195 ps inside the partition.
 
 A data-queue slot is reserved when the element that completes an output flit issues, and it is released when that flit moves into the output register, about six cycles later. At LANES/4 flits a cycle the data queue needs (3 LANES + 1)/2 flits (2, 3 and 5). The header queue holds LANES + 1 headers, which keeps a stream of one-flit only messages at full rate.
 

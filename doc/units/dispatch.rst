@@ -49,12 +49,25 @@ The partition ports are listed in the Partition interface. The modules are these
      - ``core_clk``
      - small first-word-fall-through queue. As ``u_ret_buffer`` it holds two return flits between the return FIFO and the combine unit.
 
-The control inputs ``ctl_disp_enable``, ``ctl_comb_enable`` and ``ctl_run`` are registered once in ``txe_port``, and so are the combine events and ``evt_flush``. Every other registered partition port has its flop in the module that uses it. On the south edge, ``p_disp_valid`` and ``p_ret_valid`` only enable the input registers, ``x_ret_ready`` is used inside the combine unit, and ``x_disp_ready`` drives only the load enables of the output and skid registers. The scan inputs drive nothing and ``scan_out`` is tied low until the chains are stitched.
+The control inputs ``ctl_disp_enable``, ``ctl_comb_enable`` and ``ctl_run`` are registered once in ``txe_port``, and so are the combine events and ``evt_flush``. Every other registered partition port has its flop in the module that uses it. The scan inputs drive nothing and ``scan_out`` is tied low until the chains are stitched.
+
+Boundary registers
+~~~~~~~~~~~~~~~~~~
+
+The top keeps 75% of the period for a path that crosses the partition boundary, so only about 195 ps are left inside for the slot, flag, accumulator, control and event ports, and about 340 ps for the crossbar ports. We therefore hold every port to a few rules:
+
+- An input on one of the inner ports goes straight into one flop. The grant fields (``slot_gnt_index``, ``slot_gnt_seq``, ``slot_gnt_tag``) load every cycle and are read only while the registered ``slot_gnt_valid`` is high, so ``slot_gnt_valid`` drives a single flop.
+- ``p_disp_valid`` and ``p_ret_valid`` drive only the valid bit of the input register and the ready decision, because the data half of the input register loads every cycle.
+- A ready input only picks between values that are already computed. ``x_disp_ready`` selects between the output and skid registers of ``u_out``, and ``x_ret_ready`` selects the next state of the combine output stage (see the combine unit).
+- Every output port is driven by a flop that drives nothing else inside the partition. Where the logic also reads the value, the port gets its own copy (``x_disp_valid``, ``x_ret_valid``, ``p_disp_ready``, ``p_ret_ready``). Both flops carry ``(* keep *)``, because Yosys merges two flops with the same input. A port value that holds between transfers (``slot_req_key``, ``flag_done_tag``, ``flag_done_error``) is held in an internal flop, and the port copy loads the next value every cycle, so the port flop has no hold mux on its output either.
+- ASAP7 flops only have a QN output. The data ports of the inner group (``slot_req_key``, ``flag_done_tag``, ``flag_done_error``, ``acc_addr``, ``acc_wdata``) are stored inverted, so they are driven straight from QN with no inverter. The valid, enable and event ports keep their polarity, so that a simulation that starts every flop at zero sees no transfer before the reset.
+
+None of this changes a value or a cycle at the ports.
 
 Port side
 ---------
 
-A flit is accepted when ``p_disp_valid`` and the registered ``p_disp_ready`` are both high. It is captured in the input register at that edge and written into the FIFO at the next edge, with no condition other than the framing. Ready is computed one flit ahead, so no skid buffer is needed. With *L* the FIFO level seen by the write side (write pointer less the synchronized read pointer), ready for the next cycle is
+A flit is accepted when ``p_disp_valid`` and the registered ``p_disp_ready`` are both high. It is captured in the input register at that edge (the data half of that register loads every edge, and only the valid bit depends on the acceptance) and written into the FIFO at the next edge, with no condition other than the framing. Ready is computed one flit ahead, so no skid buffer is needed. With *L* the FIFO level seen by the write side (write pointer less the synchronized read pointer), ready for the next cycle is
 
    ready = open and run and (*L* + input register full + flit accepted now < 8)
 
@@ -169,7 +182,7 @@ Each row ends at a register. The slot allocator rows are the top's pipeline, and
 
 The grant is taken straight from the input register when the grant queue is empty, so the header reaches ``x_disp`` in the cycle after its grant. The bench measures at most 9.10 core cycles from the accepting port edge to the register that drives ``x_disp_valid``, over 40 headers at different clock phases. In simulation the synchronizer never loses an edge to its setup window, and with that edge the worst case is 10.13 cycles, as derived in the Design specification, section Latency. Both are within the limit of 14.
 
-Data flits follow their header one per core cycle when they are in staging. The output register drives ``x_disp`` and a skid register behind it takes the next flit when the output is stalled. A flit is pushed into the output stage only when the skid register is empty, so the push does not depend on ``x_disp_ready`` and the ready input only steers the last register muxes. Since staging is in order and a header waits for nothing but its grant and a tracking entry, no flit of another message can come between a header and its data.
+Data flits follow their header one per core cycle when they are in staging. The output register drives ``x_disp`` and a skid register behind it takes the next flit when the output is stalled. A flit is pushed into the output stage only when the skid register is empty, so the push does not depend on ``x_disp_ready`` and the ready input only steers the last register muxes. An empty skid register follows the next flit every cycle. The push reads its own copy of the skid-valid flop (``skid_full``), because ``skid_valid`` also selects the 258 register muxes and so has a slow edge. Since staging is in order and a header waits for nothing but its grant and a tracking entry, no flit of another message can come between a header and its data.
 
 Requests and grants
 ~~~~~~~~~~~~~~~~~~~
@@ -278,7 +291,32 @@ We checked the partition with a quick synthesis run: Yosys (``read_slang``, ABC 
      - 3,528
      - -391
 
-``x_disp_ready`` to the output register has 81 ps of slack, and the output register to ``x_disp`` has 259 ps. The thinnest path of this unit starts at the skid-valid flop, which also selects the 129 output register muxes and so has a slow output, and runs through the output-stage decision, the staging room check and the FIFO read into the key queue write enable. Wires and the scan mux will take those 2 ps and more. The fixes are a separate low-fanout copy of the skid-valid flop (the resizer can clone it) or a key queue write that does not wait for the FIFO read. A staging buffer that refuses a flit whenever it is full, even in a cycle in which it sends one, cuts the path too, but we measured that it drops the 8-flit dispatch rate to 0.90 flits per port clock, so it is not used. The worst path of the partition is inside the FP32 adder of the combine unit.
+``x_disp_ready`` to the output register has 81 ps of slack, and the output register to ``x_disp`` has 259 ps. The thinnest path of this unit starts at the skid-valid flop, which also selects the 129 output register muxes and so has a slow output, and runs through the output-stage decision, the staging room check and the FIFO read into the key queue write enable. Wires and the scan mux will take those 2 ps and more. The push decision now reads a separate low-fanout copy of the skid-valid flop for that reason. A staging buffer that refuses a flit whenever it is full, even in a cycle in which it sends one, cuts the path too, but we measured that it drops the 8-flit dispatch rate to 0.90 flits per port clock, so it is not used. The worst path of the partition is inside the FP32 adder of the combine unit.
+
+Placed boundary timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition flow through detailed placement (SS, ideal clock, placement parasitics, LANES = 1, core 106.7 x 86.9 um) gives the figures below for the boundary rules above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Worst slack (ps)
+   * - ``x_ret_ready`` to the combine output stage
+     - -13
+   * - ``x_disp_ready`` to the output and skid registers
+     - above 20
+   * - ``slot_gnt_valid`` to its input flop
+     - above 20
+   * - ``acc_we``, ``slot_req_key``, ``slot_req_valid`` port flops to their pins
+     - -40
+   * - ``flag_done_tag``, ``flag_done_error``, ``acc_wdata``, ``acc_addr`` to their pins
+     - -28 to -24
+   * - worst internal path (FP32 adder alignment, ``al_sticky``)
+     - -47
+
+The remaining output paths are one flop, the wire to the pin and the port buffer. The flop is an SDFHx1, which the flow may not resize, and it is placed near the logic that feeds it, so about 15 fF of wire and scan link sit on its QN output (140 ps). These paths close only once the flow places the port flops at their pins or lets them be sized.
 
 Verification
 ------------

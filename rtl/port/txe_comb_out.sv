@@ -43,19 +43,37 @@ module txe_comb_out (
   logic       aborting;
   logic       abort_tail;
 
-  logic load_slot;
-  logic abort_now;
-  logic load_abort;
-  logic load_hdr;
-  logic load_data;
-  logic abort_done;
+  // out_ready is an input port with most of the cycle spent outside, so every
+  // register below gets its next value for both outcomes of the output slot,
+  // and out_ready only picks one of the two at the flop.
+  logic         load_slot;
+  logic         abort_now;
+  logic         want_hdr;
+  logic         want_data;
+  logic         want_any;
+  logic         abort_last;
+  logic         load_any;
+  logic [127:0] next_flit;
 
-  assign load_slot = !out_valid || out_ready;
+  logic [HDR_COUNT_W-1:0]  hdr_count_keep;
+  logic [HDR_COUNT_W-1:0]  hdr_count_take;
+  logic [DATA_COUNT_W-1:0] data_count_keep;
+  logic [DATA_COUNT_W-1:0] data_count_take;
+  logic [DATA_COUNT_W-1:0] reserved_keep;
+  logic [DATA_COUNT_W-1:0] reserved_take;
+  logic [4:0]              flits_next;
+  logic                    sending_next;
+  logic                    valid_next;
+  logic                    slot_valid;
+
   assign abort_now = aborting || (flush && sending);
-  assign load_abort = load_slot && abort_now;
-  assign load_hdr = load_slot && !abort_now && !flush && !sending && (hdr_count != '0);
-  assign load_data = load_slot && !abort_now && !flush && sending && (data_count != '0);
-  assign abort_done = load_abort && (flits_left == 5'd1);
+  assign want_hdr = !abort_now && !flush && !sending && (hdr_count != '0);
+  assign want_data = !abort_now && !flush && sending && (data_count != '0);
+  assign want_any = abort_now || want_hdr || want_data;
+  assign abort_last = abort_now && (flits_left == 5'd1);
+
+  assign load_slot = !slot_valid || out_ready;
+  assign load_any = load_slot && want_any;
 
   assign hdr_room = hdr_count < HDR_COUNT_W'(HDR_DEPTH);
   assign data_room = reserved < DATA_COUNT_W'(DATA_DEPTH);
@@ -71,6 +89,13 @@ module txe_comb_out (
   end
 
   // Queue pointers and credits
+  assign hdr_count_keep = hdr_count + HDR_COUNT_W'(hdr_push);
+  assign hdr_count_take = hdr_count_keep - HDR_COUNT_W'(want_hdr);
+  assign data_count_keep = data_count + DATA_COUNT_W'(data_push);
+  assign data_count_take = data_count_keep - DATA_COUNT_W'(want_data);
+  assign reserved_keep = reserved + DATA_COUNT_W'(reserve);
+  assign reserved_take = reserved_keep - DATA_COUNT_W'(want_data);
+
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       hdr_wr <= '0;
@@ -84,51 +109,71 @@ module txe_comb_out (
       if (hdr_push) begin
         hdr_wr <= (hdr_wr == HDR_PTR_W'(HDR_DEPTH - 1)) ? '0 : hdr_wr + 1'b1;
       end
-      if (load_hdr) begin
+      if (load_slot && want_hdr) begin
         hdr_rd <= (hdr_rd == HDR_PTR_W'(HDR_DEPTH - 1)) ? '0 : hdr_rd + 1'b1;
       end
-      hdr_count <= hdr_count + HDR_COUNT_W'(hdr_push) - HDR_COUNT_W'(load_hdr);
+      hdr_count <= load_slot ? hdr_count_take : hdr_count_keep;
       if (data_push) begin
         data_wr <= (data_wr == DATA_PTR_W'(DATA_DEPTH - 1)) ? '0 : data_wr + 1'b1;
       end
-      if (load_data) begin
+      if (load_slot && want_data) begin
         data_rd <= (data_rd == DATA_PTR_W'(DATA_DEPTH - 1)) ? '0 : data_rd + 1'b1;
       end
-      data_count <= data_count + DATA_COUNT_W'(data_push) - DATA_COUNT_W'(load_data);
-      reserved <= reserved + DATA_COUNT_W'(reserve) - DATA_COUNT_W'(load_data);
+      data_count <= load_slot ? data_count_take : data_count_keep;
+      reserved <= load_slot ? reserved_take : reserved_keep;
     end
   end
 
   // Output register
+  // The port has its own valid flop, apart from the one that the slot logic
+  // reads. Both carry keep because synthesis would otherwise merge them.
+  assign valid_next = load_slot ? want_any : slot_valid;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= 1'b0;
+    end else begin
+      slot_valid <= valid_next;
+    end
+  end
+
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-    end else if (load_slot) begin
-      out_valid <= load_abort || load_hdr || load_data;
+    end else begin
+      out_valid <= valid_next;
+    end
+  end
+
+  always_comb begin
+    if (abort_now) begin
+      next_flit = {4{txe_pkg::FP32_QNAN}};
+    end else if (want_hdr) begin
+      next_flit = hdr_mem[hdr_rd];
+    end else begin
+      next_flit = data_mem[data_rd];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_abort) begin
-      out_data <= {4{txe_pkg::FP32_QNAN}};
-    end else if (load_hdr) begin
-      out_data <= hdr_mem[hdr_rd];
-    end else if (load_data) begin
-      out_data <= data_mem[data_rd];
+    if (load_any) begin
+      out_data <= next_flit;
     end
   end
 
   // Message framing on the output
+  assign flits_next = want_hdr ? {hdr_mem[hdr_rd][3:0], 1'b0} : flits_left - 5'd1;
+  assign sending_next = want_hdr || (flits_left != 5'd1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sending <= 1'b0;
       flits_left <= 5'd0;
-    end else if (load_hdr) begin
-      sending <= 1'b1;
-      flits_left <= {hdr_mem[hdr_rd][3:0], 1'b0};
-    end else if (load_data || load_abort) begin
-      sending <= flits_left != 5'd1;
-      flits_left <= flits_left - 5'd1;
+    end else if (load_any) begin
+      sending <= sending_next;
+      flits_left <= flits_next;
     end
   end
 
@@ -140,14 +185,14 @@ module txe_comb_out (
       abort_pulse <= 1'b0;
       busy <= 1'b0;
     end else begin
-      aborting <= abort_now && !abort_done;
-      if (abort_done) begin
+      aborting <= abort_now && !(load_slot && abort_last);
+      if (load_slot && abort_last) begin
         abort_tail <= 1'b1;
       end else if (out_ready) begin
         abort_tail <= 1'b0;
       end
       abort_pulse <= flush && sending && !aborting;
-      busy <= (abort_now && !abort_done) || abort_done || (abort_tail && !out_ready);
+      busy <= abort_now || (abort_tail && !out_ready);
     end
   end
 

@@ -668,6 +668,13 @@ module txe_combine (
 
   logic [3:0] bank_read;
 
+  // The address and data flops store the complement and drive acc_addr and
+  // acc_wdata from QN, because ASAP7 flops only have QN and these ports leave
+  // little time. The enables keep their polarity so that a bench that starts
+  // its flops at zero sees no access before the reset.
+  logic [31:0]  acc_addr_n;
+  logic [255:0] acc_wdata_n;
+
   assign bank_read = feed_go ? read_mask : 4'd0;
 
   always_ff @(posedge clk) begin
@@ -682,11 +689,13 @@ module txe_combine (
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      acc_addr[8 * bank +: 8] <= write_mask[bank] ? write_row[bank] : read_row[bank];
-      acc_wdata[64 * bank +: 64] <= write_word[bank];
+      acc_addr_n[8 * bank +: 8] <= ~(write_mask[bank] ? write_row[bank] : read_row[bank]);
+      acc_wdata_n[64 * bank +: 64] <= ~write_word[bank];
     end
   end
 
+  assign acc_addr = ~acc_addr_n;
+  assign acc_wdata = ~acc_wdata_n;
 
   // Output and events
 

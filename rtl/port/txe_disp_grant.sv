@@ -39,10 +39,10 @@ module txe_disp_grant (
     end
   end
 
+  // The grant fields load every cycle so that slot_gnt_valid, which arrives
+  // late, drives a single flop. They are only read while input_valid is high.
   always_ff @(posedge clk) begin
-    if (gnt_valid) begin
-      input_grant <= {gnt_index, gnt_seq, gnt_tag};
-    end
+    input_grant <= {gnt_index, gnt_seq, gnt_tag};
   end
 
   assign credit_return = input_valid;

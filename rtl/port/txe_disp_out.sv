@@ -54,6 +54,7 @@ module txe_disp_out (
   logic              out_is_header;
   logic [FLIT_W-1:0] out_data;
   logic              skid_valid;
+  logic              skid_full;
   logic              skid_is_header;
   logic [FLIT_W-1:0] skid_data;
   logic              transfer;
@@ -63,7 +64,7 @@ module txe_disp_out (
   assign header_ok = !flush && stage_valid && stage_is_header && grant_avail && !track_full;
   assign data_ok = !flush && stage_valid && !stage_is_header;
   assign fill_ok = flush && (remaining != '0);
-  assign push = (header_ok || data_ok || fill_ok) && !skid_valid;
+  assign push = (header_ok || data_ok || fill_ok) && !skid_full;
 
   assign stage_take = push && !flush;
   assign grant_take = push && header_ok;
@@ -98,15 +99,48 @@ module txe_disp_out (
   assign transfer = out_valid && x_disp_ready;
   assign load_out = !out_valid || transfer;
 
+  // x_disp_valid has its own flop apart from out_valid, which the stage
+  // logic reads. Both carry keep because synthesis would otherwise merge them.
+  logic              valid_next;
+  logic              valid_port;
+
+  assign valid_next = load_out ? (skid_valid || push) : out_valid;
+
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (load_out) begin
-      out_valid <= skid_valid || push;
+    end else begin
+      out_valid <= valid_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_port <= 1'b0;
+    end else begin
+      valid_port <= valid_next;
+    end
+  end
+
+  // skid_full is a copy of skid_valid for the push decision only, because
+  // skid_valid also selects the 258 register muxes and so has a slow edge.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       skid_valid <= 1'b0;
     end else begin
-      skid_valid <= skid_valid || push;
+      skid_valid <= !load_out && (skid_valid || push);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_full <= 1'b0;
+    end else begin
+      skid_full <= !load_out && (skid_valid || push);
     end
   end
 
@@ -117,28 +151,40 @@ module txe_disp_out (
     end
   end
 
+  // An empty skid register follows the next flit every cycle, so its load
+  // does not wait for x_disp_ready.
   always_ff @(posedge clk) begin
-    if (!load_out && push) begin
+    if (!skid_valid) begin
       skid_is_header <= new_is_header;
       skid_data <= new_data;
     end
   end
 
-  assign x_disp_valid = out_valid;
+  assign x_disp_valid = valid_port;
   assign x_disp_data = out_data;
 
   // events
+  // The event flops store the complement and drive the ports from QN,
+  // because ASAP7 flops only have QN.
+  logic msg_port_n;
+  logic flit_port_n;
+  logic stall_port_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      evt_msg <= 1'b0;
-      evt_flit <= 1'b0;
-      evt_stall <= 1'b0;
+      msg_port_n <= 1'b1;
+      flit_port_n <= 1'b1;
+      stall_port_n <= 1'b1;
     end else begin
-      evt_msg <= transfer && out_is_header;
-      evt_flit <= transfer && !out_is_header;
-      evt_stall <= out_valid && !x_disp_ready;
+      msg_port_n <= !(transfer && out_is_header);
+      flit_port_n <= !(transfer && !out_is_header);
+      stall_port_n <= !(out_valid && !x_disp_ready);
     end
   end
+
+  assign evt_msg = !msg_port_n;
+  assign evt_flit = !flit_port_n;
+  assign evt_stall = !stall_port_n;
 
   assign idle = !out_valid && !skid_valid && (remaining == '0);
 

@@ -103,21 +103,38 @@ module txe_disp_stage (
     .count      ()
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      req_valid <= 1'b0;
-    end else begin
-      req_valid <= issue;
-    end
-  end
+  // request port flops
+  // The port flops store the complement and drive the ports from QN, because
+  // ASAP7 flops only have QN. The key holds in key_held, so the port copy
+  // loads every cycle and has no hold mux on its output.
+  logic [KEY_W-1:0] key_held;
+  logic [KEY_W-1:0] key_next;
+  logic             valid_port_n;
+  (* keep *) logic [KEY_W-1:0] key_port_n;
+
+  assign key_next = issue ? (key_valid ? key_head : new_key) : key_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_key <= '0;
-    end else if (issue) begin
-      req_key <= key_valid ? key_head : new_key;
+      key_held <= '0;
+    end else begin
+      key_held <= key_next;
     end
   end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_port_n <= 1'b1;
+      key_port_n <= '1;
+    end else begin
+      valid_port_n <= !issue;
+      key_port_n <= ~key_next;
+    end
+  end
+
+  assign req_valid = !valid_port_n;
+  assign req_key = ~key_port_n;
 
   // credits
   always_ff @(posedge clk) begin

@@ -105,27 +105,57 @@ module txe_disp_track #(
   end
 
   // reports
+  // ASAP7 flops only have QN, so each port flop stores the complement and
+  // drives its port from QN with no inverter. The tag and error bits hold
+  // between reports in their own flops, and the port copies load every cycle,
+  // so that the hold mux does not load the port flops either.
+  logic [TAG_W-1:0] tag_held;
+  logic             error_held;
+  logic [TAG_W-1:0] tag_next;
+  logic             error_next;
+  logic             valid_port_n;
+  (* keep *) logic [TAG_W-1:0] tag_port_n;
+  (* keep *) logic             error_port_n;
+
   assign drain_take = drain_valid && !complete;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flag_done_valid <= 1'b0;
-    end else begin
-      flag_done_valid <= complete || drain_valid;
+  always_comb begin
+    tag_next = tag_held;
+    error_next = error_held;
+    if (complete) begin
+      tag_next = entry_tag[rd_addr];
+      error_next = entry_cut[rd_addr];
+    end else if (drain_valid) begin
+      tag_next = drain_tag;
+      error_next = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flag_done_tag <= '0;
-      flag_done_error <= 1'b0;
-    end else if (complete) begin
-      flag_done_tag <= entry_tag[rd_addr];
-      flag_done_error <= entry_cut[rd_addr];
-    end else if (drain_valid) begin
-      flag_done_tag <= drain_tag;
-      flag_done_error <= 1'b1;
+      tag_held <= '0;
+      error_held <= 1'b0;
+    end else begin
+      tag_held <= tag_next;
+      error_held <= error_next;
     end
   end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_port_n <= 1'b1;
+      tag_port_n <= '1;
+      error_port_n <= 1'b1;
+    end else begin
+      valid_port_n <= !(complete || drain_valid);
+      tag_port_n <= ~tag_next;
+      error_port_n <= !error_next;
+    end
+  end
+
+  assign flag_done_valid = !valid_port_n;
+  assign flag_done_tag = ~tag_port_n;
+  assign flag_done_error = !error_port_n;
 
 endmodule

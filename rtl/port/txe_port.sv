@@ -380,19 +380,31 @@ module txe_port (
   );
 
   // event outputs
+  // These flops store the complement and drive the ports from QN, because
+  // ASAP7 flops only have QN.
+  logic       flush_port_n;
+  logic [1:0] elem_port_n;
+  logic       range_port_n;
+  logic       abort_port_n;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      evt_flush <= 1'b0;
-      evt_elem <= '0;
-      evt_range <= 1'b0;
-      evt_abort <= 1'b0;
+      flush_port_n <= 1'b1;
+      elem_port_n <= '1;
+      range_port_n <= 1'b1;
+      abort_port_n <= 1'b1;
     end else begin
-      evt_flush <= flush_start;
-      evt_elem <= comb_evt_elem;
-      evt_range <= comb_evt_range;
-      evt_abort <= comb_evt_abort;
+      flush_port_n <= !flush_start;
+      elem_port_n <= ~comb_evt_elem;
+      range_port_n <= !comb_evt_range;
+      abort_port_n <= !comb_evt_abort;
     end
   end
+
+  assign evt_flush = !flush_port_n;
+  assign evt_elem = ~elem_port_n;
+  assign evt_range = !range_port_n;
+  assign evt_abort = !abort_port_n;
 
   // Scan chains are stitched in the layout, so the scan inputs drive nothing
   // here and the outputs are tied low.

@@ -42,7 +42,7 @@ module txe_port_frame #(
   logic [LEN_W-1:0] length;
 
   // input register
-  assign accept = link_valid && link_ready;
+  assign accept = link_valid && ready_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -52,10 +52,10 @@ module txe_port_frame #(
     end
   end
 
+  // The data register loads every cycle, so link_valid drives a single flop.
+  // Its contents are only used while capture_valid is high.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      capture_data <= link_data;
-    end
+    capture_data <= link_data;
   end
 
   // Ready looks two flits ahead, the one in the input register and the one
@@ -63,6 +63,20 @@ module txe_port_frame #(
   assign committed = SUM_W'(fifo_level) + SUM_W'(capture_valid) + SUM_W'(accept);
   assign room = (committed < SUM_W'(DEPTH));
 
+  // link_ready has its own flop apart from the one that accept reads. Both
+  // carry keep because synthesis would otherwise merge them.
+  logic ready_held;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_held <= 1'b0;
+    end else begin
+      ready_held <= open && run && room;
+    end
+  end
+
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_ready <= 1'b0;
