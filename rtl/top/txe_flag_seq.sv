@@ -142,30 +142,54 @@ module txe_flag_seq
   assign arriving = {{(FLAG_W-FL_ERROR-1){1'b0}}, read_error, read_port, table_read_data[FL_KEY_HI:0]};
   assign pop = xf_valid && xf_ready;
 
-  logic [2:0]        queue_count_next;
+  // Every next value is formed both ways, with and without a pop, and
+  // xf_ready only selects between them at the flops, to keep the input
+  // budget of the flag bus.
+  logic [2:0]        count_hold;
+  logic [2:0]        count_pop;
+  logic [FLAG_W-1:0] data_hold [QUEUE_DEPTH];
+  logic [FLAG_W-1:0] data_shift [QUEUE_DEPTH];
 
-  assign queue_count_next = queue_count + 3'(read_pending) - 3'(pop);
+  assign count_hold = queue_count + 3'(read_pending);
+  assign count_pop = count_hold - 3'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= '0;
       xf_valid <= 1'b0;
+    end else if (pop) begin
+      queue_count <= count_pop;
+      xf_valid <= count_pop != 3'd0;
     end else begin
-      queue_count <= queue_count_next;
-      xf_valid <= queue_count_next != 3'd0;
+      queue_count <= count_hold;
+      xf_valid <= count_hold != 3'd0;
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      if (read_pending && 3'(slot) == queue_count) begin
+        data_hold[slot] = arriving;
+      end else begin
+        data_hold[slot] = queue_data[slot];
+      end
+
+      if (read_pending && 3'(slot) == queue_count - 3'd1) begin
+        data_shift[slot] = arriving;
+      end else if (slot < QUEUE_DEPTH - 1) begin
+        data_shift[slot] = queue_data[slot+1];
+      end else begin
+        data_shift[slot] = queue_data[slot];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
       if (pop) begin
-        if (read_pending && 3'(slot) == queue_count - 3'd1) begin
-          queue_data[slot] <= arriving;
-        end else if (slot < QUEUE_DEPTH - 1) begin
-          queue_data[slot] <= queue_data[slot+1];
-        end
-      end else if (read_pending && 3'(slot) == queue_count) begin
-        queue_data[slot] <= arriving;
+        queue_data[slot] <= data_shift[slot];
+      end else begin
+        queue_data[slot] <= data_hold[slot];
       end
     end
   end
@@ -174,11 +198,17 @@ module txe_flag_seq
   assign tag_release = pop;
 
   // outstanding count, granted and not yet on the flag bus
+  logic [TAG_W:0] outstanding_hold;
+  logic [TAG_W:0] outstanding_pop;
+
+  assign outstanding_hold = outstanding + (TAG_W+1)'(gnt_any);
+  assign outstanding_pop = outstanding_hold - (TAG_W+1)'(1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= '0;
     end else begin
-      outstanding <= outstanding + (TAG_W+1)'(gnt_any) - (TAG_W+1)'(pop);
+      outstanding <= pop ? outstanding_pop : outstanding_hold;
     end
   end
 

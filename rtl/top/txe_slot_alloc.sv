@@ -127,7 +127,14 @@ module txe_slot_alloc
   logic             tags_full;
   logic             claim;
 
+  logic [TAG_W:0]   tags_hold;
+  logic [TAG_W:0]   tags_freed;
+
   assign tags_full = tags_used[TAG_W];
+
+  // tag_release comes from xf_ready late in the cycle, so it only selects
+  assign tags_hold = tags_used + (TAG_W+1)'(claim);
+  assign tags_freed = tags_hold - (TAG_W+1)'(1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -135,7 +142,7 @@ module txe_slot_alloc
       tags_used <= '0;
     end else begin
       tag_next <= tag_next + TAG_W'(claim);
-      tags_used <= tags_used + (TAG_W+1)'(claim) - (TAG_W+1)'(tag_release);
+      tags_used <= tag_release ? tags_freed : tags_hold;
     end
   end
 
