@@ -21,6 +21,7 @@
     "rtl/top/txe_acc.sv",
     "rtl/top/txe_cfg_front.sv",
     "rtl/top/txe_flag_seq.sv",
+    "rtl/top/txe_flag_slice.sv",
     "rtl/top/txe_ram_sp256x64.sv",
     "rtl/top/txe_regs.sv",
     "rtl/top/txe_rf_128x64.sv",

@@ -438,6 +438,10 @@ module txe_top
   );
 
   // flag sequencer
+  logic              flag_valid;
+  logic              flag_ready;
+  logic [FLAG_W-1:0] flag_data;
+
   txe_flag_seq u_flag (
     .clk         (core_clk),
     .rst_n       (unit_rst_n),
@@ -450,11 +454,25 @@ module txe_top
     .done_valid  (flag_done_valid),
     .done_tag    (flag_done_tag),
     .done_error  (flag_done_error),
-    .xf_valid    (xf_valid),
-    .xf_ready    (xf_ready),
-    .xf_data     (xf_data),
+    .xf_valid    (flag_valid),
+    .xf_ready    (flag_ready),
+    .xf_data     (flag_data),
     .tag_release (tag_release),
     .outstanding (outstanding)
+  );
+
+  // flag bus slice at the pins
+  txe_flag_slice #(
+    .WIDTH (FLAG_W)
+  ) u_flag_slice (
+    .clk       (core_clk),
+    .rst_n     (unit_rst_n),
+    .in_valid  (flag_valid),
+    .in_ready  (flag_ready),
+    .in_data   (flag_data),
+    .out_valid (xf_valid),
+    .out_ready (xf_ready),
+    .out_data  (xf_data)
   );
 
   // register port

@@ -1,0 +1,331 @@
+Floorplan
+=========
+
+``txe_top`` is a long, low block. Its four port partitions (``u_port0`` to ``u_port3``) stand side by side along the south edge, where every port and crossbar bus lands, and each partition has its four accumulator banks in a row directly north of it. The slot and order tables sit at the centre of the north strip beside the slot allocator, the flag sequencer and the register port, whose pins are on the north edge. A strip of rows between the south die edge and the partitions holds the top's port buffers, so a top-level bus pin only has to be buffered on its way up to the partition pin straight above it.
+
+Both levels are built by the same flow: ORFS synthesis, then our own OpenROAD stages (floorplan, taps, power grid, scan swap, global placement, scan stitch, repair, detailed placement, report). The settings that the stages and the floorplan check share are in ``flow/floorplan/txe_port.tcl`` and ``flow/floorplan/txe_top.tcl``.
+
+Partition
+---------
+
+The partition is sized from its synthesized area. The first synthesis of ``txe_port`` with LANES = 2 gave 53,891 cells and 6,586 um2, with 8,429 flops, which is more than twice the planned 24,000 cells. The RTL has changed since, between 37,500 and 53,900 cells, and the synthesis that the current floorplan is sized for gave 38,292 cells and 4,845 um2 with 7,129 flops. Every DFFHQNx1 (0.2916 um2) becomes an SDFHx1 (0.3645 um2) in the scan swap, which adds 520 um2, so the core must hold 5,364 um2 of cells. At 58% that is a core of 9,249 um2. The outline must be derived again in the same way at RTL freeze, and the floorplan check fails when the placed utilization drifts more than 3 points below or 6 points above the target.
+
+The width is set by the top rather than by the partition. Four partitions and three 6 um channels make up the width of the top, and a 2:1 top at 53% wants partitions of about 106.5 um. We use 106.704 um because it is a whole number of placement sites (1,976 at 0.054 um) and of M5 tracks (2,223 at 0.048 um). With a pitch of 112.704 um (2,348 tracks) every partition origin, and so every partition pin, lands on the top's M5 tracks. The width also holds the 77 um of south pins and the 96.8 um of the bank row. The height then follows from the area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - core
+     - 106.704 x 86.94 um (9,277 um2)
+     - 322 rows of 0.27 um, 57.8% for 5,364 um2 of cells
+   * - die
+     - 106.704 x 88.02 um
+     - core plus 0.54 um (two rows) at the south and north edges
+   * - core margin, east and west
+     - 0
+     - the rails end on the die edge, next to the 6 um channels of the top
+
+The two-row margin at the south and north edges is there because the first and last rails would otherwise lie half outside the die, and pdngen then drops every via to them (PDN-0195), which leaves the bottom row's VSS rail open.
+
+South edge pin order
+--------------------
+
+The port shim's bus map is written once, as ``flow/pins/south_edge.csv``, by ``flow/pins/make_south_edge.py``. Both levels read that table, and ``make pins-check`` fails if the committed table differs from the generator's output. Each row gives the partition pin, the top pin (with ``{i}`` for the port number), the offset from the west edge of the partition, and the layer.
+
+Every bus pin is on M5, 0.024 um wide and 0.192 um long, three tracks (0.144 um) from its neighbour. Bits run from the least significant bit in the west to the most significant bit in the east. Groups are 12 tracks apart, and the four clock and reset pins stand 8 tracks apart in the middle. The dispatch path enters and leaves in the west half, the return path in the east half.
+
+.. list-table:: Partition south edge, offsets from the partition's west edge
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Offset (um)
+     - Top pins
+   * - ``p_disp_valid``, ``p_disp_ready``
+     - 2
+     - 14.844, 14.988
+     - ``p{i}_disp_valid``, ``p{i}_disp_ready``
+   * - ``p_disp_data[0]`` to ``[127]``
+     - 128
+     - 15.132 to 33.420
+     - ``p{i}_disp_data``
+   * - ``x_disp_valid``, ``x_disp_ready``, ``x_disp_done``
+     - 3
+     - 33.564 to 33.852
+     - ``x{i}_disp_*``
+   * - ``x_disp_data[0]`` to ``[127]``
+     - 128
+     - 33.996 to 52.284
+     - ``x{i}_disp_data``
+   * - ``port_clk``, ``port_rst_n``, ``core_clk``, ``core_rst_n``
+     - 4
+     - 52.860, 53.244, 53.628, 54.012
+     - ``port_clk{i}``, ``port_rst_n{i}``; the core pair is driven from inside the top
+   * - ``x_ret_valid``, ``x_ret_ready``
+     - 2
+     - 54.588, 54.732
+     - ``x{i}_ret_valid``, ``x{i}_ret_ready``
+   * - ``x_ret_data[0]`` to ``[127]``
+     - 128
+     - 54.876 to 73.164
+     - ``x{i}_ret_data``
+   * - ``p_ret_valid``, ``p_ret_ready``
+     - 2
+     - 73.308, 73.452
+     - ``p{i}_ret_valid``, ``p{i}_ret_ready``
+   * - ``p_ret_data[0]`` to ``[127]``
+     - 128
+     - 73.596 to 91.884
+     - ``p{i}_ret_data``
+
+A top pin of quarter *i* is at 112.704 *i* um plus the offset, so it lies exactly under its partition pin. For example ``p2_disp_data[5]`` is at 225.408 + 15.852 = 241.260 um.
+
+The flag bus and the core clock and reset enter under the centre channel, between ``u_port1`` and ``u_port2``. Their offsets in the table count from the channel's middle M5 track (222.396 um): ``xf_valid``, ``xf_ready`` and ``xf_data[0]`` to ``[31]`` from -5.136 um, then ``core_rst_n`` at -0.144 um and ``core_clk`` at 0.240 um, then ``xf_data[32]`` to ``[63]`` up to 5.232 um.
+
+North edge of the partition
+---------------------------
+
+The accumulator ports face the banks. Bank *k* of a partition uses ``acc_ce[k]``, ``acc_we[k]``, ``acc_addr[8k+7:8k]``, ``acc_wdata[64k+63:64k]`` and ``acc_rdata[64k+63:64k]``, 138 pins. The pins of banks 0 and 1 are grouped, in that order, between 13.30 and 40.03 um, under the channel of the first bank pair. Those of banks 2 and 3 are between 66.65 and 93.38 um. The slot, flag, control, event and scan ports take the middle of the north edge, from 41.04 to 65.64 um, which is the shortest way to the slot allocator and flag sequencer at the centre of the north strip. All of these pins are on M5, two tracks apart at least.
+
+Top level
+---------
+
+The top is sized from the partitions and macros that it holds and from its own cells. The top's first synthesis gave 14,180 standard cells (1,770 um2, 4,009 flops), against the planned 18,000, and after the scan swap, taps and repair they took 2,905 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - four partitions, 106.704 x 88.02 um
+     - 37,568
+   * - 16 fakeram_256x64, 16.72 x 42.00 um
+     - 11,236
+   * - fakeregfile_128x64 and fakeregfile_64x64
+     - 515
+   * - top standard cells, taps included
+     - 2,905
+   * - total
+     - 52,224
+   * - core at 53%
+     - 98,536
+
+The width is four partitions and three 6 um channels, 4 x 106.704 + 3 x 6.0 = 444.816 um, rounded up to whole sites (444.852 um). The core is then 221.67 um high (821 rows), and the die 222.75 um with the same two-row margins as the partition. That is 2.0:1 and 53.0%.
+
+From south to north the core holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - Contents
+   * - 0.54 to 5.40
+     - port-buffer strip, 18 rows under the partitions
+   * - 5.40 to 93.42
+     - partitions, 6.0 um channels between them
+   * - 93.42 to 98.40
+     - rows for the registers between partition and banks
+   * - 98.40 to 140.40
+     - bank row
+   * - 140.40 to 222.21
+     - north strip: tables, slot allocator, flag sequencer, register port
+
+Macro placement
+---------------
+
+``flow/scripts/floorplan_top.tcl`` finds every macro by its master and its instance name, computes its position from the data flow and fixes it with ``place_macro``. A partition is found as ``u_port<i>``, a bank as the ``fakeram_256x64`` whose name holds ``u_acc<i>`` and ``bank<k>``, and each table by its master. All macros are LOCKED, and every position is a multiple of 0.048 um, so M4 and M5 pins stay on the tracks.
+
+A fakeram has all of its pins on its west edge (M4). Each partition's banks form two mirrored pairs: banks 0 and 2 are mirrored (MY) so that their pins face east, banks 1 and 3 are R0, and each pair faces a 10 um channel where the top's bank register stages are placed. The pair channels are centred over the two halves of the partition.
+
+.. list-table:: Macros of quarter 0 (add 112.704 *i* um in x for quarter *i*)
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left (um)
+   * - ``u_port0``
+     - R0
+     - 0.000, 5.400
+   * - ``u_acc0`` bank 0
+     - MY
+     - 4.944, 98.400
+   * - ``u_acc0`` bank 1
+     - R0
+     - 31.680, 98.400
+   * - ``u_acc0`` bank 2
+     - MY
+     - 58.320, 98.400
+   * - ``u_acc0`` bank 3
+     - R0
+     - 85.008, 98.400
+   * - ``u_slot`` table (fakeregfile_128x64)
+     - MY
+     - 209.088, 164.160
+   * - ``u_flag`` table (fakeregfile_64x64)
+     - R0
+     - 227.424, 164.160
+
+The pair channels come to 10.016 and 9.968 um once every bank is on the track grid. The two tables face each other across a 9.976 um channel at the die centre.
+
+Keep-outs are the row halos of ``row_halo``: no row lies within 1.08 um east or west, or 0.54 um north or south, of a macro. The rows in the 6 um partition channels and the bank channels are short, and they get an end cap, which is a tap cell, at each end.
+
+Power grid
+----------
+
+The partition has M1 and M2 rails and straps up to M6, and its supply pins are its M6 straps. The top adds M7 to M9 over everything and joins the partitions' M6 pins from M7. M8 and M9 carry power only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Width (um)
+     - Pitch (um)
+     - Note
+   * - both
+     - M1, M2
+     - 0.018
+     - 0.54
+     - rails on every row edge
+   * - both
+     - M5
+     - 0.12
+     - 5.4
+     - VDD and VSS 0.072 um apart
+   * - both
+     - M6
+     - 0.288
+     - 5.4
+     - the partition's supply pins, 16 VDD and 17 VSS straps
+   * - top
+     - M5 over SRAMs
+     - 0.12
+     - 2.7
+     - macro grid, lands on the SRAMs' M4 pins
+   * - top
+     - M7
+     - 0.544
+     - 10.8
+     - crosses every partition M6 pin
+   * - top
+     - M8, M9
+     - 1.6
+     - 21.6
+     - the top's supply pins are on M9
+
+pdngen's default via arrays above M6 break the cut spacing rules, so the M6 to M7 and M7 to M8 connections use a cut pitch of 0.078 um and M8 to M9 one of 0.114 um. pdngen also makes pin shapes on M1, M2 and M6 where rails and straps meet the die edge. The partition's power stage removes them, so that the abstract has only the full M6 straps as supply pins. Each power stage runs ``check_power_grid`` on VDD and VSS and checks that every supply pin of every instance is on its net.
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Clocks
+     - Pins
+   * - txe_port
+     - M2 to M6
+     - M4 to M6
+     - M5 signal pins, M6 supply pins
+   * - txe_top
+     - M2 to M7 (over banks M5 to M7, over partitions M7)
+     - M4 to M7
+     - M5 signal pins, M9 supply pins
+
+Placement estimates clock wires on M5 (19 ohm/um), since the platform's average of 51 ohm/um would overstate the tree's delay.
+
+Scan
+----
+
+ASAP7's ``scan_replace`` does not work, so ``flow/scripts/scan_swap.tcl`` rebuilds every DFFHQNx1, x2 or x3 as the SDFHx1, x2 or x3 of the same Vt. Synthesis is kept from DFFHQx4 (it has no scan twin) by DONT_USE_CELLS on make's command line, since the platform overwrites the variable. Both cells have QN = !D in capture, so D, CLK and QN carry over, SE goes on ``scan_en`` and SI is left for the stitch. No other register type may remain.
+
+After global placement ``flow/scripts/scan_stitch.tcl`` sorts each clock's flops in a serpentine over bands of four rows and cuts the order into that clock's chains. The chains shift through QN, so every link inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chain
+     - Clock
+   * - txe_port
+     - 0, 1
+     - ``core_clk``
+   * - txe_port
+     - 2
+     - ``port_clk``
+   * - txe_top
+     - 12, 13, 14
+     - ``core_clk``
+   * - txe_top
+     - 15
+     - ``cfg_clk``
+
+A chain never ends on a synchronizer's first stage (a flop named ``stage1``). If the cut would end one there, the last other flop is moved to its end. A flop on a clock with no chain stops the flow.
+
+Flow and checks
+---------------
+
+``flow/flow.mk`` is included by the top Makefile. Its targets are ``port-synth``, ``port-floorplan`` (through the power grid), ``port-gpl`` (through the scan stitch, the part that CI runs), ``port-place``, ``port-abstract``, ``port-check``, and ``top-synth``, ``top-floorplan``, ``top-place`` and ``top-check``. Each stage reads the previous stage's database and writes its own ``.odb`` under ``build/port`` or ``build/top``. A stage's stamp holds a hash of its script, the shared settings, its SDC and the previous stamp, and is rewritten only when that hash changes, so a fresh checkout over an old ``build`` folder reruns nothing. Each run uses 8 threads.
+
+The top is synthesized and placed with the partition as a black box, from the LEF of ``write_abstract_lef`` and an SS Liberty of ``write_timing_model``. The abstract is written from the placed partition and a copy of the SDC without ``set_driving_cell``, because ``write_timing_model`` counts an input's driving cell into every arc. On the clock pin that cell, driving the unbuffered clock net of some 7,000 to 8,000 flops, put 3.4 to 4.5 ns of clock tree path into the first model and failed every partition path at the top by 3.4 ns. Until the partition has a clock tree, its clock nets also get no wire load in that session, so the model carries no insertion delay at all. Timing at the top therefore rests on a placement-stage abstract with an ideal partition clock and on the fakeram models' single view, and is an estimate.
+
+The flow stops with an error on any of these:
+
+- an STA warning while the SDC is read, such as a name that matches nothing (every stage that reads it),
+- a supply pin off its net, or ``check_power_grid`` failing (power, scan and repair stages),
+- a macro that is not fixed, off the manufacturing grid, outside the core or overlapping another (global and detailed placement),
+- an unconstrained endpoint, an unclocked register or a combinational loop, checked once the chains are stitched. The functional SDC false-paths ``scan_en`` on purpose, so the SE pins that trace back to it are counted apart.
+- ``check_placement`` failing after legalization.
+
+``scripts/check_floorplan.sh`` holds a placed database and the flow's settings to the floorplan and scan targets: utilization within 3 points below and 6 points above the target, routing layers against the sign-off limits, every south pin at its table position, the north pins in their ranges, partition and bank orientation and position, bank and partition channels, keep-outs, and the scan chains (each from its ``scan_in`` to its ``scan_out``, every scan flop on one chain, no plain flop left). With ``--test`` it spoils one thing at a time in the loaded database or settings (a pin moved to the north edge, a lower target, M9 for signals, a broken chain, and at the top a bank turned the wrong way and a cell in a halo) and passes only if each is caught.
+
+Results
+-------
+
+These figures come from one run of ``make port-place top-place`` on the RTL as it stood, at SS with placement parasitics and ideal clocks. The top's figures rest on the placement-stage partition abstract and on typical-only SRAM views, so they are estimates. Slack is in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Placed cells (taps apart)
+     - Flops
+     - Utilization
+     - SLVT
+     - core_clk WNS / TNS
+     - Other clocks, WNS
+   * - txe_port
+     - 36,680
+     - 36,051
+     - 7,148
+     - 57.6%
+     - 4.7%
+     - -47.4 / -3,337 (352 endpoints)
+     - port_clk +212.9
+   * - txe_top
+     - 14,180 and 21 macros
+     - 16,369
+     - 4,009
+     - 52.6%
+     - 3.9%
+     - -47.7 / -3,800 (161 endpoints)
+     - port_clk0 to 3 +268.6 or more, cfg_clk +5,373
+
+In the partition the worst paths run from the ``u_combine`` output registers to the north-edge ``acc_wdata`` pins and from ``u_stage`` to ``slot_req_key``. Those ports keep 25% of the period inside the partition, and placement has not yet pulled the registers to their pins. Inside, ``u_combine.buf_count`` to ``buf_data`` holds the most failing endpoints (127). At the top every failing endpoint starts at ``xf_ready``, which arrives at 445 ps on the south edge and must cross the 140 um from the centre channel to the flag sequencer and the slot allocator in the north strip. No timing repair has run yet at either level.
+
+The floorplan check passes on both placed databases. In test mode every spoil was caught:
+
+.. code-block:: text
+
+   test pin_side: caught, FAIL pins: p0_disp_data[0] is not at x = 15.132 on the south edge
+   test utilization: caught, FAIL utilization: 53.0% is outside 33% -3/+6 points
+   test layers: caught, FAIL layers: signal routing reaches M9, above M7
+   test chain: caught, FAIL chains: chain 14 breaks or forks after u_flag.error_bits\[25\]$_SDFF_PN0_ (0 links)
+   test orientation: caught, FAIL macros: u_acc0.g_bank\[0\].u_bank.u_macro is R0, not MY
+   test keepout: caught, FAIL keepout: _11567_ lies within the halo of u_acc0.g_bank\[0\].u_bank.u_macro

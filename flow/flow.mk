@@ -1,0 +1,142 @@
+# Physical flow of txe_port and txe_top through placement
+
+FLOW_ROOT ?= $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS ?= 8
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+PORT_BUILD ?= $(FLOW_ROOT)/build/port
+TOP_BUILD ?= $(FLOW_ROOT)/build/top
+
+COMMON_RTL := $(FLOW_ROOT)/rtl/common/txe_pkg.sv $(filter-out %/txe_pkg.sv,$(wildcard $(FLOW_ROOT)/rtl/common/*.sv))
+PORT_RTL ?= $(COMMON_RTL) $(wildcard $(FLOW_ROOT)/rtl/port/*.sv)
+TOP_RTL ?= $(COMMON_RTL) $(wildcard $(FLOW_ROOT)/rtl/top/*.sv)
+PORT_SDC ?= $(FLOW_ROOT)/flow/sdc/txe_port_func.sdc
+TOP_SDC ?= $(FLOW_ROOT)/flow/sdc/txe_top_func.sdc
+
+# The platform overwrites DONT_USE_CELLS, so it goes on make's command line. DFFHQx4 has no scan twin.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+TOP_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PORT_BUILD)/txe_port.lef
+TOP_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PORT_BUILD)/txe_port_ss.lib
+
+SCRIPTS := $(FLOW_ROOT)/flow/scripts
+FLOW_COMMON := $(SCRIPTS)/common.tcl $(FLOW_ROOT)/flow/pins/south_edge.csv
+
+.PHONY: FORCE port-synth port-floorplan port-gpl port-place port-abstract top-synth top-floorplan top-place \
+  port-global-place check-floorplan port-check top-check pins-check flow-clean-port flow-clean-top
+
+# A stamp is rewritten only when the hash of its inputs changes, so every stage follows content, not dates.
+# $(1) stamp, $(2) files, $(3) settings text, $(4) stamps to bring up to date first
+define stamp
+$(1): FORCE $(4)
+	@mkdir -p $$(@D)
+	@{ sha1sum $(2) | cut -d' ' -f1; echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp $$(notdir $$@) changed"; fi
+endef
+
+# ORFS synthesis, run afresh whenever the stamp changes
+# $(1) build folder, $(2) design, $(3) config, $(4) RTL, $(5) SDC, $(6) extra make variables, $(7) extra inputs
+define synthesis
+$(call stamp,$(1)/1_synth.hash,$(3) $(4) $(5) $(7),$(SYNTH_DONT_USE) $(6),$(7))
+$(1)/1_synth.odb: $(1)/1_synth.hash
+	rm -rf $(1)/orfs
+	mkdir -p $(1)/logs
+	$$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(3) WORK_HOME=$(1)/orfs FLOW_ROOT=$(FLOW_ROOT) \
+	  RTL_FILES="$(abspath $(4))" FLOW_SDC="$(abspath $(5))" NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(6) \
+	  synth > $(1)/logs/1_synth.log 2>&1 || { tail -40 $(1)/logs/1_synth.log; exit 1; }
+	cp $(1)/orfs/results/asap7/$(2)/base/1_synth.odb $(1)/1_synth.odb
+	cp $(1)/orfs/reports/asap7/$(2)/base/synth_stat.txt $(1)/synth_stat.txt
+	@grep -E "Chip area| cells *$$$$" $(1)/synth_stat.txt | head -4
+endef
+
+# One OpenROAD stage: reads the previous stage, writes $(2).odb
+# $(1) build folder, $(2) stage, $(3) script, $(4) previous stage, $(5) design, $(6) SDC, $(7) macro libraries
+define stage
+$(call stamp,$(1)/$(2).hash,$(3) $(FLOW_COMMON) $(FLOW_ROOT)/flow/floorplan/$(5).tcl $(1)/$(4).hash $(6) $(7),$(FLOW_THREADS),$(1)/$(4).hash)
+$(1)/$(2).odb: $(1)/$(2).hash $(1)/$(4).odb
+	@mkdir -p $(1)/logs $(1)/reports
+	cd $(FLOW_ROOT) && FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_DESIGN=$(5) FLOW_BUILD=$(1) \
+	  FLOW_SDC=$(6) FLOW_MACRO_LIBS="$(7)" FLOW_PREVIOUS=$(4) FLOW_SYNTH_ODB=$(1)/1_synth.odb \
+	  $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash -exit $(3) > $(1)/logs/$(2).log 2>&1 \
+	  || { grep -E "FLOW-ERROR|ERROR" $(1)/logs/$(2).log | head -20; tail -20 $(1)/logs/$(2).log; exit 1; }
+	@grep -h "^FLOW:" $(1)/logs/$(2).log || true
+endef
+
+# Layout picture of a placed level
+# $(1) build folder, $(2) LEFs beyond the kit's
+define picture
+$(1)/reports/placed.png: $(1)/10_report.odb $(SCRIPTS)/image.py
+	IMAGE_DEF=$(1)/reports/placed.def IMAGE_PNG=$$@ IMAGE_LEFS="$(KIT_LEFS) $(2)" klayout -zz -r $(SCRIPTS)/image.py
+endef
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# txe_port
+$(eval $(call synthesis,$(PORT_BUILD),txe_port,$(FLOW_ROOT)/flow/config/txe_port.mk,$(PORT_RTL),$(PORT_SDC),,))
+$(eval $(call stage,$(PORT_BUILD),2_floorplan,$(SCRIPTS)/floorplan_port.tcl,1_synth,txe_port,$(PORT_SDC),))
+$(eval $(call stage,$(PORT_BUILD),3_tap,$(SCRIPTS)/tap.tcl,2_floorplan,txe_port,$(PORT_SDC),))
+$(eval $(call stage,$(PORT_BUILD),4_pdn,$(SCRIPTS)/pdn_port.tcl,3_tap,txe_port,$(PORT_SDC),))
+$(eval $(call stage,$(PORT_BUILD),5_scan,$(SCRIPTS)/scan_swap.tcl,4_pdn,txe_port,$(PORT_SDC),))
+$(eval $(call stage,$(PORT_BUILD),6_gpl,$(SCRIPTS)/global_place.tcl,5_scan,txe_port,$(PORT_SDC),))
+$(eval $(call stage,$(PORT_BUILD),7_stitch,$(SCRIPTS)/scan_stitch.tcl,6_gpl,txe_port,$(PORT_SDC),))
+$(eval $(call stage,$(PORT_BUILD),8_repair,$(SCRIPTS)/repair.tcl,7_stitch,txe_port,$(PORT_SDC),))
+$(eval $(call stage,$(PORT_BUILD),9_dpl,$(SCRIPTS)/detail_place.tcl,8_repair,txe_port,$(PORT_SDC),))
+$(eval $(call stage,$(PORT_BUILD),10_report,$(SCRIPTS)/report_timing.tcl,9_dpl,txe_port,$(PORT_SDC),))
+$(eval $(call stage,$(PORT_BUILD),11_abstract,$(SCRIPTS)/abstract.tcl,9_dpl,txe_port,$(PORT_SDC),))
+
+$(eval $(call picture,$(PORT_BUILD),))
+
+port-synth: $(PORT_BUILD)/1_synth.odb
+port-floorplan: $(PORT_BUILD)/4_pdn.odb
+port-gpl: $(PORT_BUILD)/7_stitch.odb
+port-global-place: port-gpl
+port-place: $(PORT_BUILD)/10_report.odb $(PORT_BUILD)/reports/placed.png
+port-abstract: $(PORT_BUILD)/11_abstract.odb
+
+$(PORT_BUILD)/txe_port.lef $(PORT_BUILD)/txe_port_ss.lib: $(PORT_BUILD)/11_abstract.odb
+
+# txe_top, with the partition as a black box from its abstract
+TOP_SYNTH_VARS := TOP_MACRO_LEFS="$(TOP_MACRO_LEFS)" TOP_MACRO_LIBS="$(TOP_MACRO_LIBS)"
+$(eval $(call synthesis,$(TOP_BUILD),txe_top,$(FLOW_ROOT)/flow/config/txe_top.mk,$(TOP_RTL),$(TOP_SDC),$(TOP_SYNTH_VARS),$(PORT_BUILD)/11_abstract.hash))
+$(TOP_BUILD)/1_synth.odb: $(PORT_BUILD)/11_abstract.odb
+$(eval $(call stage,$(TOP_BUILD),2_floorplan,$(SCRIPTS)/floorplan_top.tcl,1_synth,txe_top,$(TOP_SDC),$(TOP_MACRO_LIBS)))
+$(eval $(call stage,$(TOP_BUILD),3_tap,$(SCRIPTS)/tap.tcl,2_floorplan,txe_top,$(TOP_SDC),$(TOP_MACRO_LIBS)))
+$(eval $(call stage,$(TOP_BUILD),4_pdn,$(SCRIPTS)/pdn_top.tcl,3_tap,txe_top,$(TOP_SDC),$(TOP_MACRO_LIBS)))
+$(eval $(call stage,$(TOP_BUILD),5_scan,$(SCRIPTS)/scan_swap.tcl,4_pdn,txe_top,$(TOP_SDC),$(TOP_MACRO_LIBS)))
+$(eval $(call stage,$(TOP_BUILD),6_gpl,$(SCRIPTS)/global_place.tcl,5_scan,txe_top,$(TOP_SDC),$(TOP_MACRO_LIBS)))
+$(eval $(call stage,$(TOP_BUILD),7_stitch,$(SCRIPTS)/scan_stitch.tcl,6_gpl,txe_top,$(TOP_SDC),$(TOP_MACRO_LIBS)))
+$(eval $(call stage,$(TOP_BUILD),8_repair,$(SCRIPTS)/repair.tcl,7_stitch,txe_top,$(TOP_SDC),$(TOP_MACRO_LIBS)))
+$(eval $(call stage,$(TOP_BUILD),9_dpl,$(SCRIPTS)/detail_place.tcl,8_repair,txe_top,$(TOP_SDC),$(TOP_MACRO_LIBS)))
+$(eval $(call stage,$(TOP_BUILD),10_report,$(SCRIPTS)/report_timing.tcl,9_dpl,txe_top,$(TOP_SDC),$(TOP_MACRO_LIBS)))
+
+$(eval $(call picture,$(TOP_BUILD),$(TOP_MACRO_LEFS)))
+
+top-synth: $(TOP_BUILD)/1_synth.odb
+top-floorplan: $(TOP_BUILD)/4_pdn.odb
+top-place: $(TOP_BUILD)/10_report.odb $(TOP_BUILD)/reports/placed.png
+
+# Floorplan and scan targets; the test run spoils a copy in memory and must see every check fail
+check-floorplan: port-check
+
+port-check: $(PORT_BUILD)/7_stitch.odb
+	$(FLOW_ROOT)/scripts/check_floorplan.sh txe_port $<
+	$(FLOW_ROOT)/scripts/check_floorplan.sh --test txe_port $<
+
+top-check: $(TOP_BUILD)/9_dpl.odb
+	$(FLOW_ROOT)/scripts/check_floorplan.sh txe_top $<
+	$(FLOW_ROOT)/scripts/check_floorplan.sh --test txe_top $<
+
+# The committed pin table must match its generator
+pins-check:
+	$(PYTHON) $(FLOW_ROOT)/flow/pins/make_south_edge.py $(PORT_BUILD)/south_edge.csv
+	cmp $(PORT_BUILD)/south_edge.csv $(FLOW_ROOT)/flow/pins/south_edge.csv
+
+flow-clean-port:
+	rm -rf $(PORT_BUILD)
+
+flow-clean-top:
+	rm -rf $(TOP_BUILD)

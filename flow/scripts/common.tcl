@@ -1,0 +1,197 @@
+# Set-up and checks shared by the implementation stages
+
+set root $::env(FLOW_ROOT)
+set design $::env(FLOW_DESIGN)
+set build $::env(FLOW_BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+source $root/flow/floorplan/$design.tcl
+
+proc fail {message} {
+  puts "FLOW-ERROR: $message"
+  exit 1
+}
+
+proc env_list {name} {
+  if {[info exists ::env($name)]} { return $::env($name) }
+  return {}
+}
+
+# Slow corner only: every stage here is timed at SS
+proc read_libraries {} {
+  source $::platform/liberty_suppressions.tcl
+  foreach vt {LVT RVT SLVT} {
+    foreach lib [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_SS_nldm_2*.lib*]] {
+      read_liberty $lib
+    }
+  }
+  foreach lib [env_list FLOW_MACRO_LIBS] {
+    read_liberty $lib
+  }
+}
+
+proc read_stage {name} {
+  read_db $::build/$name.odb
+}
+
+proc write_stage {name} {
+  write_db $::build/$name.odb
+}
+
+# The SDC must read without a single STA warning, so a name that matches nothing stops the flow.
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} { set sdc $::env(FLOW_SDC) }
+  sta::redirect_string_begin
+  set code [catch {read_sdc $sdc} result]
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if {$code} {
+    fail "SDC $sdc did not read: $result"
+  }
+  set warnings [regexp -all -line {^\[(WARNING|ERROR) STA-} $messages]
+  if {$warnings > 0} {
+    fail "SDC $sdc gave $warnings warnings"
+  }
+}
+
+proc set_flow_layers {} {
+  set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
+  source $::platform/setRC.tcl
+  # Clock wires are estimated on M5 (19 ohm/um) rather than the platform's 51 ohm/um average.
+  set_wire_rc -clock -layer M5
+}
+
+proc set_flow_dont_use {} {
+  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+}
+
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} { continue }
+      set net [$iterm getNet]
+      set want [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $want} {
+        incr open
+        if {$open <= 10} { puts "  [$inst getName]/[[$iterm getMTerm] getName] not on $want" }
+      }
+    }
+  }
+  if {$open > 0} {
+    fail "$open supply pins are not connected"
+  }
+}
+
+proc check_constrained {} {
+  if {![check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks]} {
+    fail "check_setup found unclocked registers, loops or clock faults"
+  }
+
+  # The functional SDC false-paths scan_en on purpose, so the SE pins on that net are not counted.
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints
+  set listing [sta::redirect_string_end]
+  set enable_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm ne "NULL" && [trace_to_port [$iterm getNet]] eq "scan_en"} {
+      dict set enable_pins [string map {\\ {}} [$inst getName]]/SE 1
+    }
+  }
+  set open 0
+  set skipped 0
+  foreach line [split $listing \n] {
+    if {![regexp {^\s+(\S+)$} $line -> pin]} { continue }
+    if {[dict exists $enable_pins [string map {\\ {}} $pin]]} {
+      incr skipped
+      continue
+    }
+    if {$open < 20} { puts "  unconstrained $pin" }
+    incr open
+  }
+  puts "FLOW: $skipped scan-enable pins left out of the unconstrained count"
+  if {$open > 0} {
+    fail "$open unconstrained endpoints"
+  }
+}
+
+# Port that drives a net, traced back through buffers, inverters and clock gates.
+# Repair strings up to 35 buffers on scan_en across the top, so the walk allows far more stages than that.
+proc trace_to_port {net} {
+  for {set depth 0} {$depth < 1000 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set next "NULL"
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} { set next [$input getNet] }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Placed, on the manufacturing grid, inside the core and clear of each other
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set boxes {}
+  set bad 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+      puts "  $name is [$inst getPlacementStatus]"
+      incr bad
+    }
+    set x [$box xMin]
+    set y [$box yMin]
+    if {$grid > 0 && ($x % $grid || $y % $grid)} {
+      puts "  $name is off the manufacturing grid"
+      incr bad
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "  $name lies outside the core"
+      incr bad
+    }
+    foreach other $boxes {
+      lassign $other other_name ox0 oy0 ox1 oy1
+      if {[$box xMin] < $ox1 && $ox0 < [$box xMax] && [$box yMin] < $oy1 && $oy0 < [$box yMax]} {
+        puts "  $name overlaps $other_name"
+        incr bad
+      }
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {$bad > 0} {
+    fail "$bad macro placement errors"
+  }
+}
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Bus map of the port shim
+proc read_south_edge {} {
+  set file [open $::root/flow/pins/south_edge.csv]
+  gets $file header
+  set rows {}
+  while {[gets $file line] >= 0} {
+    lappend rows [split $line ,]
+  }
+  close $file
+  return $rows
+}
