@@ -369,7 +369,7 @@ A last or only message of length *L* produces one header flit and then 2 *L* dat
 Rate
 ~~~~
 
-The combine unit applies LANES elements per ``core_clk`` cycle per port (LANES = 2 in this build) while return flits are waiting and ``x{i}_ret_ready`` is high. A header costs no cycle. Return flits are backpressured on ``p{i}_ret_ready`` to this rate.
+The combine unit applies LANES elements per ``core_clk`` cycle per port (LANES = 1 in this build) while return flits are waiting and ``x{i}_ret_ready`` is high. A header costs no cycle. Return flits are backpressured on ``p{i}_ret_ready`` to this rate.
 
 Register port
 -------------
@@ -457,7 +457,7 @@ Counters wrap at 2\ :sup:`32` and are cleared by core reset.
 Resets
 ------
 
-While the logic behind a port is in reset, flushing or initializing, that port does not accept a transfer: ``p{i}_disp_ready`` and ``p{i}_ret_ready`` are low, ``cfg_ack`` stays low, and the outputs ``x{i}_disp_valid``, ``x{i}_ret_valid`` and ``xf_valid`` are low while ``core_rst_n`` is low.
+While the logic behind a port is in reset, flushing or initializing (after a core reset, or after a write to INIT), that port does not accept a transfer: ``p{i}_disp_ready`` and ``p{i}_ret_ready`` are low, ``cfg_ack`` stays low while the core is in reset or in the initialization that follows it (an initialization started through INIT still answers register requests, so that INIT can be polled), and the outputs ``x{i}_disp_valid``, ``x{i}_ret_valid`` and ``xf_valid`` are low while ``core_rst_n`` is low.
 
 Port reset alone
 ~~~~~~~~~~~~~~~~

@@ -63,7 +63,8 @@ Checks in every cycle
 ~~~~~~~~~~~~~~~~~~~~~
 
 - ``x{i}_disp``, ``x{i}_ret`` and ``xf`` hold valid and data while valid is high and ready is low.
-- ``p{i}_disp_ready`` and ``p{i}_ret_ready`` are low while the port reset is asserted, from the core reset to the end of the initialization, and until every message of a flush has all of its done pulses.
+- ``p{i}_disp_ready`` and ``p{i}_ret_ready`` are low from the third port edge after ``port_rst_n{i}`` falls until it rises, from the core reset to the end of the initialization, and until every message of a flush has all of its done pulses.
+- The same readies are low while an INIT written through the register port is running. Because INIT starts somewhere inside its own handshake, the bench checks the window from the acknowledge (plus 8 port cycles and 6 ``core_clk`` cycles for the run signal to reach the port) to the request plus 128 ``core_clk`` cycles.
 - ``x{i}_disp_valid``, ``x{i}_ret_valid`` and ``xf_valid`` are low while ``core_rst_n`` is low.
 - ``cfg_ack`` is low while ``cfg_rst_n`` is low, never rises without a request, and does not rise for a request that started in a core reset until the initialization has ended.
 - Bits 63:54 of ``xf_data`` are zero, and every done pulse belongs to a data flit accepted since the last core reset.
@@ -87,9 +88,11 @@ The specification leaves some orders and delays free. The bench accepts every al
    * - TCMD read under traffic
      - any state of the entry between the grants flagged before the request and the messages accepted before the acknowledge
    * - Reset assertion to its effect
-     - outputs and readies may still be active for 6 ``core_clk`` edges after ``core_rst_n`` falls, 5 port edges after ``port_rst_n{i}`` falls and 4 ``cfg_clk`` edges after ``cfg_rst_n`` falls
+     - outputs and readies may still be active for 6 ``core_clk`` edges after ``core_rst_n`` falls, 3 port edges after ``port_rst_n{i}`` falls and 4 ``cfg_clk`` edges after ``cfg_rst_n`` falls
    * - Start of a port flush
-     - pre-reset traffic may keep its data until 5 port cycles plus 24 ``core_clk`` cycles after the assertion, and after that at most two flits already in the output stages
+     - pre-reset traffic may keep its data until 5 port cycles plus 24 ``core_clk`` cycles after the assertion, and after that at most two flits on ``x{i}_disp`` (headers and data flits together) and one data flit on ``x{i}_ret``
+   * - INIT under traffic
+     - each message accepted before ``cfg_ack`` rose may see the old entry or the cleared one, once any message has seen a cleared entry every later message must, and a message accepted after ``cfg_ack`` must see index 0 and seq 0. Such a message must also not reach ``x{i}_disp`` before the request of a later read that still returned INIT busy.
    * - Messages queued in a flushed port
      - either no flag (no request made) or a flag with the error bit, in port order
    * - Combined output at a port reset
@@ -117,7 +120,7 @@ Runs
      - latency target
    * - throughput
      - ``+test=throughput``
-     - four ports with 8-flit messages back to back, 2-flit messages on one port (at least 0.98 flits per port cycle), same-key headers back to back on one port, on all ports and alternating two keys
+     - four ports with 8-flit messages back to back and 2-flit messages on one port, each at least 0.98 flits per port cycle on every port, same-key headers back to back on one port, on all ports and alternating two keys
      - DR-3, DR-4
    * - workload
      - ``+test=workload``
@@ -125,23 +128,23 @@ Runs
      - DR-9, power activity
    * - crossbar
      - ``+test=crossbar +seed=1``, ``+test=crossbar +seed=2``
-     - random stalls on every crossbar bus and the flag bus, completion delays of 1 to 40 cycles, link gaps, six colliding keys, zero-length headers, special BF16 values, range drops, counter and OUTSTANDING reads under traffic, CTRL enables toggled under traffic
+     - random stalls on every crossbar bus and the flag bus, completion delays of 1 to 40 cycles, link gaps, six colliding keys, zero-length headers, special BF16 values, range drops, counter and OUTSTANDING reads under traffic, CTRL enables toggled under traffic, then both crossbar buses of every port stopped until every ready has been low for 56 ``core_clk`` cycles, and released
      - DR-5
    * - table
      - ``+test=table``
-     - TCMD write under full traffic on the same key, TCMD reads under traffic, RING shrunk to 8, 1 and 4 entries under traffic, a written index above the ring, INIT
+     - TCMD write under full traffic on the same key, TCMD reads under traffic, RING shrunk to 8, 1 and 4 entries under traffic, a written index above the ring, INIT at a quiet point and under traffic on six keys
      - DR-6, DR-15
    * - combine
      - ``+test=combine``
-     - return gaps of 0 to 7 cycles with back-to-back messages of 1 to 15 flits, top-8 contributions on one window, product range edges, infinities and cancellation, base + length of 256 accepted and 257 dropped with the STATUS bit
+     - return gaps of 0 to 7 cycles with back-to-back messages of 1 to 15 flits, top-8 contributions on one window, product range edges, infinities and cancellation, 48 windows of signed zeros and denormals (zero products onto +0, -0 and non-zero sums, and non-zero products onto zeros, every sign bit compared), base + length of 256 accepted and 257 dropped with the STATUS bit
      - DR-1, DR-9, DR-14, DR-15
    * - regs
      - ``+test=regs``
-     - reset values, every RW register with four patterns, the RING clamp for 0 to 15, read-only and unmapped addresses, counters after traffic with stalls, CTRL enables, TCMD read and write, INIT busy, W1C of STATUS
+     - reset values, every RW register with four patterns, the RING clamp for 0 to 15, read-only and unmapped addresses, counters after traffic with stalls, CTRL enables, TCMD read and write, INIT busy, all twelve STATUS event bits set at once, then all ones written to every read-only register and to every unmapped address one address bit away from a mapped one, W1C of each STATUS bit
      - register map
    * - port_reset
      - ``+test=port_reset``
-     - each port reset alone in mid-traffic, the three directed port-reset cases below, a port reset at each of 24 cycles of a message with the crossbar stalled
+     - each port reset alone in mid-traffic, the directed port-reset cases below, a port reset at each of 24 cycles of a message with the crossbar stalled
      - DR-8
    * - core_reset
      - ``+test=core_reset``
@@ -170,12 +173,15 @@ Adding ``+trace_cfg`` prints the register port at every ``cfg_clk`` edge.
 Directed cases
 ~~~~~~~~~~~~~~
 
-The port_reset and core_reset runs hold four directed cases.
+The port_reset and core_reset runs hold these directed cases.
 
 1. Port 0 has sent all eight data flits of message A with three done pulses back, and the header and two data flits of message B, when ``port_rst_n0`` is asserted. A's flag must wait for its last done pulse and leave without the error bit. B's flag leaves with the error bit after its zero-filled flits are done.
 2. A port reset cuts a last message whose output has started. The rest of the output must arrive as 32'h7FC00000 and STATUS bit 8 must be set.
 3. Port 1's crossbar output is stalled until OUTSTANDING reads 64, port 0 has a queued request, and ``port_rst_n0`` is pulsed for 8 cycles before a message with another key is sent on port 0. Once port 1 resumes, every flag must carry its own key's slot and seq, and the new message must complete without the error bit.
 4. A core reset comes while the crossbar still owes done pulses on every port. The bench's crossbar model must hold no completion after the reset, and a done pulse that matches no flit accepted since the reset fails the run.
+5. With ``xf_ready`` held low and every crossbar dispatch bus stopped, each port takes six messages and then all four port resets are pulsed together. Their error flags wait behind the stalled flag bus. The round repeats until every one of the 64 tags has carried an error flag, at most 12 rounds.
+6. On ports 0 and 2, a message of three data flits has its header and two data flits accepted, and the crossbar holds ready low with the last flit waiting and one done pulse back. After a port reset, both readies must stay low for 300 port cycles of stall and 150 more with the flit accepted but its done pulses held. The message must then leave a clean flag, and the message sent after the flush must complete.
+7. On every port, a second 8-cycle port reset follows the first at each of 16 port-cycle offsets, from 12 cycles before to 3 cycles after the point where ready rose after a single reset. Messages and return windows are queued before, between and after the two resets, and the scoreboard checks them exactly.
 
 Figures
 -------
@@ -215,7 +221,7 @@ Figures
 Results
 -------
 
-The twelve runs pass on the current RTL with LANES = 2. They take about 17 s of CPU time together.
+The twelve runs pass on the current RTL with LANES = 1. They take about 20 s of simulation wall time together.
 
 .. list-table::
    :header-rows: 1
@@ -229,15 +235,85 @@ The twelve runs pass on the current RTL with LANES = 2. They take about 17 s of 
    * - ``dispatch_two_flit_flits_per_port_cycle``
      - 0.9992
    * - ``combine_elements_per_cycle``
-     - 1.9999
+     - 0.9992
    * - ``combine_lanes``
-     - 2
+     - 1
    * - ``top8_elements_per_cycle``
-     - 1.2092
+     - 0.9996
 
-Eight contributions back to back on a window of one flit combine at 1.21 elements per cycle, while windows of 2, 4 and 8 flits reach 2.0. The interface specification gives the LANES rate for messages of every length, so this is an open point against the design. The bench prints the figure and does not fail on it.
+With one lane, eight contributions back to back on a window of one flit combine at the full LANES rate, so the adder latency does not show. The bench prints the figure and does not fail on it.
+
+Mutation check
+--------------
+
+The sign-off mutation check draws 30 mutants over all modules and 20 more in control logic, and a mutant counts as caught when a run fails or hangs. A run that hits the drain time-out ends at once with ``BENCH FAIL``, so a mutant that stops the engine costs one time-out and not one per remaining step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Caught by the earlier bench
+     - Caught now
+     - Bar
+   * - all modules
+     - 24 of 30
+     - 27 of 30
+     - 26
+   * - control logic
+     - 18 of 20
+     - 19 of 20
+     - 14
+
+The draw follows the text of each expression, so RTL edits between the two runs renumbered some mutants. The four survivors of the second run are the same changes as mutants 11, 20, 28 and 101 of the first (numbered 13, 21, 29 and 101 there). The table lists every survivor of the first draw and what the bench does about it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Behaviour at the ports
+     - Caught by
+   * - 1
+     - write-side fill level of port 3's dispatch FIFO reads 2 high
+     - port 3 carries 0.87 flits per port cycle with 8-flit messages, against the stated one per port clock
+     - throughput, four-port rate check
+   * - 3
+     - a write to 12'h120 (MSG2, read only) clears STATUS bits
+     - STATUS changes on a write to a read-only register
+     - regs, all-ones writes with every STATUS bit set
+   * - 11
+     - port 0's dispatch output stage reports idle while its output register holds a flit
+     - none reachable, see below
+     - not caught
+   * - 20
+     - port 2's port side goes live after a port reset without waiting to see the FIFOs closed
+     - none reachable, see below
+     - not caught
+   * - 27
+     - bit 2 of the word-buffer count of port 3's combine unit stuck at 0
+     - with ``x3_ret`` stalled the buffer overfills and combined outputs are lost
+     - crossbar, stall-and-fill case
+   * - 28
+     - the adder of port 3 no longer reads a denormal accumulator operand as zero
+     - none reachable, see below
+     - not caught
+   * - 101 (control)
+     - port 1's completion tracker takes a done pulse while it holds no message
+     - none reachable, see below
+     - not caught
+   * - 103 (control)
+     - the error bit of one order tag is cleared every cycle unless that tag is being read
+     - an error flag that waits behind an earlier tag leaves with the error bit clear
+     - port_reset, directed case 5
+
+Four survivors change nothing that the interface specification lets a legal input reach, so we give the reason here and add no test for them.
+
+- Mutant 11. The output register holds a flit with no data left to send only when that flit is the last data flit of a message that has not been accepted. That message still has an entry in the completion tracker, and the entry cannot complete before the crossbar has accepted the flit and returned its done pulse. The flush therefore cannot end early, because the tracker is not empty. Directed case 6 holds exactly this state and passes with the mutant.
+- Mutant 20. The port side stays in reset for the 8 port cycles of the minimum pulse plus the 2 of its reset synchronizer. The close takes about 8 port cycles for the round trip (3 port cycles until the live flop falls, 3 ``core_clk`` cycles until the core closes the FIFOs, and 2 port cycles back through the synchronizer). The port has therefore already seen the FIFOs closed when its reset ends, and the core cannot reopen them while the port is not live. The only difference left is that the port goes live one port cycle earlier, which the specification leaves free. Directed case 7 sweeps the second reset across the reopening and passes with the mutant.
+- Mutant 28. The accumulator operand of the adder is either -0 (first and only messages), a sum forwarded from the adder, or a word read from a bank. Every word written to a bank is an adder result, which never has a denormal encoding because denormal results are flushed to zero. The mutant differs only for a denormal operand, which only uninitialized bank contents could hold. The specification leaves those undefined, so no check can depend on them.
+- Mutant 101. A done pulse while the tracker is empty would be a pulse for a flit that was never accepted, which the crossbar must not send. The tracker entry of every message is written when its header enters the output stage, before any of its flits can be accepted.
 
 Not covered
 -----------
 
-The bench does not exercise scan, which has its own shift simulation, and it cannot reach a counter wrap at 2\ :sup:`32`. It checks only the LANES of the build. The start of a port flush is bounded by the margins in the table above rather than to the cycle, because the specification gives no cycle for it.
+The bench does not exercise scan, which has its own shift simulation, and it cannot reach a counter wrap at 2\ :sup:`32`. It checks only the LANES of the build. The start of a port flush is bounded by the margins in the table above rather than to the cycle, because the specification gives no cycle for it. Unmapped addresses are covered by the 182 addresses one address bit away from a mapped register, not by all 1,000 or so unmapped word addresses, to keep the regs run short. The bench does not check that ready is high whenever the FIFOs have room, because the specification only states the dispatch rate.
