@@ -440,9 +440,13 @@ module txe_combine (
 
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
-      now_prod[slot] = ent_prod[slot];
+      for (int half = 0; half < 2; half++) begin
+        now_prod[slot][half] = ent_prod[slot][half];
+      end
       now_prod_ok[slot] = ent_prod_ok[slot];
-      now_old[slot] = ent_old[slot];
+      for (int half = 0; half < 2; half++) begin
+        now_old[slot][half] = ent_old[slot][half];
+      end
       now_old_ok[slot] = ent_old_ok[slot];
       for (int lane = 0; lane < LANES; lane++) begin
         if (mul_valid[2][lane] && (mul_slot[2][lane] == SLOT_W'(slot))) begin
@@ -564,8 +568,10 @@ module txe_combine (
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < DEPTH; slot++) begin
-      ent_prod[slot] <= now_prod[slot];
-      ent_old[slot] <= now_old[slot];
+      for (int half = 0; half < 2; half++) begin
+        ent_prod[slot][half] <= now_prod[slot][half];
+        ent_old[slot][half] <= now_old[slot][half];
+      end
       for (int word = 0; word < 2; word++) begin
         if (feed_go && word_valid[word] && (slot_step(tail, word) == SLOT_W'(slot))) begin
           ent_addr[slot] <= word_addr[word];
@@ -575,7 +581,8 @@ module txe_combine (
             ent_old[slot][0] <= FP32_NEG_ZERO;
             ent_old[slot][1] <= FP32_NEG_ZERO;
           end else begin
-            ent_old[slot] <= word_fwd[word];
+            ent_old[slot][0] <= word_fwd[word][0];
+            ent_old[slot][1] <= word_fwd[word][1];
           end
         end
       end

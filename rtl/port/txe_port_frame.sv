@@ -40,6 +40,7 @@ module txe_port_frame #(
   logic             cut_next;
   logic             is_header;
   logic [LEN_W-1:0] length;
+  logic             ready_held;
 
   // input register
   assign accept = link_valid && ready_held;
@@ -65,7 +66,6 @@ module txe_port_frame #(
 
   // link_ready has its own flop apart from the one that accept reads. Both
   // carry keep because synthesis would otherwise merge them.
-  logic ready_held;
 
   (* keep *)
   always_ff @(posedge clk) begin

@@ -215,7 +215,11 @@ module txe_slot_alloc
       issue_op = OP_INIT;
       issue_key = init_key;
     end else if (table_issue) begin
-      issue_op = table_write ? OP_WRITE : OP_READ;
+      if (table_write) begin
+        issue_op = OP_WRITE;
+      end else begin
+        issue_op = OP_READ;
+      end
       issue_key = table_key;
     end else begin
       issue_op = OP_GRANT;

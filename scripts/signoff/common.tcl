@@ -1,0 +1,135 @@
+# Shared set-up for the project's own sign-off scripts, in openroad or sta
+
+set root [file normalize [file dirname [info script]]/../..]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set failures 0
+
+proc fault {target message} {
+  puts "FAIL $target: $message"
+  incr ::failures
+}
+
+proc figure {name value limit} {
+  puts [format "figure %-32s %10s   limit %s" $name $value $limit]
+}
+
+proc finish {script} {
+  if {$::failures > 0} {
+    puts "$script: $::failures failures"
+    exit 1
+  }
+  puts "$script: pass"
+  exit 0
+}
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+
+proc spoil {} {
+  return [env_or SIGNOFF_SPOIL ""]
+}
+
+proc need_file {path} {
+  if {![file readable $path]} {
+    fault input "cannot read $path"
+    finish [file rootname [file tail [info script]]]
+  }
+  return $path
+}
+
+# Standard cells of one corner (SS, TT or FF) in every Vt, and the macros' single typical view
+proc read_corner_libraries {corner} {
+  # The kit's Liberty gives one warning a cell for timing groups on outputs
+  if {[llength [info commands suppress_message]]} {
+    source $::platform/liberty_suppressions.tcl
+  } else {
+    suppress_msg 1212
+  }
+  foreach vt {LVT RVT SLVT} {
+    foreach lib [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_${corner}_nldm_2*.lib*]] {
+      read_liberty $lib
+    }
+  }
+  foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+    read_liberty $::platform/lib/NLDM/$macro.lib
+  }
+}
+
+# Taps, fill and decap sit in the rows but carry no logic
+proc physical_only {master} {
+  return [regexp {^(TAPCELL|FILLER|FILLERxp|DECAP)} [$master getName]]
+}
+
+proc square_microns {master} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / ($units * $units)}]
+}
+
+# One level alone or the whole hierarchy flat, in one mode at one corner.
+# The SDC is read as sign-off reads it, with SCAN_HELD set in func and the clocks propagated once the tree is built.
+proc read_level {level mode corner} {
+  read_corner_libraries $corner
+  set ::clock_tree_built [env_or SIGNOFF_TREE 1]
+  if {$mode eq "func"} { set ::env(SCAN_HELD) 1 }
+
+  read_verilog [need_file $::env(SIGNOFF_PORT_NETLIST)]
+  if {$level eq "txe_port"} {
+    link_design txe_port
+    read_spef [need_file [spef_path SIGNOFF_PORT_SPEF $corner]]
+  } else {
+    read_verilog [need_file $::env(SIGNOFF_TOP_NETLIST)]
+    link_design txe_top
+    read_spef [need_file [spef_path SIGNOFF_TOP_SPEF $corner]]
+    foreach port {0 1 2 3} {
+      read_spef -path u_port$port [need_file [spef_path SIGNOFF_PORT_SPEF $corner]]
+    }
+  }
+
+  read_sdc $::root/flow/sdc/${level}_$mode.sdc
+  if {$level eq "txe_top" && $mode eq "func"} {
+    read_sdc $::root/scripts/signoff/flat_func.sdc
+  }
+  if {!$::clock_tree_built} {
+    puts "note: ideal clocks, the layout has no clock tree"
+  }
+}
+
+# SPEF of a corner, from a pattern such as build/signoff/txe_port/parasitics/CORNER.spef
+proc spef_path {variable corner} {
+  return [string map [list CORNER $corner] $::env($variable)]
+}
+
+# Every loaded net must carry parasitics. Drivers of nets with no load (unused macro outputs) do not count.
+proc check_annotation {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $text -> listed]} {
+    fault parasitics "report_parasitic_annotation gave no count"
+    return
+  }
+  set open 0
+  foreach line [split $text \n] {
+    if {![regexp {^ (\S+)$} $line -> name]} { continue }
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net eq ""} { continue }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $loads] + [llength $ports] == 0} { continue }
+    incr open
+    if {$open <= 5} { puts "  no parasitics on the net of $name" }
+  }
+  puts "parasitics: $listed drivers unannotated, $open of them with loads"
+  if {$open > 0} {
+    fault parasitics "$open loaded nets without parasitics"
+  }
+}
+
+# Worst slack of one clock's path group, or "" when the group has no path
+proc worst_slack {clock delay} {
+  set paths [find_timing_paths -path_group $clock -path_delay $delay -group_path_count 1]
+  if {[llength $paths] == 0} { return "" }
+  return [get_property [lindex $paths 0] slack]
+}

@@ -1,0 +1,202 @@
+#!/bin/bash
+# Usage: scripts/signoff/run.sh [--test] scan-sim|xcheck|flat-timing|targets
+set -u
+cd "$(dirname "$0")/../.."
+root=$PWD
+
+test_mode=0
+if [ "${1:-}" = "--test" ]; then
+  test_mode=1
+  shift
+fi
+step=$1
+
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+out=${OWN_SIGNOFF_OUT:-build/own-signoff}
+port_odb=${PORT_ODB:-build/port/final.odb}
+top_odb=${TOP_ODB:-build/top/final.odb}
+export SIGNOFF_PORT_NETLIST=${PORT_NETLIST:-build/signoff/txe_port/layout/final.v}
+export SIGNOFF_TOP_NETLIST=${TOP_NETLIST:-build/signoff/txe_top/layout/final.v}
+export SIGNOFF_PORT_SPEF=${PORT_SPEF:-build/signoff/txe_port/parasitics/CORNER.spef}
+export SIGNOFF_TOP_SPEF=${TOP_SPEF:-build/signoff/txe_top/parasitics/CORNER.spef}
+threads=3
+mkdir -p "$out"
+
+openroad_run() {
+  openroad -no_init -no_splash -exit "$@"
+}
+
+sta_run() {
+  sta -no_init -no_splash -exit "$@"
+}
+
+# A spoiled run must fail with a FAIL line of its own check, never by a script error alone
+expect_failure() {
+  local name=$1 pattern=$2 log=$3
+  if grep -q "$pattern" "$log"; then
+    echo "test $name: caught, $(grep -m1 "$pattern" "$log")"
+    return 0
+  fi
+  echo "test $name: not caught"
+  tail -5 "$log"
+  return 1
+}
+
+# Cell models for the gate-level shift simulation, from the kit's TT Liberty
+cell_models() {
+  local dir=$out/scan/cells
+  mkdir -p $dir
+  [ -s $dir/cells.v ] && return 0
+  local reads=""
+  for lib in $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,RVT,SLVT}_TT_nldm_2*.lib*; do
+    local name=$(basename $lib .gz)
+    if [[ $lib == *.gz ]]; then zcat $lib > $dir/$name; else cp $lib $dir/$name; fi
+    reads="$reads read_liberty -ignore_miss_func $dir/$name;"
+  done
+  yosys -q -p "$reads write_verilog -noattr $dir/cells.v" > $dir/yosys.log 2>&1
+}
+
+# Trace, build and shift one level. $1 design, $2 database, $3 folder, $4 bench, $5 netlists beyond the level's own
+shift_level() {
+  local design=$1 odb=$2 dir=$3 bench=$4 extra=$5
+  mkdir -p $dir
+  SIGNOFF_DESIGN=$design SIGNOFF_ODB=$odb SIGNOFF_OUT=$dir SIGNOFF_PARTITION_CHAINS=$out/scan/port/chains.txt \
+    openroad_run scripts/signoff/chains.tcl > $dir/chains.log 2>&1
+  local status=$?
+  grep -E "^(chain|FAIL|test mode|[0-9]+ scan)" $dir/chains.log
+  [ $status -eq 0 ] || return 1
+  verilator --binary --timing -j $threads --top-module $bench -Wno-fatal -Wno-lint -Wno-style -Mdir $dir/obj \
+    tests/scan/scan_check.sv tests/scan/$bench.sv $dir/netlist.v $extra $out/scan/cells/cells.v > $dir/build.log 2>&1 \
+    || { tail -20 $dir/build.log; return 1; }
+  $dir/obj/V$bench +chains=${TABLE:-$dir/chains.txt} +seed=${SEED:-1} > $dir/sim.log 2>&1
+  status=$?
+  grep -E "^(chain|scan_sim)" $dir/sim.log
+  return $status
+}
+
+case $step in
+  scan-sim)
+    cell_models || { echo "FAIL scan_sim: no cell models"; exit 1; }
+    if [ $test_mode -eq 1 ]; then
+      SIGNOFF_SPOIL=chain TABLE=$out/scan/port/chains.txt \
+        shift_level txe_port $port_odb $out/scan/port_spoiled scan_port_tb "" > $out/scan/spoiled.log 2>&1
+      expect_failure chain "scan_sim: FAIL" $out/scan/spoiled.log
+      exit $?
+    fi
+    shift_level txe_port $port_odb $out/scan/port scan_port_tb "" || exit 1
+    shift_level txe_top $top_odb $out/scan/top scan_top_tb "$out/scan/port/netlist.v rtl/macros/*.sv" || exit 1
+    ;;
+
+  xcheck)
+    common="rtl/common/txe_pkg.sv rtl/common/txe_sync.sv rtl/common/txe_reset_sync.sv"
+    plusargs=""
+    [ $test_mode -eq 1 ] && plusargs=+spoil
+    status=0
+    for level in port top; do
+      dir=$out/xcheck/$level
+      mkdir -p $dir
+      if [ $level = port ]; then files="$common rtl/port/*.sv"; else files="$common rtl/port/*.sv rtl/top/*.sv rtl/macros/*.sv"; fi
+      if ! iverilog -g2012 -o $dir/sim.vvp -s xcheck_${level}_tb $files tests/xcheck/xcheck_monitor.sv tests/xcheck/xcheck_${level}_tb.sv \
+          > $dir/compile.log 2>&1; then
+        echo "FAIL xcheck: Icarus cannot read the txe_$level RTL"
+        grep -E "error:|sorry: Assignment" $dir/compile.log | sed 's/ in `.*//' | sort -u | head -20
+        status=1
+        continue
+      fi
+      vvp -n $dir/sim.vvp $plusargs > $dir/sim.log 2>&1
+      result=$?
+      grep -E "^(cycle|xcheck)" $dir/sim.log
+      if [ $test_mode -eq 1 ]; then
+        expect_failure "x_on_$level" "xcheck: FAIL" $dir/sim.log || status=1
+      elif [ $result -ne 0 ] || ! grep -q "^xcheck: pass" $dir/sim.log; then
+        status=1
+      fi
+    done
+    exit $status
+    ;;
+
+  flat-timing)
+    mkdir -p $out/flat
+    if [ $test_mode -eq 1 ]; then
+      SIGNOFF_SPOIL=hold SIGNOFF_MODE=func SIGNOFF_CORNER=FF sta_run scripts/signoff/flat_timing.tcl > $out/flat/spoiled.log 2>&1
+      expect_failure hold "FAIL flat_timing:" $out/flat/spoiled.log
+      exit $?
+    fi
+    for mode in func shift; do for corner in SS TT FF; do echo "$mode $corner"; done; done |
+      xargs -P $threads -L 1 sh -c 'SIGNOFF_MODE=$0 SIGNOFF_CORNER=$1 sta -no_init -no_splash -exit scripts/signoff/flat_timing.tcl \
+        > '$out'/flat/$0_$1.log 2>&1'
+    status=$?
+    grep -h -E "^(figure|FAIL|note|parasitics|flat_timing)" $out/flat/{func,shift}_{SS,TT,FF}.log
+    [ $status -eq 0 ] || exit 1
+    ;;
+
+  targets)
+    mkdir -p $out/targets
+    status=0
+    run_target() {
+      local name=$1 log=$out/targets/$1${SIGNOFF_SPOIL:+_spoiled}.log
+      shift
+      "$@" > $log 2>&1
+      local result=$?
+      if [ -n "${SIGNOFF_SPOIL:-}" ]; then
+        [ $result -ne 0 ] && grep -q "$EXPECT" $log && echo "test $name: caught, $(grep -m1 "$EXPECT" $log)" && return 0
+        echo "test $name: not caught"
+        tail -3 $log
+        return 1
+      fi
+      echo "== $name"
+      grep -E "^(figure|FAIL|note|channel)" $log
+      [ $result -eq 0 ]
+    }
+    for pair in "txe_port $port_odb" "txe_top $top_odb"; do
+      set -- $pair
+      design=$1
+      odb=$2
+      spoils="utilization hold slvt"
+      [ $design = txe_top ] && spoils="$spoils channel"
+      for script in utilization hold_buffers slvt; do
+        if [ $test_mode -eq 1 ]; then
+          for spoil in $spoils; do
+            case $script:$spoil in
+              utilization:utilization) EXPECT="^FAIL utilization:" ;;
+              utilization:channel) EXPECT="^FAIL channels:" ;;
+              hold_buffers:hold) EXPECT="^FAIL hold_buffers:" ;;
+              slvt:slvt) EXPECT="^FAIL slvt:" ;;
+              *) continue ;;
+            esac
+            EXPECT=$EXPECT SIGNOFF_SPOIL=$spoil SIGNOFF_DESIGN=$design SIGNOFF_ODB=$odb run_target ${script}_${design}_$spoil \
+              openroad_run scripts/signoff/$script.tcl || status=1
+          done
+        else
+          SIGNOFF_DESIGN=$design SIGNOFF_ODB=$odb run_target ${script}_$design openroad_run scripts/signoff/$script.tcl || status=1
+        fi
+      done
+    done
+
+    if [ $test_mode -eq 1 ]; then
+      EXPECT="^FAIL clock_tree: .*_ps" SIGNOFF_SPOIL=limits SIGNOFF_MODE=func run_target clock_tree_func sta_run scripts/signoff/clock_tree.tcl || status=1
+      EXPECT="^FAIL tt_hold:" SIGNOFF_SPOIL=hold SIGNOFF_DESIGN=txe_port SIGNOFF_MODE=func run_target tt_hold_txe_port sta_run scripts/signoff/tt_hold.tcl || status=1
+      exit $status
+    fi
+    for mode in func shift; do
+      SIGNOFF_MODE=$mode run_target clock_tree_$mode sta_run scripts/signoff/clock_tree.tcl || status=1
+      for design in txe_port txe_top; do
+        SIGNOFF_DESIGN=$design SIGNOFF_MODE=$mode run_target tt_hold_${design}_$mode sta_run scripts/signoff/tt_hold.tcl || status=1
+      done
+    done
+
+    # Clock-path slew is measured only where an SDC limits it
+    if grep -l -E "set_max_transition.*-clock_path" flow/sdc/*.sdc; then
+      echo "FAIL clock_slew: an SDC sets set_max_transition -clock_path, and no script measures the clock-tree slew yet"
+      status=1
+    else
+      echo "== clock_slew: no SDC sets set_max_transition -clock_path, so there is no limit to measure"
+    fi
+    exit $status
+    ;;
+
+  *)
+    echo "unknown step $step"
+    exit 2
+    ;;
+esac
