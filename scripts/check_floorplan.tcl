@@ -248,7 +248,8 @@ proc next_links {net} {
   while {[llength $pending]} {
     set pending [lassign $pending net]
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} { lappend found [$bterm getName] }
+      # A flop may drive a functional output and the next scan input from one QN net.
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} { lappend found [$bterm getName] }
     }
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
