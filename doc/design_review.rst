@@ -1,13 +1,15 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the statement of work and the plan. Each row below is a fault they could show with a concrete case, the fix now in the plan or the Interface specification, and the bench run, sign-off check or project script that covers it. Bench runs are named by their plusargs as the verification plan lists them. The last column says whether that coverage exists in the repository yet.
+The plan was reviewed before design work began. Each row below is a fault that was shown by working a concrete case through the plan, with the fix now in the plan or in the Interface specification and the bench run, sign-off check or project script that covers it. Bench runs are named by their plusargs, as in the Verification document, section Runs. The last column says whether that coverage exists now and whether it passes.
 
-A second review of the revised plan found the four faults R2-1 to R2-4, all in the reset behaviour of the dispatch path. Their fixes are in the Interface specification, section Resets and section Crossbar dispatch output.
+A review of the revised plan found four more faults (R2-1 to R2-4), all in the reset behaviour of the dispatch path. Their fixes are in the Interface specification, sections Resets and Crossbar dispatch output.
+
+The twelve bench runs pass on the current RTL with LANES = 1, built with Verilator and assertions enabled, and the sign-off mutation check catches 27 of 30 random mutants and 19 of 20 control mutants (bars 26 and 14). No layout row has been checked on a final layout, because neither level has been routed and signed off yet. The scripts named in those rows are described in the Own sign-off scripts document.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 8 30 26 22 8
+   :widths: 6 7 28 24 25 10
 
    * - ID
      - Severity
@@ -19,119 +21,119 @@ A second review of the revised plan found the four faults R2-1 to R2-4, all in t
      - serious
      - With a read-to-write distance of about 9 cycles, a one-cycle gap in the return flits or a second message right behind the first puts a read and a write in one single-port bank in the same cycle, and one access is lost.
      - Each cycle the read bank is compared with the banks being written. On a match the write goes first and the read waits a cycle.
-     - bench run +test=combine_hazards (return gaps of 0 to 7 cycles, back-to-back messages at every bank alignment, sums against the model) and an assertion that no bank sees two accesses in one cycle
-     - no
+     - ``+test=combine`` (return gaps of 0 to 7 cycles with back-to-back messages of 1 to 15 flits, every output sum compared exactly with the reference model). The top bench sees only the ports, so the rule that no read is wanted on a bank written in the same cycle is checked in the combine unit bench (``tests/unit/combine``, test gaps), and the assertion in ``txe_acc`` fails a write enable without its access enable.
+     - yes, passes
    * - DR-2
      - serious
      - The word schedule only worked for LANES = 2 and an even element base. LANES = 1 or 3, or an odd base, reads a word while its own earlier write is in flight, and LANES = 3 needs two reads in one cycle.
      - The return base is in whole flits. Each word is read once and written once per message through a word buffer, and a cycle can hold two reads and two writes on four banks.
-     - the bench at the chosen LANES, and +test=combine_hazards rebuilt at the other two values by a project script
-     - no
+     - every bench run at the chosen LANES = 1, and the combine unit bench rebuilt at LANES = 2 and 3 by ``tests/unit/combine/run.sh``
+     - yes, passes at all three values
    * - DR-3
      - serious
      - A registered ready on the slot request lets one request be granted twice. The key's index advances twice, the next header takes the wrong slot, one tag is never reported, and after 64 grants all granting stops.
      - Requests are one-cycle pulses against four credits per port, with a 4-entry request queue per port at the top and no ready.
-     - bench assertion that each port's grants equal its requests, and +test=slot_hazards (one port sending same-key headers back to back)
-     - no
+     - ``+test=throughput`` (same-key headers back to back on one port, on all four ports, and alternating two keys). In every run each flag's slot and seq must follow from the earlier flags of its key, and at each drain a port's flag count must equal its requesting messages. An assertion in ``u_slot`` fails a request queue overflow.
+     - yes, passes
    * - DR-4
      - serious
      - Two outstanding requests per port give 0.4 grants per core cycle, below the 0.44 that 2-flit messages need at one flit per port clock, and less again once boundary registers are added.
-     - Four credits per port, which give 0.8 grants per cycle at a 5-cycle credit loop and 0.5 at 8 cycles.
-     - +test=dispatch_rate (2-flit messages on one port) and +test=workload (8-flit messages on all four ports, figure ``bench_dispatch_flits_per_port_cycle``)
-     - no
+     - Four credits per port, which give 0.67 grants per cycle on the 6-cycle credit loop that was built.
+     - ``+test=throughput``, which fails below 0.98 flits per port clock for 8-flit messages on all four ports (``dispatch_flits_per_port_cycle``, 1.0000) and for 2-flit messages on port 0 (``dispatch_two_flit_flits_per_port_cycle``, 0.9992)
+     - yes, passes
    * - DR-5
      - serious
      - A flag on ``xf_*`` can reach the receiver before its data, because the crossbar does not order ``x{i}_disp`` against ``xf_*`` and acceptance by the crossbar is not a write.
      - New input ``x{i}_disp_done``, one pulse per data flit written at its destination, in acceptance order. A tag is done when its last data flit is done.
-     - +test=flag_order (crossbar model with random completion delays, scoreboard check that every flag follows all of its slot's completions)
-     - crossbar model written, run no
+     - ``+test=crossbar +seed=1`` and ``+seed=2`` (random stalls on every crossbar bus and the flag bus, completion delays of 1 to 40 cycles). In every run the scoreboard fails a flag that leaves before the last done pulse of its message.
+     - yes, passes
    * - DR-6
      - serious
      - A register-port or initialization write to the slot table is lost under traffic when a grant that read the entry earlier writes back over it, and the forwarding compare never sees it. Under full traffic such an access can also starve.
      - These accesses enter the grant pipeline as a fifth requester, and a pending one wins the next arbitration.
-     - +test=slot_hazards (a TCMD write to a key under full traffic on that key, checked against the outcome in the Interface specification)
-     - no
+     - ``+test=table`` (a TCMD write to key 33 under full traffic on that key, TCMD reads under traffic, INIT under traffic on six keys, each checked against the outcomes that the Verification document accepts)
+     - yes, passes
    * - DR-7
      - serious
      - A core reset alone breaks the message framing. The link layer is not reset and resumes in the middle of a message, and its next data flit is parsed as a header.
      - The port side keeps the framing itself from each header's length, cleared only by the port reset, and drops the rest of a cut message.
-     - +test=core_reset (core reset in mid-message on each port, then a whole message checked)
-     - no
+     - ``+test=core_reset`` (core reset in mid-message on every port with the link valid held through it, then whole messages checked, and a core reset at each of 10 cycles of a FIFO crossing)
+     - yes, passes
    * - DR-8
      - serious
      - A sweep of a reset port's flags at the top can release a flag before its zero-filled data is written, or after its tag has been reused by another port.
      - No sweep. The flushing partition reports every tag that it holds or is granted as done with the error bit, and a started message only after its last flit is done.
-     - +test=port_reset (port reset in every cycle of a message with the crossbar stalled, checks that no flag precedes its data and that no tag is released twice)
-     - no
+     - ``+test=port_reset`` (a port reset at each of 24 cycles of a message with the crossbar stalled). The scoreboard fails a flag before its last done pulse, a header that reuses an outstanding tag, and a flag with no message waiting for it.
+     - yes, passes
    * - DR-9
      - serious
      - Back-to-back contributions to one window (the top-k outputs of one token) stall each word for the whole read-to-write loop, so short messages combine at about 0.8 elements per cycle with LANES = 2.
-     - A read of a word whose write is in flight takes the sum from the adder output. The combine unit description states the rate and the message length below which the adder latency shows.
-     - +test=workload with top-8 contributions back to back on one window, goal ``combine_rate_per_lane``
-     - no
+     - A read of a word whose write is in flight takes the sum from the adder output. The built unit has a three-stage adder and a four-cycle forwarding loop, so at LANES = 1 the stall never shows.
+     - ``+test=workload`` (top-8 windows back to back on all ports, sign-off goal ``combine_rate_per_lane`` at least 0.95, measured 0.9992) and ``+test=combine`` (16 tokens of eight contributions on windows of 1 to 8 flits, ``top8_elements_per_cycle`` 0.9996, printed and not checked by the bench)
+     - yes, passes
    * - DR-10
      - serious
      - The area estimate left out the flops. About 4,200 flops a partition at 0.3645 um2 need a 5,400 um2 core, not 4,700, and the bank row no longer fitted the partition pitch.
-     - Partition about 87 x 62 um on a 93 um pitch, top about 366 x 183 um, both derived again from the first synthesis and fixed at RTL freeze.
-     - the floorplan check script in CI (utilization, channels, bank row, pin sides) and the measured utilization in the README
-     - no
+     - The outline is derived again from synthesis. The partition was sized from 38,292 cells with 7,129 flops to a 106.704 x 86.94 um core on a 112.704 um pitch, and the top to 444.852 x 222.75 um (Floorplan document).
+     - ``scripts/check_floorplan.sh`` (utilization, channels, bank row, pin sides, keep-outs, chains), run by CI on the partition at global placement, and ``utilization.tcl`` of the own sign-off scripts
+     - floorplan check passes on both placed databases. ``utilization.tcl`` passes the partition (57.98%) and fails the top (53.03%, taps counted). Not run on a final layout.
    * - DR-11
      - serious
      - The top's hold-buffer share comes near its 10% limit, because the macros ask 50 ps of hold at every corner and 1,342 SRAM inputs fed straight from register stages need delay cells each.
      - The SRAM clock pins are clocked about 50 ps ahead of their register stage.
-     - the per-level hold-buffer share report, and sign-off hold at FF (``signoff`` check slack)
-     - sign-off check yes, report no
+     - ``hold_buffers.tcl`` (share per level), and hold at FF in ``signoff`` (check slack)
+     - script exists, run only on placed databases before hold repair (0%). Sign-off slack not run.
    * - DR-12
      - serious
      - The top's clock insertion was planned at exactly 350 ps, which the 5% late derate pushes over the limit.
      - Flops at about 290 ps at both levels and SRAM pins at about 240 ps.
-     - the project's clock insertion and skew script at SS, per level and from root to partition flop
-     - no
+     - ``clock_tree.tcl`` (insertion per level, root to partition flop, skew within a partition and across the hierarchy, at SS in both modes)
+     - script exists, not run on a final layout. It fails on the placed databases, whose clocks are ideal.
    * - DR-13
      - serious
      - In shift mode one test clock drives every root, and port and cfg trees much shorter than the core tree give 130 to 250 ps of skew on crossing and chain paths, which costs hold buffers.
      - The ``port_clk`` and ``cfg_clk`` trees are built to the core tree's insertion.
-     - sign-off hold in ``shift`` at FF (``signoff`` check slack) and the hold-buffer share per level
-     - sign-off check yes, report no
+     - hold in ``shift`` at FF in ``signoff`` (check slack), ``hold_buffers.tcl`` per level, and the shift-mode skew figure of ``clock_tree.tcl``
+     - scripts exist, not run on a final layout. Sign-off slack not run.
    * - DR-14
      - minor
      - A BF16 product can leave the FP32 range. An exponent sum without a range check wraps, so 2^-130 reads as 2^126.
      - The multiplier saturates to infinity and flushes to zero.
-     - +test=combine_edges (products at both range edges)
-     - no
+     - ``+test=combine`` (16 directed products at both range edges, infinities and NaN, sums at the range edges)
+     - yes, passes
    * - DR-15
      - minor
      - A ring made smaller under traffic issues an index outside the ring, and a return base near 2,048 with a long message wraps into row 0 of another window.
      - The index is masked by the ring size. A header that runs past element 2,048 is dropped and sets a range-error bit.
-     - +test=slot_hazards (RING written under traffic) and +test=combine_edges (base plus length above 256)
-     - no
+     - ``+test=table`` (RING shrunk to 8, 1 and 4 entries under traffic, and index 12'hFFF written above a ring of 16) and ``+test=combine`` (base plus length of 256 accepted, 257 dropped with the STATUS bit)
+     - yes, passes
    * - DR-16
      - minor
      - The IR split favoured the wrong level. A partition fed on its pins drops about 0.2%, while the top's bump feed binds.
      - 0.5% in a partition and 2.5% at the top.
-     - ``signoff`` check ir at both levels, with the top fed from its bumps
-     - sign-off check yes, bump sources no
+     - ``signoff`` check ir at both levels, with the top fed from the bump sources in ``signoff/txe_top.toml``
+     - configured, not run (needs the routed layout)
    * - R2-1
      - serious
      - A port reset released the flag of a message that had been fully sent to the crossbar before its data had been written.
      - Done tracking is kept for every message whose header the crossbar accepted, and only tags whose header was never sent are reported at once.
-     - +test=port_reset, and ``make model`` (the dispatch message model, whose fault variant 1 shows that the check can fail)
-     - model written, bench no
+     - ``+test=port_reset`` directed cases 1 and 6 (the flag of a fully sent message waits for its last done pulse and leaves clean), and ``make model`` (message model, variant 1 must fail)
+     - yes, passes
    * - R2-2
      - serious
      - A port reset during a last combine message delivered zeros as valid sums.
      - The sums not yet sent are the quiet NaN 32'h7FC00000, and STATUS bit 8 + *i* is set.
-     - +test=port_reset with a combined output in progress
-     - no
+     - ``+test=port_reset`` directed case 2 (a cut combined output completed with 32'h7FC00000 and STATUS bit 8 checked), and the cut outputs on all four ports in ``+test=regs``
+     - yes, passes
    * - R2-3
      - serious
      - The port-reset flush had no defined end, so an old grant could reach a new message.
      - The flush ends only when all request credits have returned and every started message is complete. Both port readies stay low until that end has been synchronized back.
-     - +test=port_reset (first flit after the flush), +test=reset_overlap, and ``make model`` (fault variant 2)
-     - model written, bench no
+     - ``+test=port_reset`` directed cases 3, 6 and 7 (queued request at a port reset, readies held low while a flit or done pulse is owed, a second reset across the reopening), ``+test=resets +seed=3`` (resets at their minimum length, alone and together), and ``make model`` (message model, variant 2 must fail)
+     - yes, passes
    * - R2-4
      - serious
      - A core reset left the crossbar holding a cut message and done pulses that matched new flits.
      - ``core_rst_n`` also resets the engine's crossbar interfaces, and no done pulse for a pre-reset flit may arrive after the reset. This is an integration requirement.
-     - bench assertion in the crossbar model that no done pulse for a pre-reset flit arrives after reset, +test=core_reset, and ``make model`` (fault variant 3)
-     - model written, bench no
+     - ``+test=core_reset`` directed case 4 (the crossbar model must hold no completion after the reset). In every run a done pulse with no data flit accepted since the last core reset fails. ``make model`` (message model, variant 3 must fail).
+     - yes, passes

@@ -28,4 +28,5 @@ Dezful-TXE is the mixture-of-experts token exchange engine that serves four port
 
    verification
    protocol_models
+   signoff_scripts
    integration

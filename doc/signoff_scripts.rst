@@ -44,25 +44,7 @@ Four-state simulation
 
 The benches in ``tests/xcheck/`` run the RTL of each level in Icarus (``iverilog -g2012``). Every reset is held low for its minimum length from the specification (8 cycles of ``core_clk`` and of each port clock, 4 of ``cfg_clk``), with the inputs idle and the crossbar and flag bus ready. From the release of the last reset, the control outputs are sampled on every falling edge of ``core_clk`` for 400 cycles in the partition and 600 at the top, which covers the 128-cycle slot table initialization. An X or Z on any of them fails. The control outputs are the ready and valid bits of every bus, ``acc_ce``, ``acc_we``, the event strobes and ``scan_out`` in the partition, and at the top also ``xf_valid`` and ``cfg_ack``. The top bench also makes one register read, which must be acknowledged.
 
-Icarus 13 cannot read the RTL at present, so this step fails before it simulates. It stops on three constructs:
-
-.. list-table::
-   :header-rows: 1
-
-   * - File and line
-     - Construct
-     - Icarus message
-   * - ``rtl/port/txe_port_frame.sv`` 45
-     - ``ready_held`` is used before its declaration at line 68
-     - Unable to bind wire/reg/memory
-   * - ``rtl/port/txe_combine.sv`` 443, 445, 567, 568, 578
-     - whole-element assignment of an unpacked array (``now_prod[slot] = ent_prod[slot]``)
-     - Assignment to an array slice is not yet supported
-   * - ``rtl/top/txe_slot_alloc.sv`` 218
-     - enum assigned from a conditional of two enum literals
-     - This assignment requires an explicit cast
-
-The first is not legal SystemVerilog, so the RTL should move the declaration. The other two are Icarus limits, and the RTL can avoid them with a loop over the halves and an ``if``.
+Icarus 13 reads the RTL once three constructs that it does not support were written in another form (a declaration used before it appeared, whole-element copies of unpacked arrays, and an enum chosen by a conditional operator). On the RTL of commit 5c8459b both benches pass, and the top's register read is acknowledged with data 32'h00000003.
 
 Flat timing
 -----------
@@ -126,7 +108,7 @@ Negative runs
      - chain 1: 140 mismatches of 256, ``scan_sim: FAIL 1 of 3 chains``
    * - four-state
      - an X forced on ``x_disp_valid`` (partition) and ``xf_valid`` (top) for five cycles after reset
-     - ``xcheck: FAIL 5 of 400 cycles`` and ``5 of 600 cycles``, on a copy of the RTL with the three constructs above rewritten
+     - ``xcheck: FAIL 5 of 400 cycles`` and ``5 of 600 cycles``
    * - flat timing
      - hold uncertainty raised to 2 ns at FF in func
      - ``FAIL flat_timing: cfg_clk hold slack -1977.0 ps (func FF)``
@@ -163,9 +145,9 @@ These come from the placed databases (``10_report.odb`` of both levels), before 
      - 16 chains (12 through the partitions, then 1,343, 1,344, 1,344 and 89 flops), no mismatch
      - pass
    * - four-state
-     - Icarus cannot read the RTL
-     - Icarus cannot read the RTL
-     - fail
+     - no unknown control output in 400 cycles
+     - no unknown control output in 600 cycles, register read acknowledged
+     - pass
    * - flat timing, setup at SS func
      -
      - core_clk -47.4 ps, port clocks 212.9 ps, cfg_clk 5,316 ps

@@ -16,18 +16,22 @@ The engine is built in ASAP7 at 1.125 GHz as two levels. The top level ``txe_top
    * - Instance
      - Level
      - Contents
-     - Estimate
+     - Synthesized cells
    * - ``u_port0`` to ``u_port3``
      - ``txe_port``
-     - port input registers, dispatch and return async FIFOs (8 x 128 bits each), 8-flit staging buffer and header parse, slot request and grant merge, crossbar output stages, done tracking, combine unit (LANES lanes of BF16 multiply and FP32 add), accumulator bank scheduler
-     - 24,000 cells each
+     - port input registers, dispatch and return async FIFOs (8 x 128 bits each), 8-flit staging buffer and header parse, slot request and grant merge, crossbar output stages, done tracking, combine unit (one lane of BF16 multiply and three-stage FP32 add), accumulator bank scheduler, boundary registers
+     - 36,680 each (planned 24,000)
    * - ``u_slot``
      - ``txe_top``
-     - 4-entry request queue per port, round-robin arbiter, slot table (fakeregfile_128x64), grant pipeline with two forward registers
+     - request input register and 4-entry request queue per port, round-robin arbiter, slot table (fakeregfile_128x64), grant pipeline with two forward registers
      -
    * - ``u_flag``
      - ``txe_top``
-     - order table (fakeregfile_64x64), done, error and port bits in flops, release in tag order onto ``xf_*``
+     - order table (fakeregfile_64x64), done, error and port bits in flops, release in tag order, three-entry output queue
+     -
+   * - ``u_flag_slice``
+     - ``txe_top``
+     - two-entry register slice between ``u_flag`` and the ``xf_*`` pins
      -
    * - ``u_acc0`` to ``u_acc3``
      - ``txe_top``
@@ -40,14 +44,14 @@ The engine is built in ASAP7 at 1.125 GHz as two levels. The top level ``txe_top
    * - top glue
      - ``txe_top``
      - reset synchronizers and distribution registers, south-edge port buffers
-     - 18,000 cells for the top's logic in all
+     - 14,180 for the top's logic in all (planned 18,000)
 
-LANES is a package constant (``txe_pkg::LANES``), planned at 2 and allowed from 1 to 3. It is set once, after the first synthesis count, to the value that brings a partition nearest 24,000 cells. A constant is used rather than a parameter because a hardened partition cannot take an override.
+LANES is a package constant (``txe_pkg::LANES``), and a constant is used rather than a parameter because a hardened partition cannot take an override. The plan put it at 2 and allowed 1 to 3, to be set from the trial counts to the value that brings a partition nearest its 24,000-cell estimate. It is set to 1. The placement trials gave 47,840 cells at LANES = 2 and 37,539 at LANES = 1 (Runs, Combine lanes from the trial counts), and the current partition synthesizes to 36,680 cells. A partition holds about 7,150 flops against the 4,200 of the estimate, which is most of the difference. The combine unit and its bank schedule still work at 2 and 3, and its unit bench runs at all three values.
 
 Data flow
 ~~~~~~~~~
 
-A dispatch flit enters ``u_port{i}`` from ``p{i}_disp``, crosses to ``core_clk`` through the dispatch FIFO and waits in the staging buffer. Each header sends a request to ``u_slot``, and when its grant is back the header leaves on ``x{i}_disp`` with slot, sequence number and tag filled in, followed by its data flits. ``u_port{i}`` counts the ``x{i}_disp_done`` pulses and reports the tag to ``u_flag`` after the last one. ``u_flag`` writes each grant's flag message into the order table at grant time and releases the messages in tag order on ``xf_*``.
+A dispatch flit enters ``u_port{i}`` from ``p{i}_disp``, crosses to ``core_clk`` through the dispatch FIFO and waits in the staging buffer. Each header sends a request to ``u_slot``, and when its grant is back the header leaves on ``x{i}_disp`` with slot, sequence number and tag filled in, followed by its data flits. ``u_port{i}`` counts the ``x{i}_disp_done`` pulses and reports the tag to ``u_flag`` after the last one. ``u_flag`` writes each grant's flag message into the order table at grant time and releases the messages in tag order through ``u_flag_slice`` onto ``xf_*``.
 
 A return flit enters ``u_port{i}`` from ``p{i}_ret`` and crosses through the return FIFO. The combine unit reads the partial sums of the window from ``u_acc{i}``, adds the weighted products and writes them back. A last or only message also sends its sums on ``x{i}_ret``.
 
@@ -99,7 +103,7 @@ Each reset is active low and belongs to one clock domain. It enters through a ``
    * - ``core_rst_n``
      - ``txe_top`` (two flops), then five distribution registers in parallel, one for each partition and one for the top's units, all loaded on the same edge
      - all core logic at both levels. SRAM contents are not cleared, and the slot table is initialized afterwards.
-     - the core's run status (``ctl_run``), which stays low until the 128-cycle table initialization has ended
+     - the run status (``ctl_run``) into the partitions and ``core_up`` into the register port front end, both low until the 128-cycle table initialization has ended
    * - ``port_rst_n{i}``
      - ``u_port{i}``, on ``port_clk``
      - the port side of partition *i*
@@ -111,7 +115,7 @@ Each reset is active low and belongs to one clock domain. It enters through a ``
 
 The distribution registers of the top and of the partitions are loaded from the same synchronizer output, so both levels leave reset on the same ``core_clk`` edge.
 
-An effect that must outlast the reset pulse in another domain is carried by a level that the sending logic holds until the other side has answered. After a port reset the port side reports itself live again only once it has seen the core side close its FIFOs, so the core side always sees the port go away before the pointers move. A port reset that falls wholly inside a core reset starts no flush, because the core reset has already cleared everything that a flush would clear, and STATUS bit 4 + *i* then stays clear. The cfg side learns of a core reset from the run status, which stays low for the 128 cycles of initialization (114 ns, more than 11 ``cfg_clk`` cycles) whatever the length of the reset pulse.
+An effect that must outlast the reset pulse in another domain is carried by a level that the sending logic holds until the other side has answered. After a port reset the port side reports itself live again only once it has seen the core side close its FIFOs, so the core side always sees the port go away before the pointers move. A port reset that falls wholly inside a core reset starts no flush, because the core reset has already cleared everything that a flush would clear, and STATUS bit 4 + *i* then stays clear. The cfg side learns of a core reset from ``core_up``, which falls with the reset and rises when the initialization after it ends. It therefore stays low for at least 136 core cycles (121 ns, 12 ``cfg_clk`` cycles) whatever the length of the reset pulse.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -171,30 +175,33 @@ The table follows a header through an idle engine, with a credit in hand and the
    * - FIFO read into staging, header parse, request registered at the partition output
      - 4.552
      - 5.13
-   * - Arbitration at the top, table address captured by the SRAM
+   * - Request registered at the top's input
      - 5.440
      - 6.13
-   * - Table read, data registered
+   * - Arbitration at the top, table address captured by the SRAM
      - 6.328
      - 7.13
-   * - Key compare, forward and increment, grant registered and table written
+   * - Table read, data registered
      - 7.216
      - 8.13
-   * - Grant registered at the partition input
+   * - Key compare, forward and increment, grant registered and table written
      - 8.104
      - 9.13
-   * - Header registered at the crossbar output
+   * - Grant registered at the partition input
      - 8.992
      - 10.13
+   * - Header registered at the crossbar output
+     - 9.880
+     - 11.13
 
-The worst case is 10.13 core cycles against the limit of 14 (12.43 ns). The 3.44 ns left hold three boundary registers (2.66 ns) with 0.78 ns to spare, and we keep them for the floorplan, since a partition input or the grant path across the centre strip may need one. The implemented stages are listed in the dispatch unit description, and the bench measures the figure (``bench_max_dispatch_latency_cycles``).
+The plan counted 11 cycles for this path. The top registers every partition output that it uses, the slot requests included, and that adds one cycle before arbitration. The bench counts from the accepting port edge to the edge at which the crossbar takes the header, one edge after the output register loads, and rounds up to whole cycles. It measures 12 core cycles (``bench_max_dispatch_latency_cycles``) against the limit of 14. The table assumes that the synchronizer loses an edge to its setup window, which never happens in simulation. With that edge lost the header is taken at 12.13 cycles (10.77 ns), which still leaves 1.66 ns under the limit of 12.43 ns, room for one more register stage if the layout needs it. The implemented stages are listed in the dispatch unit description.
 
 Throughput
 ~~~~~~~~~~
 
 A port delivers at most one flit per port clock, which is 0.888 flits per core cycle. A message of *n* flits in all (header included) therefore needs 0.888 / *n* grants per core cycle on its port. Two limits apply.
 
-The first is the credit loop of one port. A credit is taken when a request is registered at the partition output (cycle *t*). The grant is at the partition input at *t* + 4, and the credit can be used again for a request registered at *t* + 5. With four credits a port is granted up to 4 / 5 = 0.8 times per core cycle. If all three spare boundary registers land in this loop it grows to 8 cycles and the bound to 0.5.
+The first is the credit loop of one port. A credit is taken when a request is registered at the partition output (cycle *t*). The request is in the top's input register at *t* + 1, the grant is at the partition input at *t* + 5, and the credit can be used again for a request registered at *t* + 6. With four credits a port is granted up to 4 / 6 = 0.67 times per core cycle. A further register stage in this loop would bring the bound to 0.57.
 
 The second is the allocator itself, which grants once per core cycle over all four ports and the register port.
 
@@ -222,16 +229,16 @@ The second is the allocator itself, which grants once per core cycle over all fo
      - 0.444
      - all ports at the full rate, with the allocator 44% busy
 
-Two-flit messages on one port need 0.444 grants per cycle. The credit loop gives that even at 8 cycles (0.5), and the allocator's one grant per cycle covers it, so one port runs at the full rate with about 12% to spare. On four ports at once, 2-flit and 3-flit messages are bound by the allocator. For 8-flit messages on all four ports each port needs 0.111 grants per cycle, far below both limits, so the dispatch rate is set by the port clock alone. The bench measures it on all four ports with 8-flit messages (``bench_dispatch_flits_per_port_cycle``, at least 0.98 flits per port clock).
+Two-flit messages on one port need 0.444 grants per cycle. The credit loop gives 0.67, and the allocator's one grant per cycle covers it, so one port runs at the full rate with about 50% to spare. On four ports at once, 2-flit and 3-flit messages are bound by the allocator. For 8-flit messages on all four ports each port needs 0.111 grants per cycle, far below both limits, so the dispatch rate is set by the port clock alone. The sign-off goal is at least 0.98 flits per port clock on all four ports with 8-flit messages (``bench_dispatch_flits_per_port_cycle``). The bench measures 1.000 there, and 0.9992 for 2-flit messages on one port.
 
 The FIFO depth covers the pointer round trip. The read of an entry is at most 3.55 ns after its write, and the read pointer reaches the port side at most three port edges later. The write side therefore sees at most seven of its eight entries in use when the core side reads at full rate, and it never holds back the port.
 
-Outstanding flags add a third limit that depends on the crossbar. A tag stays outstanding from its grant until its flag leaves, and only 64 may be outstanding. For 8-flit messages on four ports (0.444 grants per cycle) a tag lives about 14 core cycles plus the crossbar's done latency, so that latency must stay below about 130 core cycles to sustain the full rate. For 2-flit messages at one grant per cycle the bound is about 57 core cycles.
+Outstanding flags add a third limit that depends on the crossbar. Only 64 tags may be in use, and a tag is in use from its arbitration until its flag has been taken from ``u_flag``. For 8-flit messages on four ports (0.444 grants per cycle) a tag lives about 17 core cycles plus the crossbar's done latency, so that latency must stay below about 125 core cycles to sustain the full rate. For 2-flit messages at one grant per cycle the bound is about 55 core cycles.
 
 Slot allocator
 --------------
 
-Each entry of the slot table holds the key's next slot index (12 bits) and its next sequence number (32 bits). The assignment rules, ring masking included, are those of the Interface specification, section Slot and sequence assignment. The request queues take at most one request per port per cycle and cannot overflow, because a port makes a request only with one of its four credits. A round-robin arbiter picks one of the queue heads or the register port in each cycle.
+Each entry of the slot table holds the key's next slot index (12 bits) and its next sequence number (32 bits). The assignment rules, ring masking included, are those of the Interface specification, section Slot and sequence assignment. Each request is registered at the top's input and then goes to arbitration, or into its port's queue when the queue is not empty. The request queues take at most one request per port per cycle and cannot overflow, because a port makes a request only with one of its four credits. A round-robin arbiter picks one of the queue heads or the register port in each cycle.
 
 The grant pipeline runs one grant per core cycle.
 
@@ -240,8 +247,10 @@ The grant pipeline runs one grant per core cycle.
 
    * - Cycle
      - Work
+   * - 0
+     - request in the top's input register
    * - 1
-     - arbitration, table read address at the SRAM
+     - arbitration, table read address at the SRAM, order tag claimed
    * - 2
      - table read, data registered
    * - 3
@@ -262,14 +271,16 @@ A grant more than two cycles back has always reached the table, so two forward r
 
 Table initialization and the register-port table accesses (TCMD) enter the same pipeline as a fifth requester. Their writes go through the forward registers like a grant's result, so no grant writes over them, and a pending one wins the next arbitration to avoid starving it under full traffic. After a core reset the initialization writes all 128 entries (128 cycles) before the first grant.
 
-Each grant also claims the next order tag. When 64 tags are outstanding the arbiter grants nothing until a flag leaves.
+Each grant also claims the next order tag, at arbitration. ``u_slot`` counts the tags in use from its own claims and the releases from ``u_flag``, so the grants still in the pipeline count against the stop at 64. With a count of granted tags alone, two grants in flight behind the 63rd tag would both start and the second would reuse a tag whose flag is still outstanding, which the grant pipeline model found (Protocol models, section Findings). Register accesses and initialization writes claim no tag, so a TCMD access completes even while 64 tags are held.
 
 Flag sequencer
 --------------
 
 A partition tracks the messages that the crossbar has accepted, in acceptance order, with the number of data flits each still needs done. Each ``x{i}_disp_done`` pulse counts against the oldest, and when its count reaches zero the partition reports the tag on ``flag_done_*``. The four partitions can report in the same cycle, and ``u_flag`` sets all four done bits then.
 
-``u_flag`` keeps the 64-bit flag message of each outstanding tag in the order table (written at grant time) and the done, error and port bits in flops. A read pointer walks the tags in grant order. When the entry under it is done, the entry is read and its flag message goes out on ``xf_*``. The valid/ready rule and the field layout are in the Interface specification, section Flag bus.
+``u_flag`` keeps the 64-bit flag message of each outstanding tag in the order table (written at grant time) and the done, error and port bits in flops. A read pointer walks the tags in grant order. When the entry under it is done, the entry is read into a three-entry output queue. The field layout is in the Interface specification, section Flag bus.
+
+The queue does not drive the pins. ``u_flag`` sits in the north strip and ``xf_*`` enters under the centre channel on the south edge, about 140 um away, and ``xf_ready`` arrives 445 ps into the cycle. A two-entry register slice (``u_flag_slice``, ``rtl/top/txe_flag_slice.sv``) is therefore placed next to the pins, with registered ready on both sides. ``xf_ready`` reaches only the slice's flops, and every flag leaves one core cycle later than ``u_flag`` releases it.
 
 Releasing in one global grant order is what keeps flags in sequence order for a key whose messages come from several ports. The price is a coupling between ports. Suppose port 1's crossbar output stalls while tag 17 still has data flits to send. Flags for tags 18 onward wait, whichever port sent them. Grants go on until 64 tags are outstanding, at which point no port is granted, the staging buffers fill and the port readies fall. Traffic resumes by itself when port 1's crossbar output moves again. We accept this coupling for the decode-phase small-message class, because keeping per-key order across ports any other way would take per-key or per-port order tables for a case that does not arise without a crossbar stall.
 
@@ -278,7 +289,7 @@ A tag reported with the error bit leaves as a flag with the error bit set, still
 Combine and accumulators
 ------------------------
 
-Each port has 2,048 FP32 partial sums in its four banks. The combine unit takes LANES elements per core cycle, multiplies each by the message's weight and applies the product as the message's phase asks. The arithmetic rules are those of the Interface specification, section Combine operation. Return flits are held back on ``p{i}_ret_ready`` to the combine rate. With LANES = 2 a data flit of eight elements takes four core cycles, so the return path carries about 0.28 flits per port clock.
+Each port has 2,048 FP32 partial sums in its four banks. The combine unit takes LANES elements per core cycle, multiplies each by the message's weight and applies the product as the message's phase asks. The arithmetic rules are those of the Interface specification, section Combine operation. Return flits are held back on ``p{i}_ret_ready`` to the combine rate. With LANES = 1 a data flit of eight elements takes eight core cycles, so the return path carries about 0.14 flits per port clock.
 
 Word and bank mapping
 ~~~~~~~~~~~~~~~~~~~~~
@@ -306,12 +317,12 @@ The partition drives each bank separately through ``acc_ce``, ``acc_we``, ``acc_
 
 Two hazards are handled in the partition. Each cycle the bank of each read is compared with the banks written in that cycle, and on a match the write goes first and the read waits a cycle, because gaps in the return flits and message boundaries shift D. A read of a word whose write is still in flight waits for the adder output and takes the sum from there. So back-to-back contributions to one window (the top-k outputs of one token, for example) stall for the adder's latency, not for D.
 
-The exact combine rate, and the message length below which the adder latency shows, are derived in the combine unit description. The sign-off goal is a rate of at least 0.95 LANES elements per cycle on the workload.
+The adder has three stages, and with the issue step two dependent elements must be 4 cycles apart. A window of *L* flits puts 8 *L* elements between them, so the stall shows only when *L* is below LANES / 2, and at LANES = 1 it never shows. The derivation is in the combine unit description. The sign-off goal is a rate of at least 0.95 LANES elements per cycle on the workload (``combine_rate_per_lane``). The bench measures 0.9992 elements per cycle there, and 0.9996 for eight back-to-back contributions to windows of 1 to 8 flits.
 
 Timing across the boundary
 --------------------------
 
-All paths between a partition and the top run flop to flop. For those ports the partition keeps 25% of the ``core_clk`` period inside (222 ps) and the top has 75% (666 ps), so the partition is constrained with 666 ps of input and output delay on them. On the south edge the top only buffers the pin, and the partition's budgets are the specification's port budgets (see Targets) less the top's buffer and wire. The exact values, and the budgets in shift mode, are set in the constraints description.
+All paths between a partition and the top run flop to flop. For those ports the partition keeps 25% of the ``core_clk`` period inside (222 ps) and the top has 75% (666 ps), so the partition is constrained with 666 ps of input and output delay on them. Inside the partition every output port is driven by a flop of its own, straight from QN, and a ready input only selects between next values that are already computed at the flops (dispatch unit description, section Boundary registers). On the south edge the top only buffers the pin, and the partition's budgets are the specification's port budgets (see Targets) less the top's buffer and wire. The exact values, and the budgets in shift mode, are set in the constraints description.
 
 The SRAMs' clock-to-output of 218 ps (240 ps with the 10% derate) is taken by the register stage next to each bank, so no macro path crosses a partition boundary.
 
@@ -406,7 +417,7 @@ The static IR limit of 3% per rail is split between the levels because their dro
 Power estimate
 ~~~~~~~~~~~~~~
 
-The estimate is for TT (0.70 V), which is the corner of the power sign-off, at 1.125 GHz on a busy workload. The flop figure comes from the Liberty of SDFHx1 (about 0.6 fJ of clock-pin internal energy and 0.48 fF of clock-pin load per cycle) with the clock tree's share and some data activity added. The other cells are taken at about 1.2 fF switched per toggle at 15% activity.
+The estimate is for TT (0.70 V), which is the corner of the power sign-off, at 1.125 GHz on a busy workload. The flop figure comes from the Liberty of SDFHx1 (about 0.6 fJ of clock-pin internal energy and 0.48 fF of clock-pin load per cycle) with the clock tree's share and some data activity added. The other cells are taken at about 1.2 fF switched per toggle at 15% activity. The counts are those of the placed databases (Floorplan, section Results).
 
 .. list-table::
    :header-rows: 1
@@ -416,13 +427,13 @@ The estimate is for TT (0.70 V), which is the corner of the power sign-off, at 1
      - Each
      - Power (mW)
    * - flops, with their share of the clock tree
-     - about 20,000 (16,800 in the partitions)
+     - 32,600 (28,592 in the partitions)
      - 2 uW
-     - 40
+     - 65
    * - other standard cells
-     - about 94,000
+     - about 128,000
      - 0.15 uW
-     - 14
+     - 19
    * - 256x64 banks
      - 16
      - 1.5 mW
@@ -436,11 +447,11 @@ The estimate is for TT (0.70 V), which is the corner of the power sign-off, at 1
      -
      - under 1
    * - total
-     - about 114,000 cells and 18 macros
+     - about 161,000 cells and 18 macros
      -
-     - about 80
+     - about 110
 
-Over the top's core of about 0.067 mm2 that is 1.2 W/mm2 on average. The density is not even. A partition comes to about 11.4 mW on its 5,400 um2 core (2.1 W/mm2), and a bank row to about 7 mW on 3,900 um2 (1.8 W/mm2). The bumps over the partitions carry the densest load, so the pitch is chosen for 2.1 W/mm2.
+Over the top's core of 0.099 mm2 that is 1.1 W/mm2 on average. The density is not even. A partition comes to about 18.6 mW on its 9,277 um2 core (2.0 W/mm2), and a bank row to about 7 mW on 4,500 um2 (1.6 W/mm2). The bumps over the partitions carry the densest load, so the pitch is chosen for 2.1 W/mm2, a little above the partitions' 2.0 W/mm2.
 
 Bump pitch
 ~~~~~~~~~~
@@ -460,7 +471,7 @@ M9 is about 0.4 ohm per square in sign-off, so a bump's pad width matters. The s
      - 1.7%
      - about 58 um
 
-We place the bumps of each rail on a 50 um square grid, with the VSS grid offset by 25 um in both directions from the VDD grid, and 16 um pads on M9. The M9 straps run under the bump columns, so each pad lands on straps of its rail, and sign-off feeds every bump at points along those straps. The estimate at 50 um is 1.7% against the 2.5% budget, which leaves room for about 45% more power than estimated. The partition's own drop is in its 0.5% budget.
+We place the bumps of each rail on a 50 um square grid, with the VSS grid offset by 25 um in both directions from the VDD grid, and 16 um pads on M9. The M9 straps run under the bump columns, so each pad lands on straps of its rail, and sign-off feeds every bump at points along those straps. The estimate at 50 um is 1.7% against the 2.5% budget, which leaves room for about 45% more power density than the 2.1 W/mm2 assumed. The partition's own drop is in its 0.5% budget.
 
 Area
 ----
@@ -469,25 +480,34 @@ Area
    :header-rows: 1
 
    * - Item
-     - Estimate
+     - Plan
+     - Sized from synthesis
    * - flops per partition
      - about 4,200 as SDFHx1 at 0.3645 um2, 1,530 um2
+     - 7,129
    * - other cells per partition
      - about 20,000 at 0.08 um2, 1,600 um2
+     - 31,163
    * - partition cell area
      - about 3,100 um2
+     - 5,364 um2 after the scan swap
    * - partition core at 58% utilization
      - 5,400 um2 (for example 87 x 62 um on a 93 um pitch)
+     - 9,277 um2 (106.704 x 86.94 um on a 112.704 um pitch)
    * - top's standard cells
      - about 2,200 um2
+     - 2,905 um2 (14,180 cells at synthesis, then scan swap, taps and repair)
    * - SRAMs
      - 16 x 702 um2 (16.72 x 42 um) plus 281 and 234 um2, 11,750 um2 in all
+     - the same
    * - partition footprints
      - 4 x 5,400 um2
+     - 4 x 9,392 um2 (106.704 x 88.02 um die)
    * - top core at 53% utilization
      - about 67,000 um2 (for example 366 x 183 um, about 2:1)
+     - 98,610 um2 (444.852 x 221.67 um, in a 444.852 x 222.75 um die, 2.0:1)
 
-Utilization is measured by a project script. For a partition it is standard-cell area over core area. For the top it is standard cells, SRAMs and partition footprints over the top's core area, as ``report_design_area`` counts it. The four partitions and three 6 um channels fill the 366 um south edge, and each partition's four banks (two mirrored pairs with a 10 um channel between their pin edges, 86.9 um wide) fit within its 87 um width. These sizes are estimates. The floorplan description derives the outline again from the first synthesis, and the outline is fixed from measured area at RTL freeze.
+Utilization is measured by a project script. For a partition it is standard-cell area over core area. For the top it is standard cells, SRAMs and partition footprints over the top's core area, as ``report_design_area`` counts it. The partition sizes in the last column come from a synthesis of 38,292 cells, and the floorplan description gives the derivation. The four partitions and three 6 um channels fill the 444.852 um south edge, and each partition's bank row (two mirrored pairs with a 10 um channel between their pin edges, 96.8 um wide) fits within its 106.704 um width. The outline is fixed from measured area at RTL freeze.
 
 Targets
 -------
