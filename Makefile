@@ -8,7 +8,9 @@ JOBS ?= 8
 all: ci
 
 include flow/flow.mk
+include flow/top.mk
 include model/model.mk
+include scripts/signoff/signoff.mk
 
 # Checks that run on every landing
 ci: bench-top bench-port port-global-place check-floorplan pins-check early-port early-top
@@ -23,11 +25,20 @@ bench-port:
 early-port: port-global-place
 	signoff run signoff/txe_port.toml --early $(PORT_BUILD)/7_stitch.odb --out $(BUILD)/signoff/early-port -j $(JOBS)
 
-early-top: top-synth
-	signoff run signoff/txe_top.toml --early $(TOP_BUILD)/orfs/results/asap7/txe_top/base/1_2_yosys.v --out $(BUILD)/signoff/early-top -j $(JOBS)
+# The top's early check reads the partition's placement-stage views at all three corners
+PORT_EARLY_VIEWS := $(PORT_BUILD)/abstract/txe_port_tt.lib $(PORT_BUILD)/abstract/txe_port_ff.lib
 
-# Whole sign-off of every level, from a clean checkout to GDS
+$(PORT_EARLY_VIEWS): $(PORT_BUILD)/abstract/txe_port_%.lib: $(PORT_BUILD)/11_abstract.odb flow/scripts/abstract_view.tcl
+	FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) FLOW_DESIGN=txe_port FLOW_BUILD=$(PORT_BUILD) FLOW_SDC=$(PORT_SDC) \
+	  FLOW_VIEW_CORNER=$$(echo $* | tr a-z A-Z) $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash -exit \
+	  flow/scripts/abstract_view.tcl > $(PORT_BUILD)/logs/11_abstract_$*.log 2>&1 || { tail -20 $(PORT_BUILD)/logs/11_abstract_$*.log; exit 1; }
+
+early-top: top-synth $(PORT_EARLY_VIEWS)
+	signoff run signoff/txe_top.toml -D port=$(PORT_BUILD)/abstract --early $(TOP_BUILD)/orfs/results/asap7/txe_top/base/1_2_yosys.v --out $(BUILD)/signoff/early-top -j $(JOBS)
+
+# Whole sign-off of every level, from a clean checkout to GDS, then the project's own scripts
 signoff: signoff-port signoff-top
+	$(MAKE) own-signoff
 
 signoff-port: port-final port-views
 	signoff run signoff/txe_port.toml --out $(BUILD)/signoff/txe_port -j $(JOBS)

@@ -3,7 +3,7 @@ Floorplan
 
 ``txe_top`` is a long, low block. Its four port partitions (``u_port0`` to ``u_port3``) stand side by side along the south edge, where every port and crossbar bus lands, and each partition has its four accumulator banks in a row directly north of it. The slot and order tables sit at the centre of the north strip beside the slot allocator, the flag sequencer and the register port, whose pins are on the north edge. A strip of rows between the south die edge and the partitions holds the top's port buffers, so a top-level bus pin only has to be buffered on its way up to the partition pin straight above it.
 
-Both levels are built by the same flow: ORFS synthesis, then our own OpenROAD stages (floorplan, taps, power grid, scan swap, global placement, scan stitch, repair, detailed placement, report). The settings that the stages and the floorplan check share are in ``flow/floorplan/txe_port.tcl`` and ``flow/floorplan/txe_top.tcl``.
+Both levels are built by the same flow: ORFS synthesis, then our own OpenROAD stages (floorplan, taps, power grid, scan swap, global placement, scan stitch, repair, detailed placement, report). The partition then goes on through its clock trees, hold repair, routing, fill and GDS to its hand-off views. The settings that the stages and the floorplan check share are in ``flow/floorplan/txe_port.tcl`` and ``flow/floorplan/txe_top.tcl``.
 
 Partition
 ---------
@@ -267,12 +267,100 @@ After global placement ``flow/scripts/scan_stitch.tcl`` sorts each clock's flops
 
 A chain never ends on a synchronizer's first stage (a flop named ``stage1``). If the cut would end one there, the last other flop is moved to its end. A flop on a clock with no chain stops the flow.
 
+Partition from placement to GDS
+-------------------------------
+
+After placement the partition goes through its own stages to a routed, filled and streamed layout. Each writes its database under ``build/port``, like the stages before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Work
+   * - ``8_repair``
+     - ``repair.tcl``
+     - port buffers, boundary registers at their pins, ``repair_design``, setup repair
+   * - ``12_cts``
+     - ``cts.tcl``
+     - both clock trees, the port tree balanced to the core tree, setup repair
+   * - ``13_shift``
+     - ``shift_hold.tcl``
+     - hold repair in shift mode
+   * - ``14_hold``
+     - ``hold.tcl``
+     - setup and hold repair in func mode, at SS and FF
+   * - ``15_grt``
+     - ``global_route.tcl``
+     - global route, timing and repair with its parasitics
+   * - ``16_drt``
+     - ``detail_route.tcl``
+     - detailed route
+   * - ``17_final``
+     - ``final.tcl``
+     - fill, ``final.odb``, ``final.def``, ``final.v``, extraction and timing
+
+``make port-final`` also streams ``build/port/final.gds`` with KLayout from the final DEF, the kit's cell GDS and the platform's layer map, with the cells kept as instances. ``make port-views`` writes the hand-off views, and ``make port-picture`` the picture in ``doc/images``.
+
+Boundary registers
+~~~~~~~~~~~~~~~~~~
+
+Every port other than the clocks and resets is registered inside the partition, and the registered ports keep only 25% of the period inside (222 ps of 888). Timing-driven placement left many of those registers tens of microns from their pins. For example ``u_combine.acc_we[0]`` drove 14.7 fF through its QN, took 133 ps to switch, and missed ``acc_we[0]`` by 40 ps. ``repair.tcl`` therefore finds, by query, each register that drives an output port through buffers and inverters only, and each register whose D is the only load of an input port, and moves it with those buffers right inside its pin. Legalization then spreads them over a few rows. In the partition this takes 872 registers, which is nearly every bus bit on both edges.
+
+Placement repair may size the scan flops. Only synthesis bars ``SDF*``, and from placement on the don't-use list is ``*x1p*``, ``*xp*``, ``SDFL*``, ``ICG*`` and ``DFFHQx4*``, so ``repair_timing`` can take an SDFHx1 up to SDFHx4. The hold stages free the ``HB*xp67`` delay cells, which give the most delay per area.
+
+Clock trees
+~~~~~~~~~~~
+
+``clock_tree_synthesis`` builds both trees in one call, from LVT buffers (the flops' own Vt), with BUFx12f at the root and clock wires estimated on M5. The two trees come out about 20 ps apart, because ``port_clk`` has half as many sinks. In shift mode one test clock drives both pins, so that difference would be skew on every crossing and chain link. ``cts.tcl`` therefore puts BUFx4 delay buffers between the pin and the root of the shorter tree, one at a time, until the mean insertions agree within 12 ps. One buffer is enough here.
+
+.. list-table:: Clock trees at SS, placement parasitics, after hold repair
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Mean insertion (ps)
+     - Earliest and latest (ps)
+     - Spread (ps)
+   * - ``core_clk``
+     - 4,789
+     - 173.1
+     - 165.7 to 180.5
+     - 14.8
+   * - ``port_clk``
+     - 2,359
+     - 175.8
+     - 168.6 to 195.6
+     - 27.0
+
+Both are near the planned 170 ps from the partition clock pin, well under 350 ps, and the spread is under the 80 ps skew limit.
+
+Modes and hold
+~~~~~~~~~~~~~~
+
+The flow times one mode at a time, at SS and FF together. After the tree, setup is repaired in func. Hold is then repaired in shift first, because the crossings between the two trees are timed only there, and in func last, so that the func hold repair sees func setup and the func setup repair can work around the shift buffers. The func setup repair runs with ``-skip_buffer_removal``, since it would otherwise take out hold buffers. The margin is 5 ps at placement and 3 ps at global route, because hold inside a block reads a few ps worse when it is timed flat at the top.
+
+The SDC takes its port budgets from the mean clock arrival, through a reference register whose latency is nearest the mean. It picks that register when it is read, so every stage after the tree estimates parasitics before it reads the SDC. Read the other way round, the latencies had no wire load and the reference register was 28 ps late at SS, which made the ``acc_rdata`` inputs look fast enough to need a hold buffer of 106 ps.
+
+Hold buffers are the cells named ``hold*``. Their share of the standard-cell area is given in the results below, against the 8% limit.
+
+Routing
+~~~~~~~
+
+Signals route on M2 to M6, so nothing lies above the partition's M6 supply pins. Global routing holds back 25% of every layer's capacity. Note that the global route runs before the SDC is read, so the router sees no clocks and routes the clock nets with the signals on M2 to M6. The M4 to M6 clock layers of the table above hold only for the estimates before routing. With global-route parasitics, setup reads much worse than at placement, mostly because short nets now carry their vias and the M2 and M3 resistance. ``global_route.tcl`` repairs setup and hold there in up to two rounds, each followed by legalization and an incremental route of the nets it moved. The detailed router then runs to at most 64 iterations. ASAP7 has no antenna rules, so there is no antenna repair. Fill is the stock set of FILLER and DECAP cells, which fills every free site.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The top reads ``build/port/txe_port.lef`` and one Liberty view per corner, ``txe_port_ss.lib``, ``txe_port_tt.lib`` and ``txe_port_ff.lib``. ``views.tcl`` writes each Liberty file in a session of its own, with only that corner's cells and the final SPEF loaded. With several corners in one session, every view gets the slow corner's clock-to-output, which would hide hold misses at the top. Each is written from a copy of the func SDC without ``set_driving_cell``, since ``write_timing_model`` counts an input's driving cell into every arc, the clock pin's into the clock latency too. The LEF comes from ``write_abstract_lef`` in the SS session.
+
+
 Flow and checks
 ---------------
 
-``flow/flow.mk`` is included by the top Makefile. Its targets are ``port-synth``, ``port-floorplan`` (through the power grid), ``port-gpl`` (through the scan stitch, the part that CI runs), ``port-place``, ``port-abstract``, ``port-check``, and ``top-synth``, ``top-floorplan``, ``top-place`` and ``top-check``. Each stage reads the previous stage's database and writes its own ``.odb`` under ``build/port`` or ``build/top``. A stage's stamp holds a hash of its script, the shared settings, its SDC and the previous stamp, and is rewritten only when that hash changes, so a fresh checkout over an old ``build`` folder reruns nothing. Each run uses 8 threads.
+``flow/flow.mk`` is included by the top Makefile. Its targets are ``port-synth``, ``port-floorplan`` (through the power grid), ``port-gpl`` (through the scan stitch, the part that CI runs), ``port-place``, ``port-abstract``, ``port-cts`` (through hold repair), ``port-route``, ``port-final`` (with the GDS), ``port-views``, ``port-picture``, ``port-check``, and ``top-synth``, ``top-floorplan``, ``top-place`` and ``top-check``. Each stage reads the previous stage's database and writes its own ``.odb`` under ``build/port`` or ``build/top``. A stage's stamp holds a hash of its script, the shared settings, its SDC and the previous stamp, and is rewritten only when that hash changes, so a fresh checkout over an old ``build`` folder reruns nothing. Each run uses 8 threads.
 
-The top is synthesized and placed with the partition as a black box, from the LEF of ``write_abstract_lef`` and an SS Liberty of ``write_timing_model``. The abstract is written from the placed partition and a copy of the SDC without ``set_driving_cell``, because ``write_timing_model`` counts an input's driving cell into every arc. On the clock pin that cell, driving the unbuffered clock net of some 7,000 to 8,000 flops, put 3.4 to 4.5 ns of clock tree path into the first model and failed every partition path at the top by 3.4 ns. Until the partition has a clock tree, its clock nets also get no wire load in that session, so the model carries no insertion delay at all. Timing at the top therefore rests on a placement-stage abstract with an ideal partition clock and on the fakeram models' single view, and is an estimate.
+The top is synthesized and placed with the partition as a black box, from the LEF of ``write_abstract_lef`` and an SS Liberty of ``write_timing_model`` in ``build/port/abstract``, so that CI never waits for the partition to route. That abstract is written from the placed partition and a copy of the SDC without ``set_driving_cell``, because ``write_timing_model`` counts an input's driving cell into every arc. On the clock pin that cell, driving the unbuffered clock net of some 7,000 to 8,000 flops, put 3.4 to 4.5 ns of clock tree path into the first model and failed every partition path at the top by 3.4 ns. Until the partition has a clock tree, its clock nets also get no wire load in that session, so the model carries no insertion delay at all. Timing at the top therefore rests on a placement-stage abstract with an ideal partition clock and on the fakeram models' single view, and is an estimate.
 
 The flow stops with an error on any of these:
 
@@ -318,6 +406,52 @@ These figures come from one run of ``make port-place top-place`` on the RTL as i
      - port_clk0 to 3 +268.6 or more, cfg_clk +5,373
 
 In the partition the worst paths run from the ``u_combine`` output registers to the north-edge ``acc_wdata`` pins and from ``u_stage`` to ``slot_req_key``. Those ports keep 25% of the period inside the partition, and placement has not yet pulled the registers to their pins. Inside, ``u_combine.buf_count`` to ``buf_data`` holds the most failing endpoints (127). At the top every failing endpoint starts at ``xf_ready``, which arrives at 445 ps on the south edge and must cross the 140 um from the centre channel to the flag sequencer and the slot allocator in the north strip. No timing repair has run yet at either level.
+
+Routed partition
+~~~~~~~~~~~~~~~~
+
+These figures come from one run of ``make port-route port-final port-views`` on commit 5c8459b. Setup is the worst ``core_clk`` slack at SS and hold the worst at FF, both in func. The routed row is timed on the flow's own extraction of the filled layout. Sign-off's figures are in the run record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS (ps)
+     - Hold WNS (ps)
+     - Overflow or DRC
+     - Cells
+     - Cell area (um2)
+     - SLVT
+   * - placed (``10_report``)
+     - -9.1 / -11.1
+     -
+     -
+     - 36,047
+     - 5,329
+     - 5.9%
+   * - after the tree and hold repair (``14_hold``)
+     - +3.6 / 0
+     - -3.1
+     -
+     -
+     - 5,644
+     -
+   * - global route, repaired (``15_grt``)
+     - -11.0 / -20.5
+     - -8.5
+     - overflow 0
+     -
+     -
+     -
+   * - routed and filled (``17_final``)
+     - -32.6 / -705
+     - -5.2
+     - DRC 0
+     - 38,255
+     - 5,649
+     - 6.8%
+
+The hold buffers take 62.4 um2, 1.10% of the standard-cell area. Utilization after routing is 60.9%. The worst setup path after routing runs inside the combine, from ``u_combine.add_addr`` to ``u_combine.add_old``, and the hold misses are on the ``acc_rdata`` inputs, whose registers at the north edge get the clock about 24 ps after the reference register at FF.
 
 The floorplan check passes on both placed databases. In test mode every spoil was caught:
 

@@ -1,4 +1,4 @@
-# Physical flow of txe_port and txe_top through placement
+# Physical flow of txe_port to GDS and hand-off views, and of txe_top through placement
 
 FLOW_ROOT ?= $(CURDIR)
 FLOW_HOME ?= /opt/orfs/flow
@@ -13,22 +13,25 @@ COMMON_RTL := $(FLOW_ROOT)/rtl/common/txe_pkg.sv $(filter-out %/txe_pkg.sv,$(wil
 PORT_RTL ?= $(COMMON_RTL) $(wildcard $(FLOW_ROOT)/rtl/port/*.sv)
 TOP_RTL ?= $(COMMON_RTL) $(wildcard $(FLOW_ROOT)/rtl/top/*.sv)
 PORT_SDC ?= $(FLOW_ROOT)/flow/sdc/txe_port_func.sdc
+PORT_SHIFT_SDC ?= $(FLOW_ROOT)/flow/sdc/txe_port_shift.sdc
 TOP_SDC ?= $(FLOW_ROOT)/flow/sdc/txe_top_func.sdc
 
 # The platform overwrites DONT_USE_CELLS, so it goes on make's command line. DFFHQx4 has no scan twin.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+# The top's stages here read the placement-stage abstract, so that CI never waits for the partition's route.
 TOP_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
-  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PORT_BUILD)/txe_port.lef
+  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PORT_BUILD)/abstract/txe_port.lef
 TOP_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
-  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PORT_BUILD)/txe_port_ss.lib
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PORT_BUILD)/abstract/txe_port_ss.lib
 
 SCRIPTS := $(FLOW_ROOT)/flow/scripts
 FLOW_COMMON := $(SCRIPTS)/common.tcl $(FLOW_ROOT)/flow/pins/south_edge.csv
 
-.PHONY: FORCE port-synth port-floorplan port-gpl port-place port-abstract top-synth top-floorplan top-place \
-  port-global-place check-floorplan port-check top-check pins-check flow-clean-port flow-clean-top
+.PHONY: FORCE port-synth port-floorplan port-gpl port-place port-abstract port-cts port-route port-final port-views \
+  port-picture top-synth top-floorplan top-place port-global-place check-floorplan port-check top-check pins-check \
+  flow-clean-port flow-clean-top
 
 # A stamp is rewritten only when the hash of its inputs changes, so every stage follows content, not dates.
 # $(1) stamp, $(2) files, $(3) settings text, $(4) stamps to bring up to date first
@@ -74,6 +77,18 @@ $(1)/reports/placed.png: $(1)/10_report.odb $(SCRIPTS)/image.py
 	IMAGE_DEF=$(1)/reports/placed.def IMAGE_PNG=$$@ IMAGE_LEFS="$(KIT_LEFS) $(2)" klayout -zz -r $(SCRIPTS)/image.py
 endef
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# One hand-off Liberty view, written in a session with only its corner loaded
+# $(1) corner as in the kit's file names, $(2) the same in lower case
+define view
+$(PORT_BUILD)/txe_port_$(2).lib: $(PORT_BUILD)/17_final.odb $(SCRIPTS)/views.tcl $(FLOW_COMMON) $(PORT_SDC)
+	cd $(FLOW_ROOT) && FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_DESIGN=txe_port FLOW_BUILD=$(PORT_BUILD) \
+	  FLOW_SDC=$(PORT_SDC) FLOW_VIEW_CORNER=$(1) \
+	  $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash -exit $(SCRIPTS)/views.tcl > $(PORT_BUILD)/logs/18_views_$(2).log 2>&1 \
+	  || { grep -E "FLOW-ERROR|ERROR" $(PORT_BUILD)/logs/18_views_$(2).log | head -20; exit 1; }
+	@grep -h "^FLOW:" $(PORT_BUILD)/logs/18_views_$(2).log || true
+endef
 
 # txe_port
 $(eval $(call synthesis,$(PORT_BUILD),txe_port,$(FLOW_ROOT)/flow/config/txe_port.mk,$(PORT_RTL),$(PORT_SDC),,))
@@ -87,8 +102,33 @@ $(eval $(call stage,$(PORT_BUILD),8_repair,$(SCRIPTS)/repair.tcl,7_stitch,txe_po
 $(eval $(call stage,$(PORT_BUILD),9_dpl,$(SCRIPTS)/detail_place.tcl,8_repair,txe_port,$(PORT_SDC),))
 $(eval $(call stage,$(PORT_BUILD),10_report,$(SCRIPTS)/report_timing.tcl,9_dpl,txe_port,$(PORT_SDC),))
 $(eval $(call stage,$(PORT_BUILD),11_abstract,$(SCRIPTS)/abstract.tcl,9_dpl,txe_port,$(PORT_SDC),))
+$(eval $(call stage,$(PORT_BUILD),12_cts,$(SCRIPTS)/cts.tcl,9_dpl,txe_port,$(PORT_SDC),))
+$(eval $(call stage,$(PORT_BUILD),13_shift,$(SCRIPTS)/shift_hold.tcl,12_cts,txe_port,$(PORT_SHIFT_SDC),))
+$(eval $(call stage,$(PORT_BUILD),14_hold,$(SCRIPTS)/hold.tcl,13_shift,txe_port,$(PORT_SDC),))
+$(eval $(call stage,$(PORT_BUILD),15_grt,$(SCRIPTS)/global_route.tcl,14_hold,txe_port,$(PORT_SDC),))
+$(eval $(call stage,$(PORT_BUILD),16_drt,$(SCRIPTS)/detail_route.tcl,15_grt,txe_port,$(PORT_SDC),))
+$(eval $(call stage,$(PORT_BUILD),17_final,$(SCRIPTS)/final.tcl,16_drt,txe_port,$(PORT_SDC),))
+$(eval $(call view,SS,ss))
+$(eval $(call view,TT,tt))
+$(eval $(call view,FF,ff))
 
 $(eval $(call picture,$(PORT_BUILD),))
+
+# GDS from the final DEF, with the kit's cell layouts kept as instances. The .lyt's LEF paths count from the
+# DEF's folder, so it is written there; from elsewhere the vias are lost with only a warning.
+$(PORT_BUILD)/final.gds: $(PORT_BUILD)/17_final.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(PORT_BUILD)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(PORT_BUILD)
+	klayout -zz -rd design_name=txe_port -rd in_def=$(PORT_BUILD)/final.def -rd in_files="$(KIT_GDS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(PORT_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PORT_BUILD)/logs/17_gds.log 2>&1 || { tail -20 $(PORT_BUILD)/logs/17_gds.log; exit 1; }
+	@grep -E "ERROR|WARN" $(PORT_BUILD)/logs/17_gds.log | head -5 || true
+
+# Routed picture for the documents, power grid hidden
+doc/images/txe_port_routed.png: $(PORT_BUILD)/17_final.odb $(SCRIPTS)/image.py
+	@mkdir -p $(@D)
+	IMAGE_DEF=$(PORT_BUILD)/reports/routed_picture.def IMAGE_PNG=$@ IMAGE_WIDTH=900 IMAGE_HEIGHT=742 \
+	  IMAGE_LEFS="$(KIT_LEFS)" klayout -zz -r $(SCRIPTS)/image.py
 
 port-synth: $(PORT_BUILD)/1_synth.odb
 port-floorplan: $(PORT_BUILD)/4_pdn.odb
@@ -96,8 +136,14 @@ port-gpl: $(PORT_BUILD)/7_stitch.odb
 port-global-place: port-gpl
 port-place: $(PORT_BUILD)/10_report.odb $(PORT_BUILD)/reports/placed.png
 port-abstract: $(PORT_BUILD)/11_abstract.odb
+port-cts: $(PORT_BUILD)/14_hold.odb
+port-route: $(PORT_BUILD)/16_drt.odb
+port-final: $(PORT_BUILD)/17_final.odb $(PORT_BUILD)/final.gds
+port-views: $(PORT_BUILD)/txe_port_ss.lib $(PORT_BUILD)/txe_port_tt.lib $(PORT_BUILD)/txe_port_ff.lib
+port-picture: doc/images/txe_port_routed.png
 
-$(PORT_BUILD)/txe_port.lef $(PORT_BUILD)/txe_port_ss.lib: $(PORT_BUILD)/11_abstract.odb
+$(PORT_BUILD)/abstract/txe_port.lef $(PORT_BUILD)/abstract/txe_port_ss.lib: $(PORT_BUILD)/11_abstract.odb
+$(PORT_BUILD)/txe_port.lef: $(PORT_BUILD)/txe_port_ss.lib
 
 # txe_top, with the partition as a black box from its abstract
 TOP_SYNTH_VARS := TOP_MACRO_LEFS="$(TOP_MACRO_LEFS)" TOP_MACRO_LIBS="$(TOP_MACRO_LIBS)"

@@ -24,3 +24,7 @@ set scan_chains {{0 core_clk} {1 core_clk} {2 port_clk}}
 set place_density 0.66
 set tap_distance 25
 set row_halo {0 0}
+set pin_registers 1
+
+# Routing: global-route capacity held back on every signal layer
+set route_adjustment 0.25

@@ -10,17 +10,18 @@ set file [open $::env(FLOW_SDC)]
 set text [read $file]
 close $file
 regsub -all -line {^\s*set_driving_cell\M.*$} $text {} text
-set file [open $build/txe_port_abstract.sdc w]
+file mkdir $build/abstract
+set file [open $build/abstract/txe_port_abstract.sdc w]
 puts -nonewline $file $text
 close $file
-read_constraints $build/txe_port_abstract.sdc
+read_constraints $build/abstract/txe_port_abstract.sdc
 set_flow_layers
 
 # The clock tree is not built yet, so clock nets get no wire load and the model no insertion delay.
 set_wire_rc -clock -resistance 0 -capacitance 0
 estimate_parasitics -placement
 
-write_timing_model -library_name txe_port_ss -cell_name txe_port $build/txe_port_ss.lib
-write_abstract_lef -bloat_occupied_layers $build/txe_port.lef
+write_timing_model -library_name txe_port_ss -cell_name txe_port $build/abstract/txe_port_ss.lib
+write_abstract_lef -bloat_occupied_layers $build/abstract/txe_port.lef
 
 write_stage 11_abstract

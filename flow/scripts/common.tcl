@@ -16,16 +16,29 @@ proc env_list {name} {
   return {}
 }
 
-# Slow corner only: every stage here is timed at SS
-proc read_libraries {} {
+# One corner, SS unless named: placement is timed at SS, and each view is written at its own corner
+proc read_libraries {{corner SS}} {
   source $::platform/liberty_suppressions.tcl
   foreach vt {LVT RVT SLVT} {
-    foreach lib [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_SS_nldm_2*.lib*]] {
+    foreach lib [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_${corner}_nldm_2\[12\]*.lib*]] {
       read_liberty $lib
     }
   }
   foreach lib [env_list FLOW_MACRO_LIBS] {
     read_liberty $lib
+  }
+}
+
+# Slow and fast corners for the stages from the clock tree on, where hold is repaired
+proc read_corners {} {
+  source $::platform/liberty_suppressions.tcl
+  define_corners slow fast
+  foreach {corner library_corner} {slow SS fast FF} {
+    foreach vt {LVT RVT SLVT} {
+      foreach lib [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_${library_corner}_nldm_2\[12\]*.lib*]] {
+        read_liberty -corner $corner $lib
+      }
+    }
   }
 }
 
@@ -60,8 +73,44 @@ proc set_flow_layers {} {
   set_wire_rc -clock -layer M5
 }
 
+# Only synthesis bars the scan flops. From placement on, repair may size SDFHx1 up to x4.
 proc set_flow_dont_use {} {
-  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}]
+}
+
+# Instances and area of the standard cells, taps and fill apart
+proc cell_area {{pattern *}} {
+  set count 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} { continue }
+    if {![string match $pattern [$inst getName]]} { continue }
+    incr count
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return [list $count $area]
+}
+
+# Latency of every register clock pin at SS, mean and spread per clock
+proc report_clock_tree {} {
+  set lines {}
+  foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    lassign [::clock_arrival::measure $name] name pins means
+    set times {}
+    dict for {pin corners} $pins {
+      set corner [expr {[dict exists $corners slow] ? "slow" : [lindex [dict keys $corners] 0]}]
+      lappend times [expr {[dict get $corners $corner] * 1e12}]
+    }
+    if {![llength $times]} { continue }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend lines [format "clock %-10s sinks %5d  insertion mean %6.1f min %6.1f max %6.1f ps  spread %5.1f ps" \
+      $name [llength $times] $mean $low $high [expr {$high - $low}]]
+  }
+  return $lines
 }
 
 proc check_supplies {} {

@@ -1,4 +1,4 @@
-# Port buffers and electrical repair
+# Port buffers, boundary registers at their pins, electrical and setup repair
 
 source $::env(FLOW_ROOT)/flow/scripts/common.tcl
 read_libraries
@@ -6,10 +6,104 @@ read_stage $::env(FLOW_PREVIOUS)
 read_constraints
 set_flow_layers
 set_flow_dont_use
+set block [ord::get_db_block]
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
+# Buffers and inverters between a port and its register, listed from the pin inward
+proc single_input {inst} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { incr inputs }
+  }
+  return [expr {$inputs == 1 && ![[$inst getMaster] isSequential]}]
+}
+
+proc output_chain {bterm} {
+  set cells {}
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return {} }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      # The register may also feed the scan chain, but nothing else.
+      foreach iterm [$net getITerms] {
+        set load [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && $load ne "SI" && [$iterm getInst] ne [lindex $cells end]} { return {} }
+      }
+      return [concat $cells [list $inst]]
+    }
+    if {![single_input $inst] || [llength [$net getITerms]] > 2} { return {} }
+    lappend cells $inst
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+    }
+  }
+  return {}
+}
+
+proc input_chain {bterm} {
+  set cells {}
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} { return {} }
+    set inst [[lindex $loads 0] getInst]
+    if {[[$inst getMaster] isSequential]} {
+      if {[[[lindex $loads 0] getMTerm] getName] ne "D"} { return {} }
+      return [concat $cells [list $inst]]
+    }
+    if {![single_input $inst]} { return {} }
+    lappend cells $inst
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+    }
+  }
+  return {}
+}
+
+# Boundary registers at their pins
+# Timing-driven placement leaves many of them tens of microns inside, which costs the 25% budget inside the
+# partition on every registered port. Each register and its buffers go right inside the pin; legalization spreads them.
+if {[info exists pin_registers] && $pin_registers} {
+  set core [$block getCoreArea]
+  set row [dbu 0.27]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} { continue }
+    set chain [expr {[$bterm getIoType] eq "OUTPUT" ? [output_chain $bterm] : [input_chain $bterm]}]
+    if {![llength $chain]} { continue }
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [dbu 1.5])}]
+    set step [expr {$y > [$core yMax] - $row ? -$row : $row}]
+    set y [expr {$y > [$core yMax] - $row ? [$core yMax] - $row : [$core yMin]}]
+    foreach inst $chain {
+      $inst setLocation $x $y
+      set y [expr {$y + $step}]
+    }
+    incr moved
+  }
+  puts "FLOW: $moved boundary registers placed at their pins"
+}
+
 repair_design
+global_connect
+check_supplies
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5 -repair_tns 100
 global_connect
 check_supplies
 

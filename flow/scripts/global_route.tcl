@@ -1,0 +1,51 @@
+# Global route on the partition's layers, timing with its parasitics
+
+source $::env(FLOW_ROOT)/flow/scripts/common.tcl
+read_corners
+read_stage $::env(FLOW_PREVIOUS)
+set_flow_layers
+set_flow_dont_use
+set reports $build/reports
+file mkdir $reports
+
+# Route
+set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+
+# Timing with global-route parasitics, repaired only where it misses
+# The SDC is read once the parasitics exist, since it picks its reference registers from the latencies.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+# A second round takes what the first one's legalization and rerouting undid.
+for {set round 1} {$round <= 2} {incr round} {
+  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} { break }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_buffer_removal
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin 3 -max_buffer_percent 10
+  set_flow_dont_use
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair$round.rpt
+  global_connect
+  check_supplies
+  estimate_parasitics -global_routing
+  puts [format "FLOW: repair round %d, setup WNS %.1f ps, hold WNS %.1f ps" $round \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+  > $reports/grt_setup_paths.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 > $reports/grt_hold_paths.rpt
+foreach line [report_clock_tree] { puts "FLOW: $line" }
+
+write_stage 15_grt
