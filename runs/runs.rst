@@ -50,6 +50,50 @@ Each row is one run of the flow. Timing is at SS (0.63 V, 100 C) with placement 
      -
      - 39,280
      - 5,754.6
+   * - P4
+     - 44b0ee0 (RTL of 5c8459b)
+     - txe_port
+     - detailed placement, setup repair, boundary registers at their pins
+     - -9.1
+     - -0.011
+     -
+     -
+     -
+     - 36,051
+     - 5,329
+   * - P5
+     - 44b0ee0 (RTL of 5c8459b)
+     - txe_port
+     - routed, filled, extracted, whole signoff run (FAIL, 8 checks)
+     - -32.6
+     - -0.705
+     - -5.2
+     - 0
+     - 0
+     - 38,255 with clock and hold buffers
+     - 5,648.5
+   * - T1
+     - 8226e19
+     - txe_top
+     - detailed placement, before the flag bus slice
+     - -47.7
+     - -3.8
+     -
+     -
+     -
+     - 16,369
+     - 2,572.6
+   * - T2
+     - 8226e19 with the flag bus slice
+     - txe_top
+     - detailed placement
+     - +15.8
+     - 0
+     -
+     -
+     -
+     - 16,773
+     - 2,640.0
 
 Records of the runs that decided something are in this folder, one file a decision.
 
@@ -57,3 +101,5 @@ Records of the runs that decided something are in this folder, one file a decisi
    :maxdepth: 1
 
    lanes
+   port_route
+   top_route
