@@ -71,7 +71,18 @@
     "seconds": 40,
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload"
+      "+test=latency",
+      "+test=throughput",
+      "+test=workload",
+      "+test=crossbar +seed=1",
+      "+test=crossbar +seed=2",
+      "+test=table",
+      "+test=combine",
+      "+test=regs",
+      "+test=port_reset",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=resets +seed=3"
     ]
   },
   "spec": "doc/partition.rst",
