@@ -94,6 +94,17 @@ Each row is one run of the flow. Timing is at SS (0.63 V, 100 C) with placement 
      -
      - 16,773
      - 2,640.0
+   * - T3
+     - 8226e19 with the flag bus slice, flow of flow/top.mk
+     - txe_top
+     - global route (detailed route stopped with 9,990 markers)
+     - -62.6
+     - -3.0
+     - -77.3
+     - 10,873
+     -
+     -
+     - 2,941.6
 
 Records of the runs that decided something are in this folder, one file a decision.
 

@@ -14,7 +14,8 @@ set reports $build/reports
 write_stage 16_final
 write_db $build/final.odb
 write_def $build/final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R} $build/final.v
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]] \
+  $build/final.v
 write_sdc $build/final.sdc
 
 # Extracted timing at both corners
