@@ -8,7 +8,7 @@ The picture shows the port partition `txe_port` routed (run P5 in `runs/`, power
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels is complete at full size, the testbench passes with its mutants, and both levels are synthesized and placed at the real clock. The partition is routed and streamed, and its whole `signoff run` fails 8 checks (setup by 32.6 ps and hold by 5.3 ps at SS and FF, slew on 351 long scan links, IR drop 0.569% against 0.5%, two structure items, and gate-level simulation and RTL matching of the synthesized netlist, which are not traced yet). The top has been taken through a trial clock tree and routing against partition models from the clock-tree stage, and has no sign-off run yet. Every miss stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. The RTL of both levels is complete at full size, the testbench passes with its mutants, and both levels are synthesized and placed at the real clock. The partition is routed and streamed, and its whole `signoff run` fails 8 checks (setup by 32.6 ps and hold by 5.3 ps at SS and FF, slew on 351 long scan links, IR drop 0.569% against 0.5%, two structure items, gate-level simulation, where RTL assertions of the top's units fire on the first clock edge before the reset synchronizers have acted, and RTL matching of the synthesized netlist, not traced yet). The top has been taken through a trial clock tree and routing against partition models from the clock-tree stage, and has no sign-off run yet. Every miss stands in `signoff/pending` with its figure and cause.
 
 Bench and mutant figures come from commit 5c8459b (RTL unchanged since). Layout figures name their run in `runs/runs.rst`: P4 and P5 are the partition with the flow of commit 44b0ee0, T2 the top placed at commit 8226e19 with the flag bus slice.
 
