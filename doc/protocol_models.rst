@@ -6,7 +6,7 @@ The ordering and replay rules of the dispatch and flag protocol are checked with
 Running the models
 ------------------
 
-``make -f model/model.mk model`` (the top Makefile includes the fragment) writes each model to ``build/h5``, generates its verifier, compiles it with ``-std=c11 -O2 -mcx16`` and runs it on two threads. The two plain runs must find no error. Each variant (listed below) changes one constant, and must find an error, so that we know the check it aims at can fire. The target fails if any run gives the other result. It is not part of CI because it takes about three minutes.
+``make -f model/model.mk model`` (the top Makefile includes the fragment) writes each model to ``build/model``, generates its verifier, compiles it with ``-std=c11 -O2 -mcx16`` and runs it on two threads. The two plain runs must find no error. Each variant (listed below) changes one constant, and must find an error, so that we know the check it aims at can fire. The target fails if any run gives the other result. It is not part of CI because it takes about three minutes.
 
 Message model
 -------------

@@ -1,7 +1,7 @@
 # Protocol models, checked with rumur (make model)
 
 MODEL_SRC := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
-MODEL_OUT ?= build/h5
+MODEL_OUT ?= build/model
 MODEL_THREADS ?= 2
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
 
