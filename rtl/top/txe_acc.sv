@@ -11,6 +11,15 @@ module txe_acc
   output logic [BANKS*WORD_W-1:0]       acc_rdata
 );
 
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= 1'b1;
+    end
+  end
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
 
     logic                   ce_q;
@@ -55,7 +64,7 @@ module txe_acc
     // A write with ce low would be dropped by the macro, and a single
     // ce/we pair cannot carry a read and a write, so this is the whole check.
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && check_armed) begin
         assert (!(acc_we[bank] && !acc_ce[bank]))
           else $error("bank %0d write without access enable", bank);
       end

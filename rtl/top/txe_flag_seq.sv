@@ -212,9 +212,18 @@ module txe_flag_seq
     end
   end
 
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= 1'b1;
+    end
+  end
+
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_armed) begin
       for (int port = 0; port < 4; port++) begin
         assert (!(report_valid[port] && done_bits[report_tag[port]]))
           else $error("tag %0d reported done twice", report_tag[port]);

@@ -439,9 +439,18 @@ module txe_slot_alloc
     table_read_seq <= src_seq;
   end
 
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= 1'b1;
+    end
+  end
+
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_armed) begin
       for (int port = 0; port < 4; port++) begin
         assert (!(push[port] && !pop[port] && queue_count[port] == 3'(QUEUE_DEPTH)))
           else $error("slot request queue %0d overflow", port);
