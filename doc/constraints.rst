@@ -3,7 +3,7 @@ Timing constraints
 
 Each level is constrained in two modes, ``func`` and ``shift``, by one SDC file per level and mode in ``flow/sdc``. The same files serve the flow and sign-off. Times are in ps and loads in fF, as the ASAP7 Liberty has them.
 
-The flow reads the functional SDC before the clock tree is built and reads it again after the tree with ``::clock_tree_built`` set. Port delays come from ``at_mean_arrival`` of the sign-off tool (``/opt/signoff/sdc.tcl``). Before the tree that is the plain clock edge. After the tree it adds a reference pin, the register whose clock arrival is nearest the mean of its clock's registers, so every budget below counts from the mean clock arrival at the registers and not from the clock pin.
+The flow reads the functional SDC before the clock tree is built and reads it again after the tree with ``::clock_tree_built`` set. Port delays come from ``at_mean_arrival`` of the sign-off tool (``/opt/signoff/sdc.tcl``). Before the tree that is the plain clock edge. After the tree it adds a reference pin, the register whose clock arrival is nearest the mean of its clock's registers, so every budget below counts from the mean clock arrival at the registers and not from the clock pin. The link-layer buses are the exception, as explained below.
 
 Clocks
 ------
@@ -91,7 +91,7 @@ Chains 3\ *i* and 3\ *i* + 1 run on ``core_clk`` and chain 3\ *i* + 2 on ``port_
 
 Nothing samples the chains in ``func``, so there the scan pins leave 90% of the period inside. The sign-off tool wants a budget above zero on every timed port, which is why they keep 10% rather than nothing. The ``shift`` budgets are our own choice. The tester gets 40% of the 5 ns period on each side, which leaves 1 ns (less 150 ps of uncertainty) for a path from a pin to the first flop of a chain or from the last flop to a pin. At the top those paths are a buffer and some wire, and the partition's share of them is set below.
 
-At the top a port clock reaches no register of the top's own, only its partition. ``at_mean_arrival`` then has no register to average and the ``p{i}`` budgets count from the clock pin. The partition's budgets below make up for that, since they count from the mean arrival at the partition's own registers.
+At the top a port clock reaches no register of the top's own, only its partition. ``at_mean_arrival`` then has no register to average and the ``p{i}`` budgets count from the clock pin. The partition's link-layer budgets therefore count from its ``port_clk`` pin too (``against = "pin"`` in its sign-off configuration), so that the partition's own clock insertion falls inside its budget. An earlier partition counted them from the mean arrival at its registers. Its timing views then asked about 106 ps of hold after the ``port_clk`` pin on every ``p_*`` input, and the top missed hold by 77 ps on each of them with no room to buffer under the partitions. Now the hold buffers for those inputs are placed inside the partition, where the partition's hold repair sees them.
 
 Port budgets in the partition
 -----------------------------
@@ -279,7 +279,7 @@ The sign-off configurations list the same crossings under their register names.
 Power feed in sign-off
 ----------------------
 
-The top's IR analysis is fed from the bump grid of the specification (Design specification, section Bump pitch). For the present outline of 366.12 x 183.06 um, the VDD bumps sit at x = 25 + 50 *m* and y = 25 + 50 *n*, and the VSS bumps at x = 50 + 50 *m* and y = 50 + 50 *n*. Each bump is fed at three points, 6 um apart along the M9 strap under its pad. The M9 straps of each rail must therefore run on those columns, and the list must be written again when the outline changes.
+The top's IR analysis is fed from the bump grid of the specification (Design specification, section Bump pitch). For the present outline of 444.852 x 222.750 um, the VDD bumps sit at x = 25 + 50 *m* and y = 25 + 50 *n*, and the VSS bumps at x = 50 + 50 *m* and y = 50 + 50 *n*. Each bump has a 16 um pad and is fed at nine points, three on each of the three M9 straps of its rail under the pad, 6 um apart. The M9 straps of each rail must therefore run on those columns, and the list must be written again when the outline changes.
 
 Checks run so far
 -----------------

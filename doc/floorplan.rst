@@ -190,7 +190,12 @@ The partition has M1 and M2 rails and straps up to M6, and its supply pins are i
      - 0.018
      - 0.54
      - rails on every row edge
-   * - both
+   * - txe_port
+     - M5
+     - 0.12
+     - 4.32
+     - VDD and VSS 0.072 um apart; at 5.4 um the drop reached 0.57%
+   * - top
      - M5
      - 0.12
      - 5.4

@@ -28,12 +28,21 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# Link-layer buses, the top's 350 ps and 50 ps of top buffer and wire
+# Link-layer buses, the top's 350 ps and 50 ps of top buffer and wire, from the port_clk pin, since the top has no
+# port_clk register to count a mean arrival from
 [[timing.port]]
 name = ["p_disp_valid", "p_disp_ready", "p_disp_data", "p_ret_valid", "p_ret_ready", "p_ret_data"]
 modes = ["func"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
+against = "pin"
+
+[[timing.port]]
+name = ["p_disp_valid", "p_disp_ready", "p_disp_data", "p_ret_valid", "p_ret_ready", "p_ret_data"]
+modes = ["shift"]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+against = "pin"
 
 # Crossbar buses, the top's 445 ps and 50 ps of top buffer and wire
 [[timing.port]]
@@ -66,10 +75,9 @@ modes = ["func"]
 input_ns = [0.0, 0.089]
 output_ns = [0.0, 0.089]
 
-# Every port in shift but the clocks and the port reset, 75% of the test period outside
+# Every other port in shift but the clocks and the port reset, 75% of the test period outside
 [[timing.port]]
-name = ["p_disp_valid", "p_disp_ready", "p_disp_data", "p_ret_valid", "p_ret_ready", "p_ret_data",
-        "x_disp_valid", "x_disp_ready", "x_disp_data", "x_disp_done", "x_ret_valid", "x_ret_ready", "x_ret_data",
+name = ["x_disp_valid", "x_disp_ready", "x_disp_data", "x_disp_done", "x_ret_valid", "x_ret_ready", "x_ret_data",
         "slot_req_valid", "slot_req_key", "slot_gnt_valid", "slot_gnt_index", "slot_gnt_seq", "slot_gnt_tag",
         "flag_done_valid", "flag_done_tag", "flag_done_error",
         "acc_ce", "acc_we", "acc_addr", "acc_wdata", "acc_rdata",
@@ -111,3 +119,14 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["evt_elem[1]"]
+reason = "the event counts elements a cycle on two bits for every lane count, and with one lane at most one element is counted"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition has no clock gate or test mux, and the pin stays so that every partition and the top share one scan port list"

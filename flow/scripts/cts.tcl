@@ -8,6 +8,11 @@ set_flow_layers
 set_flow_dont_use
 set block [ord::get_db_block]
 
+# Slew and load
+# The boundary registers moved to their pins after the chains were stitched, so some scan links are long.
+estimate_parasitics -placement
+repair_design
+
 # Trees
 # LVT buffers, the flops' own Vt. Clock wires are estimated on M5, where the trunks run.
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
@@ -45,7 +50,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Setup only. Hold is repaired after the shift stage, so that func hold repair sees func setup.
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 12 -repair_tns 100
 
 detailed_placement
 optimize_mirroring

@@ -23,12 +23,14 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 # A second round takes what the first one's legalization and rerouting undid.
+# Detailed routing lost about 20 ps against these parasitics in earlier runs, so setup keeps that margin here.
 for {set round 1} {$round <= 2} {incr round} {
-  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} { break }
+  if {[sta::worst_slack_cmd max] >= 0.015e-9 && [sta::worst_slack_cmd min] >= 0.005e-9} { break }
   global_route -start_incremental
-  repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_buffer_removal
+  repair_design
+  repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin 3 -max_buffer_percent 10
+  repair_timing -hold -hold_margin 8 -max_buffer_percent 10
   set_flow_dont_use
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair$round.rpt

@@ -15,9 +15,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Setup first, without taking out buffers, since some of them are hold buffers for shift
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin 12 -repair_tns 100 -skip_buffer_removal
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_flow_dont_use
 
 detailed_placement

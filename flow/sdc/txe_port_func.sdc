@@ -32,15 +32,17 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 source /opt/signoff/sdc.tcl
 
 # Link-layer buses, port_clk
-set outside [at_mean_arrival port_clk]
+# Every port_clk register of the engine sits in a partition, so the top has no tree of its own to count these
+# budgets from. They count from the port_clk pin instead, and the partition absorbs its own insertion.
 set link_inputs [get_ports {p_disp_valid p_disp_data* p_ret_valid p_ret_data*}]
 set link_outputs [get_ports {p_disp_ready p_ret_ready}]
-set_input_delay {*}$outside -max 400 $link_inputs
-set_input_delay {*}$outside -min 0 $link_inputs
-set_output_delay {*}$outside -max 400 $link_outputs
-set_output_delay {*}$outside -min 0 $link_outputs
+set_input_delay -clock port_clk -max 400 $link_inputs
+set_input_delay -clock port_clk -min 0 $link_inputs
+set_output_delay -clock port_clk -max 400 $link_outputs
+set_output_delay -clock port_clk -min 0 $link_outputs
 
 # Scan chain 2, port_clk
+set outside [at_mean_arrival port_clk]
 # Nothing samples the chains in this mode, and a chain may end on a flop anywhere in the partition.
 # So the scan pins leave only 10% of the period outside, and shift holds them to the test budget.
 set_input_delay {*}$outside -max 100 [get_ports {scan_in[2]}]

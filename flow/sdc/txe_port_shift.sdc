@@ -26,14 +26,20 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 
 source /opt/signoff/sdc.tcl
 
-# Link-layer buses and scan chain 2, port_clk
+# Link-layer buses, port_clk, from the pin as in func
+set link_inputs [get_ports {p_disp_valid p_disp_data* p_ret_valid p_ret_data*}]
+set link_outputs [get_ports {p_disp_ready p_ret_ready}]
+set_input_delay -clock port_clk -max 3750 $link_inputs
+set_input_delay -clock port_clk -min 0 $link_inputs
+set_output_delay -clock port_clk -max 3750 $link_outputs
+set_output_delay -clock port_clk -min 0 $link_outputs
+
+# Scan chain 2, port_clk
 set outside [at_mean_arrival port_clk]
-set port_inputs [get_ports {p_disp_valid p_disp_data* p_ret_valid p_ret_data* scan_in[2]}]
-set port_outputs [get_ports {p_disp_ready p_ret_ready scan_out[2]}]
-set_input_delay {*}$outside -max 3750 $port_inputs
-set_input_delay {*}$outside -min 0 $port_inputs
-set_output_delay {*}$outside -max 3750 $port_outputs
-set_output_delay {*}$outside -min 0 $port_outputs
+set_input_delay {*}$outside -max 3750 [get_ports {scan_in[2]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[2]}]
+set_output_delay {*}$outside -max 3750 [get_ports {scan_out[2]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[2]}]
 
 # Port reset, port_clk
 set_input_delay {*}$outside -min 0 [get_ports port_rst_n]
