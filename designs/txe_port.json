@@ -79,7 +79,7 @@
       "+test=table",
       "+test=combine",
       "+test=regs",
-      "+test=port_reset",
+      "+test=port_reset +flags_held",
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=resets +seed=3"

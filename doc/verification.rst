@@ -39,6 +39,8 @@ Register port
 
 One process serves every register access, so a test queues an operation and waits for it. An access is the four-phase handshake of the specification, with a time-out of 2,000 ``cfg_clk`` cycles. When ``cfg_rst_n`` is asserted during an access, the driver lowers ``cfg_req`` and gives the access up.
 
+The driver normally lowers ``cfg_req`` at the first edge after it sees ``cfg_ack``. The handshake lets a requester wait longer, so in the first part of the regs run, and in the whole cfg_reset run, it keeps ``cfg_req`` high for 0 to 3 (cfg_reset: 0 to 2) more ``cfg_clk`` cycles, taking the counts in turn from access to access.
+
 Reference model
 ---------------
 
@@ -66,7 +68,7 @@ Checks in every cycle
 - ``p{i}_disp_ready`` and ``p{i}_ret_ready`` are low from the third port edge after ``port_rst_n{i}`` falls until it rises, from the core reset to the end of the initialization, and until every message of a flush has all of its done pulses.
 - The same readies are low while an INIT written through the register port is running. Because INIT starts somewhere inside its own handshake, the bench checks the window from the acknowledge (plus 8 port cycles and 6 ``core_clk`` cycles for the run signal to reach the port) to the request plus 128 ``core_clk`` cycles.
 - ``x{i}_disp_valid``, ``x{i}_ret_valid`` and ``xf_valid`` are low while ``core_rst_n`` is low.
-- ``cfg_ack`` is low while ``cfg_rst_n`` is low, never rises without a request, and does not rise for a request that started in a core reset until the initialization has ended.
+- ``cfg_ack`` is low while ``cfg_rst_n`` is low, never rises without a request, and does not rise for a request that started in a core reset until the initialization has ended. Once high, it stays high with ``cfg_rdata`` unchanged until ``cfg_req`` has fallen.
 - Bits 63:54 of ``xf_data`` are zero, and every done pulse belongs to a data flit accepted since the last core reset.
 
 Dispatch latency is measured on headers sent into an idle engine, as the ``core_clk`` edges from the accepting port edge to the edge at which ``x{i}_disp`` accepts the header, and must be at most 14.
@@ -103,6 +105,8 @@ The specification leaves some orders and delays free. The bench accepts every al
      - the old or the new value, settled by the next read
    * - Port reset released within 30 ns of ``core_rst_n``
      - STATUS bit 4 + *i* open, because the flush may start after the core reset ends
+   * - Port reset while a range-dropped return header may still be waiting
+     - STATUS bit *i* open, because the flush drops such a header without the bit. A header counts as settled once a later return message of the port has produced output, or once the engine has drained.
 
 Runs
 ----
@@ -136,11 +140,11 @@ Runs
      - DR-6, DR-15
    * - combine
      - ``+test=combine``
-     - return gaps of 0 to 7 cycles with back-to-back messages of 1 to 15 flits, top-8 contributions on one window, product range edges, infinities and cancellation, 48 windows of signed zeros and denormals (zero products onto +0, -0 and non-zero sums, and non-zero products onto zeros, every sign bit compared), base + length of 256 accepted and 257 dropped with the STATUS bit
+     - return gaps of 0 to 7 cycles with back-to-back messages of 1 to 15 flits, top-8 contributions on one window, product range edges, infinities and exact cancellation, near cancellation (1 + *x* - 1 for *x* from 2\ :sup:`-1` to 2\ :sup:`-24`, with weights of +1 and -1, so the adder normalizes by every shift up to 24), sums of two normal products that fall below the normal range, 48 windows of signed zeros and denormals (zero products onto +0, -0 and non-zero sums, and non-zero products onto zeros, every sign bit compared), base + length of 256 accepted and 257 dropped with the STATUS bit
      - DR-1, DR-9, DR-14, DR-15
    * - regs
      - ``+test=regs``
-     - reset values, every RW register with four patterns, the RING clamp for 0 to 15, read-only and unmapped addresses, counters after traffic with stalls, CTRL enables, TCMD read and write, INIT busy, all twelve STATUS event bits set at once, then all ones written to every read-only register and to every unmapped address one address bit away from a mapped one, W1C of each STATUS bit
+     - reset values and every RW register with four patterns, with ``cfg_req`` held after the acknowledge, the RING clamp for 0 to 15, read-only and unmapped addresses, counters after traffic with stalls, CTRL enables, TCMD read and write, INIT busy, all twelve STATUS event bits set at once, then all ones written to every read-only register and to every unmapped address one address bit away from a mapped one, W1C of each STATUS bit
      - register map
    * - port_reset
      - ``+test=port_reset``
@@ -152,7 +156,7 @@ Runs
      - DR-7
    * - cfg_reset
      - ``+test=cfg_reset``
-     - ``cfg_rst_n`` at each of 10 cycles of a write and 8 cycles of a read handshake under traffic, a core reset at 14 points of a register handshake, an access in the first cycle after each reset
+     - ``cfg_rst_n`` at each of 10 cycles of a write and 8 cycles of a read handshake under traffic, with ``cfg_req`` held after the acknowledge, a core reset at 14 points of a register handshake, an access in the first cycle after each reset
      - register-port resets
    * - resets
      - ``+test=resets +seed=3``
@@ -168,7 +172,7 @@ For a run by hand, the bench is built from the RTL file list and the three bench
      rtl/port/*.sv rtl/top/*.sv rtl/macros/*.sv tb/txe_tb_pkg.sv tb/txe_xbar_model.sv tb/txe_tb.sv
    build/tb/txe_tb +test=port_reset +seed=1 +period_ns=0.888
 
-Adding ``+trace_cfg`` prints the register port at every ``cfg_clk`` edge.
+Adding ``+trace_cfg`` prints the register port at every ``cfg_clk`` edge. Adding ``+flags_held`` to the port_reset run also runs the flag-bus case under known deviations below, which fails on the current RTL and so is not in the run list.
 
 Directed cases
 ~~~~~~~~~~~~~~
@@ -182,6 +186,7 @@ The port_reset and core_reset runs hold these directed cases.
 5. With ``xf_ready`` held low and every crossbar dispatch bus stopped, each port takes six messages and then all four port resets are pulsed together. Their error flags wait behind the stalled flag bus. The round repeats until every one of the 64 tags has carried an error flag, at most 12 rounds.
 6. On ports 0 and 2, a message of three data flits has its header and two data flits accepted, and the crossbar holds ready low with the last flit waiting and one done pulse back. After a port reset, both readies must stay low for 300 port cycles of stall and 150 more with the flit accepted but its done pulses held. The message must then leave a clean flag, and the message sent after the flush must complete.
 7. On every port, a second 8-cycle port reset follows the first at each of 16 port-cycle offsets, from 12 cycles before to 3 cycles after the point where ready rose after a single reset. Messages and return windows are queued before, between and after the two resets, and the scoreboard checks them exactly.
+8. Port 1's crossbar holds the oldest message, and ports 2 and 3 fill the order table behind it. Port 0 has a 2-flit message fully accepted with its done pulses held, and three more messages waiting for grants, when ``port_rst_n0`` is pulsed. Port 1 is then released, which frees one tag and brings one grant into port 0's flush, and port 0's done pulses follow 0 to 15 cycles later, one offset per round. In some round the flush takes that grant in the cycle in which the sent message completes. The sent message must leave a clean flag and the waiting ones error flags or none, and the engine must drain.
 
 Figures
 -------
@@ -221,7 +226,7 @@ Figures
 Results
 -------
 
-The twelve runs pass on the current RTL with LANES = 1. They take about 20 s of simulation wall time together.
+The twelve runs pass on the current RTL with LANES = 1 (``signoff run signoff/txe_top.toml --only bench`` and the same for ``txe_port``). They take 21 to 28 s of simulation wall time together, depending on the load of the machine (28.2 s in the last run).
 
 .. list-table::
    :header-rows: 1
@@ -243,28 +248,111 @@ The twelve runs pass on the current RTL with LANES = 1. They take about 20 s of 
 
 With one lane, eight contributions back to back on a window of one flit combine at the full LANES rate, so the adder latency does not show. The bench prints the figure and does not fail on it.
 
-Mutation check
---------------
+Coverage
+--------
 
-The sign-off mutation check draws 30 mutants over all modules and 20 more in control logic, and a mutant counts as caught when a run fails or hangs. A run that hits the drain time-out ends at once with ``BENCH FAIL``, so a mutant that stops the engine costs one time-out and not one per remaining step.
+The sign-off coverage check runs all twelve runs with line and branch coverage and asks for 90% of each at each level. The figures come from ``signoff run signoff/txe_top.toml --only coverage`` and ``signoff run signoff/txe_port.toml --only coverage``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
-     - Caught by the earlier bench
-     - Caught now
+   * - Level
+     - Lines
+     - Branches
+   * - ``txe_top``
+     - 99.76% (1,229 of 1,232)
+     - 99.80% (508 of 509)
+   * - ``txe_port``
+     - 99.60% (746 of 749)
+     - 99.68% (314 of 315)
+
+The one point that no run reaches, at either level, is the adder-stage check of a following word in ``txe_combine`` (the ``if`` on ``add_valid[stage][other]`` in the issue logic, three lines and one branch). With LANES = 1 it is never true, for the reason given under mutant 19 below. A word that follows an older contribution issues at least eight cycles after it, and by then the older sum has left the adder. The check is there for larger LANES, where two contributions to one word can be in the adder at once.
+
+Two points that the runs used to miss are now reached by directed cases: an FP32 sum that falls below the normal range (combine run), and a requester that keeps ``cfg_req`` high after the acknowledge (regs and cfg_reset runs).
+
+Mutation check
+--------------
+
+The sign-off mutation check draws 30 mutants over all modules and 20 more in control logic, and a mutant counts as caught when a run fails or hangs. A run that hits the drain time-out ends at once with ``BENCH FAIL``, so a mutant that stops the engine costs one time-out and not one per remaining step. The partition is checked with the same twelve runs through the top, with each mutant in all four partitions. The figures come from ``signoff run signoff/txe_top.toml --only bench,mutants`` and ``signoff run signoff/txe_port.toml --only mutants``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Part
+     - Earlier bench
+     - Now
      - Bar
-   * - all modules
+   * - ``txe_top``
+     - all modules
      - 24 of 30
      - 27 of 30
      - 26
-   * - control logic
+   * - ``txe_top``
+     - control logic
      - 18 of 20
      - 19 of 20
      - 14
+   * - ``txe_port``
+     - all modules
+     - 21 of 30 (workload run only)
+     - 26 of 30, 2 more proved equivalent
+     - 26
+   * - ``txe_port``
+     - control logic
+     - 14 of 20 (workload run only)
+     - 19 of 20
+     - 14
 
-The draw follows the text of each expression, so RTL edits between the two runs renumbered some mutants. The four survivors of the second run are the same changes as mutants 11, 20, 28 and 101 of the first (numbered 13, 21, 29 and 101 there). The table lists every survivor of the first draw and what the bench does about it.
+With all twelve runs and before the near-cancellation case was added, the partition stood at 26 of 30 and 18 of 20. That case catches control mutant 90. A second draw (``--seed 2``) gives 30 of 30 and 15 of 20. Its mutant 19 (a flush grant taken in the same cycle as a completion, so that one tag is never reported) led to directed case 8, and its five control survivors are of the kinds described below: three change only state that one lane never uses, one lets the flush end before the last replaced sum has left ``x{i}_ret``, which the specification allows, and one (``pend_addr`` loaded in every cycle) has not been traced.
+
+Partition survivors
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Behaviour at the ports
+     - Caught by
+   * - 0
+     - the feed count of the combine unit reads 2 or more in the lane-enable compare
+     - ``acc_addr`` carries a stale row for a bank with ``acc_ce`` low
+     - not caught, see below
+   * - 19
+     - a following word allocated in word-buffer slot 0 keeps the ready bits of the slot's previous word
+     - none reachable, see below
+     - not caught
+   * - 21
+     - bit 3 of bank 0's row on ``acc_addr`` inverted
+     - bank 0 uses another row at every read and write alike
+     - not caught, see below
+   * - 25
+     - bank 1's read data is taken for word-buffer slot 3 whenever the return pipeline names slot 3
+     - none reachable, see below
+     - not caught
+   * - 90 (control)
+     - bit 1 of the adder's normalizing shift inverted for shifts of 18 and more
+     - a nearly cancelled sum leaves with the wrong exponent
+     - combine, near-cancellation case
+   * - 103 (control)
+     - the combine unit decodes return headers in the first cycle of a flush
+     - a range-dropped header that reaches the combine unit in exactly that cycle sets STATUS bit *i*
+     - not caught, see below
+
+No test at the ports of ``txe_top`` can catch the other five.
+
+- Mutant 0. With LANES = 1 the feed count is 0 or 1, and the mutant changes the lane enable only when it is 0, that is when the flit buffer is empty. Nothing is fed in such a cycle, so no word, product or bank access changes. The only effect is on the read row that the partition drives for a bank it does not access, because the address register loads every cycle. The top's bank stage and the macro ignore the address while the enable is low.
+- Mutant 19. With one lane the adder takes one element a cycle in stream order. Two contributions to one accumulator word are at least eight elements apart in that stream, because every message covers whole flits of four words. A following word therefore issues at least eight cycles after the older contribution to the same half, when the older sum has already passed the last adder stage and been copied into the following word. Its ready bits only repeat what in-order issue already ensures. We ran the twelve runs with this change made in every slot of every port, with an assertion on the adder-stage check, and all of them passed without the check ever firing.
+- Mutant 21. Reads and writes of bank 0 both go to the other row, so the accumulators keep their values under another row number. They are reached only through the partition, so no output changes.
+- Mutant 25. A word's slot in the word buffer always equals its bank. A flit is four words in banks 0 to 3 in order, every message covers whole flits, and the four-slot buffer starts at slot 0 after every reset and flush. The read pipeline of bank 1 therefore names slot 1, or slot 0 when no read is made, and never slot 3. The same assertion run checked this in every cycle of the twelve runs.
+- Mutant 103. The real design drops a header that reaches the combine unit in the first cycle of a flush, while the mutant decodes it, which changes an output only for a range-dropped header. The specification lets the flush start anywhere within 5 port cycles plus 24 ``core_clk`` cycles of the reset, and a header that arrives one cycle before the start sets the bit in both designs. The bench therefore leaves the bit open in this case, as the table of open orders says.
+
+Top-level survivors
+~~~~~~~~~~~~~~~~~~~
+
+The draw follows the text of each expression, so RTL edits between runs renumber some mutants. The four survivors of the current top-level draw are mutants 13, 21, 29 and 101, the same changes as mutants 11, 20, 28 and 101 of the first draw. The table lists every survivor of that first draw and what the bench does about it.
 
 .. list-table::
    :header-rows: 1
@@ -312,6 +400,18 @@ Four survivors change nothing that the interface specification lets a legal inpu
 - Mutant 20. The port side stays in reset for the 8 port cycles of the minimum pulse plus the 2 of its reset synchronizer. The close takes about 8 port cycles for the round trip (3 port cycles until the live flop falls, 3 ``core_clk`` cycles until the core closes the FIFOs, and 2 port cycles back through the synchronizer). The port has therefore already seen the FIFOs closed when its reset ends, and the core cannot reopen them while the port is not live. The only difference left is that the port goes live one port cycle earlier, which the specification leaves free. Directed case 7 sweeps the second reset across the reopening and passes with the mutant.
 - Mutant 28. The accumulator operand of the adder is either -0 (first and only messages), a sum forwarded from the adder, or a word read from a bank. Every word written to a bank is an adder result, which never has a denormal encoding because denormal results are flushed to zero. The mutant differs only for a denormal operand, which only uninitialized bank contents could hold. The specification leaves those undefined, so no check can depend on them.
 - Mutant 101. A done pulse while the tracker is empty would be a pulse for a flit that was never accepted, which the crossbar must not send. The tracker entry of every message is written when its header enters the output stage, before any of its flits can be accepted.
+
+Known deviations
+----------------
+
+The flag bus has a two-entry register slice at the pins, and the flag sequencer frees a tag when a flag enters the slice, not when it leaves on ``xf``. With ``xf_ready`` held low and done flags waiting, up to two more messages are granted, so 66 headers leave with 64 flags outstanding and two tags are reused while their flags are still outstanding. OUTSTANDING reads up to two low in that state. The interface specification allows neither. The case runs with ``+flags_held`` (70 one-flit messages on ports 2 and 3 with ``xf_ready`` low) and fails with
+
+.. code-block:: text
+
+   ERROR 18465000 ps [port_reset] x2_disp tag 54 of message 3026 is still held by message 2963
+   ERROR 18922000 ps [port_reset] 66 headers left with the flag bus held, expected 64
+
+None of the twelve runs reaches this state, since it needs a full order table while done flags wait behind a low ``xf_ready``.
 
 Not covered
 -----------

@@ -130,3 +130,9 @@ reason = "the event counts elements a cycle on two bits for every lane count, an
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the partition has no clock gate or test mux, and the pin stays so that every partition and the top share one scan port list"
+
+# Coverage
+[[coverage.exclude]]
+module = "txe_combine"
+text = ["if (add_valid[stage][other] && (add_addr[stage][other] == ent_addr[issue_slot[lane]])"]
+reason = "with LANES = 1 the adder takes one element a cycle in stream order and two contributions to one word are at least eight elements apart, so an older sum of the same half has always left the adder before a following word issues; the check serves larger LANES"

@@ -174,3 +174,9 @@ sources.VSS = [
   ["M9", 394.0, 144.0], ["M9", 394.0, 150.0], ["M9", 394.0, 156.0], ["M9", 400.0, 144.0], ["M9", 400.0, 150.0], ["M9", 400.0, 156.0], ["M9", 406.0, 144.0], ["M9", 406.0, 150.0], ["M9", 406.0, 156.0],
   ["M9", 394.0, 194.0], ["M9", 394.0, 200.0], ["M9", 394.0, 206.0], ["M9", 400.0, 194.0], ["M9", 400.0, 200.0], ["M9", 400.0, 206.0], ["M9", 406.0, 194.0], ["M9", 406.0, 200.0], ["M9", 406.0, 206.0],
 ]
+
+# Coverage
+[[coverage.exclude]]
+module = "txe_combine"
+text = ["if (add_valid[stage][other] && (add_addr[stage][other] == ent_addr[issue_slot[lane]])"]
+reason = "with LANES = 1 the adder takes one element a cycle in stream order and two contributions to one word are at least eight elements apart, so an older sum of the same half has always left the adder before a following word issues; the check serves larger LANES"

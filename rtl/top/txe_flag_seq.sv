@@ -27,6 +27,9 @@ module txe_flag_seq
   input  logic               xf_ready,
   output logic [FLAG_W-1:0]  xf_data,
 
+  // a flag left the engine at the pins, one cycle ago
+  input  logic               flag_sent,
+
   output logic               tag_release,
   output logic [TAG_W:0]     outstanding
 );
@@ -195,7 +198,10 @@ module txe_flag_seq
   end
 
   assign xf_data = queue_data[0];
-  assign tag_release = pop;
+
+  // A tag stays taken until its flag has left the engine, so flags held in the
+  // pin slice behind a low xf_ready still count.
+  assign tag_release = flag_sent;
 
   // outstanding count, granted and not yet on the flag bus
   logic [TAG_W:0] outstanding_hold;
@@ -208,7 +214,7 @@ module txe_flag_seq
     if (!rst_n) begin
       outstanding <= '0;
     end else begin
-      outstanding <= pop ? outstanding_pop : outstanding_hold;
+      outstanding <= flag_sent ? outstanding_pop : outstanding_hold;
     end
   end
 

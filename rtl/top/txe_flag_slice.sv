@@ -13,7 +13,8 @@ module txe_flag_slice #(
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+  output logic             sent
 );
 
   logic             spare_valid;
@@ -41,6 +42,15 @@ module txe_flag_slice #(
       end else begin
         in_ready <= !spare_valid;
       end
+    end
+  end
+
+  // Registered, so that xf_ready reaches nothing beyond the slice
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent <= 1'b0;
+    end else begin
+      sent <= send;
     end
   end
 

@@ -441,6 +441,7 @@ module txe_top
   logic              flag_valid;
   logic              flag_ready;
   logic [FLAG_W-1:0] flag_data;
+  logic              flag_sent;
 
   txe_flag_seq u_flag (
     .clk         (core_clk),
@@ -457,6 +458,7 @@ module txe_top
     .xf_valid    (flag_valid),
     .xf_ready    (flag_ready),
     .xf_data     (flag_data),
+    .flag_sent   (flag_sent),
     .tag_release (tag_release),
     .outstanding (outstanding)
   );
@@ -472,7 +474,8 @@ module txe_top
     .in_data   (flag_data),
     .out_valid (xf_valid),
     .out_ready (xf_ready),
-    .out_data  (xf_data)
+    .out_data  (xf_data),
+    .sent      (flag_sent)
   );
 
   // register port
