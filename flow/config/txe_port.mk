@@ -13,3 +13,8 @@ export ASAP7_USE_VT = LVT RVT SLVT
 # Plain adders and no ABC pass inside synth; the stock adder map and RVT-first mapping miss 888 ps.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+
+# Register arrays are mapped to flops as written, before synth's memory passes. Those passes
+# drop constant bit lanes and merge the words of small arrays, which leaves flops named after
+# other RTL elements, and sign-off pairs each flop with its RTL register by name.
+export SYNTH_CANONICALIZE_TCL = $(FLOW_ROOT)/flow/scripts/synth_memories.tcl

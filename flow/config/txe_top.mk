@@ -20,3 +20,7 @@ export ADDITIONAL_LIBS = $(TOP_MACRO_LIBS)
 
 # The fakeregfiles have no GDS, which stops the merge unless they are allowed empty.
 export GDS_ALLOW_EMPTY = fake.*
+
+# Register arrays are mapped to flops as written, as in the partition, so that every flop keeps
+# the name of its RTL register.
+export SYNTH_CANONICALIZE_TCL = $(FLOW_ROOT)/flow/scripts/synth_memories.tcl
