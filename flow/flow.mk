@@ -29,7 +29,7 @@ TOP_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/li
 SCRIPTS := $(FLOW_ROOT)/flow/scripts
 FLOW_COMMON := $(SCRIPTS)/common.tcl $(FLOW_ROOT)/flow/pins/south_edge.csv
 
-.PHONY: FORCE port-synth port-floorplan port-gpl port-place port-abstract port-cts port-route port-final port-views \
+.PHONY: FORCE port-synth port-floorplan port-gpl port-place port-abstract port-cts port-route port-eco port-final port-views \
   port-picture top-synth top-floorplan top-place port-global-place check-floorplan port-check top-check pins-check \
   flow-clean-port flow-clean-top
 
@@ -58,9 +58,10 @@ $(1)/1_synth.odb: $(1)/1_synth.hash
 endef
 
 # One OpenROAD stage: reads the previous stage, writes $(2).odb
-# $(1) build folder, $(2) stage, $(3) script, $(4) previous stage, $(5) design, $(6) SDC, $(7) macro libraries
+# $(1) build folder, $(2) stage, $(3) script, $(4) previous stage, $(5) design, $(6) SDC, $(7) macro libraries,
+# $(8) scripts that the stage sources beyond the common one
 define stage
-$(call stamp,$(1)/$(2).hash,$(3) $(FLOW_COMMON) $(FLOW_ROOT)/flow/floorplan/$(5).tcl $(1)/$(4).hash $(6) $(7),$(FLOW_THREADS),$(1)/$(4).hash)
+$(call stamp,$(1)/$(2).hash,$(3) $(FLOW_COMMON) $(FLOW_ROOT)/flow/floorplan/$(5).tcl $(1)/$(4).hash $(6) $(7) $(8),$(FLOW_THREADS),$(1)/$(4).hash)
 $(1)/$(2).odb: $(1)/$(2).hash $(1)/$(4).odb
 	@mkdir -p $(1)/logs $(1)/reports
 	cd $(FLOW_ROOT) && FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_DESIGN=$(5) FLOW_BUILD=$(1) \
@@ -82,7 +83,7 @@ KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 # One hand-off Liberty view, written in a session with only its corner loaded
 # $(1) corner as in the kit's file names, $(2) the same in lower case
 define view
-$(PORT_BUILD)/txe_port_$(2).lib: $(PORT_BUILD)/17_final.odb $(SCRIPTS)/views.tcl $(FLOW_COMMON) $(PORT_SDC)
+$(PORT_BUILD)/txe_port_$(2).lib: $(PORT_BUILD)/19_final.odb $(SCRIPTS)/views.tcl $(FLOW_COMMON) $(PORT_SDC)
 	cd $(FLOW_ROOT) && FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_DESIGN=txe_port FLOW_BUILD=$(PORT_BUILD) \
 	  FLOW_SDC=$(PORT_SDC) FLOW_VIEW_CORNER=$(1) \
 	  $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash -exit $(SCRIPTS)/views.tcl > $(PORT_BUILD)/logs/18_views_$(2).log 2>&1 \
@@ -91,7 +92,7 @@ $(PORT_BUILD)/txe_port_$(2).lib: $(PORT_BUILD)/17_final.odb $(SCRIPTS)/views.tcl
 endef
 
 # txe_port
-$(eval $(call synthesis,$(PORT_BUILD),txe_port,$(FLOW_ROOT)/flow/config/txe_port.mk,$(PORT_RTL),$(PORT_SDC),,))
+$(eval $(call synthesis,$(PORT_BUILD),txe_port,$(FLOW_ROOT)/flow/config/txe_port.mk,$(PORT_RTL),$(PORT_SDC),,$(SCRIPTS)/synth_memories.tcl))
 $(eval $(call stage,$(PORT_BUILD),2_floorplan,$(SCRIPTS)/floorplan_port.tcl,1_synth,txe_port,$(PORT_SDC),))
 $(eval $(call stage,$(PORT_BUILD),3_tap,$(SCRIPTS)/tap.tcl,2_floorplan,txe_port,$(PORT_SDC),))
 $(eval $(call stage,$(PORT_BUILD),4_pdn,$(SCRIPTS)/pdn_port.tcl,3_tap,txe_port,$(PORT_SDC),))
@@ -104,10 +105,12 @@ $(eval $(call stage,$(PORT_BUILD),10_report,$(SCRIPTS)/report_timing.tcl,9_dpl,t
 $(eval $(call stage,$(PORT_BUILD),11_abstract,$(SCRIPTS)/abstract.tcl,9_dpl,txe_port,$(PORT_SDC),))
 $(eval $(call stage,$(PORT_BUILD),12_cts,$(SCRIPTS)/cts.tcl,9_dpl,txe_port,$(PORT_SDC),))
 $(eval $(call stage,$(PORT_BUILD),13_shift,$(SCRIPTS)/shift_hold.tcl,12_cts,txe_port,$(PORT_SHIFT_SDC),))
-$(eval $(call stage,$(PORT_BUILD),14_hold,$(SCRIPTS)/hold.tcl,13_shift,txe_port,$(PORT_SDC),))
-$(eval $(call stage,$(PORT_BUILD),15_grt,$(SCRIPTS)/global_route.tcl,14_hold,txe_port,$(PORT_SDC),))
+$(eval $(call stage,$(PORT_BUILD),14_hold,$(SCRIPTS)/hold.tcl,13_shift,txe_port,$(PORT_SDC),,$(SCRIPTS)/mend_hold.tcl))
+$(eval $(call stage,$(PORT_BUILD),15_grt,$(SCRIPTS)/global_route.tcl,14_hold,txe_port,$(PORT_SDC),,$(SCRIPTS)/mend_hold.tcl))
 $(eval $(call stage,$(PORT_BUILD),16_drt,$(SCRIPTS)/detail_route.tcl,15_grt,txe_port,$(PORT_SDC),))
 $(eval $(call stage,$(PORT_BUILD),17_final,$(SCRIPTS)/final.tcl,16_drt,txe_port,$(PORT_SDC),))
+$(eval $(call stage,$(PORT_BUILD),18_eco,$(SCRIPTS)/eco.tcl,17_final,txe_port,$(PORT_SDC),,$(SCRIPTS)/mend_hold.tcl))
+$(eval $(call stage,$(PORT_BUILD),19_final,$(SCRIPTS)/final.tcl,18_eco,txe_port,$(PORT_SDC),))
 $(eval $(call view,SS,ss))
 $(eval $(call view,TT,tt))
 $(eval $(call view,FF,ff))
@@ -116,7 +119,7 @@ $(eval $(call picture,$(PORT_BUILD),))
 
 # GDS from the final DEF, with the kit's cell layouts kept as instances. The .lyt's LEF paths count from the
 # DEF's folder, so it is written there; from elsewhere the vias are lost with only a warning.
-$(PORT_BUILD)/final.gds: $(PORT_BUILD)/17_final.odb
+$(PORT_BUILD)/final.gds: $(PORT_BUILD)/19_final.odb
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(PORT_BUILD)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(PORT_BUILD)
 	klayout -zz -rd design_name=txe_port -rd in_def=$(PORT_BUILD)/final.def -rd in_files="$(KIT_GDS)" \
@@ -125,7 +128,7 @@ $(PORT_BUILD)/final.gds: $(PORT_BUILD)/17_final.odb
 	@grep -E "ERROR|WARN" $(PORT_BUILD)/logs/17_gds.log | head -5 || true
 
 # Routed picture for the documents, power grid hidden
-doc/images/txe_port_routed.png: $(PORT_BUILD)/17_final.odb $(SCRIPTS)/image.py
+doc/images/txe_port_routed.png: $(PORT_BUILD)/19_final.odb $(SCRIPTS)/image.py
 	@mkdir -p $(@D)
 	IMAGE_DEF=$(PORT_BUILD)/reports/routed_picture.def IMAGE_PNG=$@ IMAGE_WIDTH=900 IMAGE_HEIGHT=742 \
 	  IMAGE_LEFS="$(KIT_LEFS)" klayout -zz -r $(SCRIPTS)/image.py
@@ -138,7 +141,8 @@ port-place: $(PORT_BUILD)/10_report.odb $(PORT_BUILD)/reports/placed.png
 port-abstract: $(PORT_BUILD)/11_abstract.odb
 port-cts: $(PORT_BUILD)/14_hold.odb
 port-route: $(PORT_BUILD)/16_drt.odb
-port-final: $(PORT_BUILD)/17_final.odb $(PORT_BUILD)/final.gds
+port-eco: $(PORT_BUILD)/18_eco.odb
+port-final: $(PORT_BUILD)/19_final.odb $(PORT_BUILD)/final.gds
 port-views: $(PORT_BUILD)/txe_port_ss.lib $(PORT_BUILD)/txe_port_tt.lib $(PORT_BUILD)/txe_port_ff.lib
 port-picture: doc/images/txe_port_routed.png
 
@@ -147,14 +151,14 @@ $(PORT_BUILD)/txe_port.lef: $(PORT_BUILD)/txe_port_ss.lib
 
 # txe_top, with the partition as a black box from its abstract
 TOP_SYNTH_VARS := TOP_MACRO_LEFS="$(TOP_MACRO_LEFS)" TOP_MACRO_LIBS="$(TOP_MACRO_LIBS)"
-$(eval $(call synthesis,$(TOP_BUILD),txe_top,$(FLOW_ROOT)/flow/config/txe_top.mk,$(TOP_RTL),$(TOP_SDC),$(TOP_SYNTH_VARS),$(PORT_BUILD)/11_abstract.hash))
+$(eval $(call synthesis,$(TOP_BUILD),txe_top,$(FLOW_ROOT)/flow/config/txe_top.mk,$(TOP_RTL),$(TOP_SDC),$(TOP_SYNTH_VARS),$(PORT_BUILD)/11_abstract.hash $(SCRIPTS)/synth_memories.tcl))
 $(TOP_BUILD)/1_synth.odb: $(PORT_BUILD)/11_abstract.odb
 $(eval $(call stage,$(TOP_BUILD),2_floorplan,$(SCRIPTS)/floorplan_top.tcl,1_synth,txe_top,$(TOP_SDC),$(TOP_MACRO_LIBS)))
 $(eval $(call stage,$(TOP_BUILD),3_tap,$(SCRIPTS)/tap.tcl,2_floorplan,txe_top,$(TOP_SDC),$(TOP_MACRO_LIBS)))
 $(eval $(call stage,$(TOP_BUILD),4_pdn,$(SCRIPTS)/pdn_top.tcl,3_tap,txe_top,$(TOP_SDC),$(TOP_MACRO_LIBS)))
 $(eval $(call stage,$(TOP_BUILD),5_scan,$(SCRIPTS)/scan_swap.tcl,4_pdn,txe_top,$(TOP_SDC),$(TOP_MACRO_LIBS)))
-$(eval $(call stage,$(TOP_BUILD),6_gpl,$(SCRIPTS)/global_place.tcl,5_scan,txe_top,$(TOP_SDC),$(TOP_MACRO_LIBS)))
-$(eval $(call stage,$(TOP_BUILD),7_stitch,$(SCRIPTS)/scan_stitch.tcl,6_gpl,txe_top,$(TOP_SDC),$(TOP_MACRO_LIBS)))
+$(eval $(call stage,$(TOP_BUILD),6_gpl,$(SCRIPTS)/global_place_top.tcl,5_scan,txe_top,$(TOP_SDC),$(TOP_MACRO_LIBS)))
+$(eval $(call stage,$(TOP_BUILD),7_stitch,$(SCRIPTS)/scan_stitch_top.tcl,6_gpl,txe_top,$(TOP_SDC),$(TOP_MACRO_LIBS)))
 $(eval $(call stage,$(TOP_BUILD),8_repair,$(SCRIPTS)/repair.tcl,7_stitch,txe_top,$(TOP_SDC),$(TOP_MACRO_LIBS)))
 $(eval $(call stage,$(TOP_BUILD),9_dpl,$(SCRIPTS)/detail_place.tcl,8_repair,txe_top,$(TOP_SDC),$(TOP_MACRO_LIBS)))
 $(eval $(call stage,$(TOP_BUILD),10_report,$(SCRIPTS)/report_timing.tcl,9_dpl,txe_top,$(TOP_SDC),$(TOP_MACRO_LIBS)))

@@ -18,8 +18,8 @@ check_placement -verbose
 global_connect
 check_supplies
 
-# Hand-off files, written before extraction
-write_stage 17_final
+# Hand-off files, written before extraction. The stage runs once after routing and once after the ECO.
+write_stage [dict get {16_drt 17_final 18_eco 19_final} $::env(FLOW_PREVIOUS)]
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v

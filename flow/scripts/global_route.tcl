@@ -1,6 +1,7 @@
 # Global route on the partition's layers, timing with its parasitics
 
 source $::env(FLOW_ROOT)/flow/scripts/common.tcl
+source $::env(FLOW_ROOT)/flow/scripts/mend_hold.tcl
 read_corners
 read_stage $::env(FLOW_PREVIOUS)
 set_flow_layers
@@ -32,6 +33,8 @@ for {set round 1} {$round <= 2} {incr round} {
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   repair_timing -hold -hold_margin 8 -max_buffer_percent 10
   set_flow_dont_use
+  estimate_parasitics -global_routing
+  mend_hold hold_grt${round}_ 3
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair$round.rpt
   global_connect

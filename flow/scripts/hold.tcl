@@ -1,6 +1,7 @@
 # Func setup and hold at SS and FF, keeping the shift-mode hold buffers
 
 source $::env(FLOW_ROOT)/flow/scripts/common.tcl
+source $::env(FLOW_ROOT)/flow/scripts/mend_hold.tcl
 read_corners
 read_stage $::env(FLOW_PREVIOUS)
 set_flow_layers
@@ -19,6 +20,10 @@ repair_timing -setup -setup_margin 12 -repair_tns 100 -skip_buffer_removal
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_flow_dont_use
+for {set round 0} {$round < 3} {incr round} {
+  if {[mend_hold hold_mend${round}_ 5] == 0} { break }
+  estimate_parasitics -placement
+}
 
 detailed_placement
 optimize_mirroring

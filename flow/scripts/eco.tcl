@@ -1,0 +1,83 @@
+# Timing ECO on the routed partition, against its extracted parasitics
+
+source $::env(FLOW_ROOT)/flow/scripts/common.tcl
+source $::env(FLOW_ROOT)/flow/scripts/mend_hold.tcl
+read_corners
+read_stage $::env(FLOW_PREVIOUS)
+set_flow_layers
+set_flow_dont_use
+set reports $build/reports
+set block [ord::get_db_block]
+
+# Parasitics of the routed layout
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/final.spef
+}
+set ::clock_tree_built 1
+read_constraints
+foreach corner {slow fast} {
+  puts [format "FLOW: before, %s setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+    [expr {[sta::worst_slack_scene $corner max] * 1e12}] [expr {[sta::worst_slack_scene $corner min] * 1e12}]]
+}
+
+# Place and size of every cell before the edits
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Edits
+# Slew first, with some margin, since the routed scan links and long nets read slower than their estimates.
+# Then setup, and hold with delay cells at its pins.
+global_route -start_incremental -allow_congestion
+repair_design -slew_margin 15 -cap_margin 10
+repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 3 -max_buffer_percent 10
+set_flow_dont_use
+for {set round 0} {$round < 3} {incr round} {
+  if {[mend_hold hold_eco${round}_ 2] == 0} { break }
+}
+foreach corner {slow fast} {
+  puts [format "FLOW: edited, %s setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+    [expr {[sta::worst_slack_scene $corner max] * 1e12}] [expr {[sta::worst_slack_scene $corner min] * 1e12}]]
+}
+
+# Only new and changed cells move in legalization
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# Wires of every net that touches a new, moved or resized cell are taken up and routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "FLOW: [dict size $touched] nets routed again"
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  fail "unrouted nets remain after the ECO"
+}
+global_connect
+check_supplies
+
+write_stage 18_eco
