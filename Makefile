@@ -12,14 +12,14 @@ include flow/top.mk
 include model/model.mk
 include scripts/signoff/signoff.mk
 
-# Checks that run on every landing
+# Checks that run on every landing; coverage and mutants since the RTL freeze
 ci: bench-top bench-port port-global-place check-floorplan pins-check early-port early-top
 
 bench-top:
-	signoff run signoff/txe_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-top -j $(JOBS)
+	signoff run signoff/txe_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-top -j $(JOBS)
 
 bench-port:
-	signoff run signoff/txe_port.toml --only lock,design,bench --out $(BUILD)/signoff/ci-port -j $(JOBS)
+	signoff run signoff/txe_port.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-port -j $(JOBS)
 
 # Constraints and taps before routing
 early-port: port-global-place

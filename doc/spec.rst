@@ -509,6 +509,13 @@ Area
 
 Utilization is measured by a project script. For a partition it is standard-cell area over core area. For the top it is standard cells, SRAMs and partition footprints over the top's core area, as ``report_design_area`` counts it. The partition sizes in the last column come from a synthesis of 38,292 cells, and the floorplan description gives the derivation. The four partitions and three 6 um channels fill the 444.852 um south edge, and each partition's bank row (two mirrored pairs with a 10 um channel between their pin edges, 96.8 um wide) fits within its 106.704 um width. The outline is fixed from measured area at RTL freeze.
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 28b2342, the release of a tag once its flag has left at the pins. From then on an RTL change needs a reason from a report, a review or a failing test, and the commit that makes it gives that reason.
+
+The outline is fixed from the frozen design. The partition synthesizes to 36,599 cells and 4,731.0 um2 with 7,134 flops, and the scan swap adds 7,134 x 0.0729 = 520.1 um2. The 5,251 um2 of cells fill the 106.704 x 86.94 um core to 56.6% before repair. Placed with repair, the same core measured 57.4% (run P6), within the floorplan check's band around the 58% target, so the partition keeps its 106.704 x 88.020 um die (9,392.1 um2). The top keeps its 444.852 x 222.750 um die (99,090.8 um2), which its four partitions and three channels along the south edge fix in width, and at which the placed top measured 52.7% against the target of 53% (run T2). Both die areas stand as goals on ``die_area_um2`` in the sign-off configurations.
+
 Targets
 -------
 

@@ -38,7 +38,7 @@ The tools are the ones installed on the machine: the `signoff` command (the proj
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench and mutants of the top, bench of the partition, the partition flow through global placement with its checks, the floorplan and pin-table checks, and `signoff --early` on both levels |
+| `make ci` | the test command: bench, coverage and mutants of the top and of the partition, the partition flow through global placement with its checks, the floorplan and pin-table checks, and `signoff --early` on both levels |
 | `make port-place`, `make top-place` | synthesis and placement of one level |
 | `make signoff` | every level from a clean checkout to GDS, then the whole `signoff run` of each level |
 | `make own-signoff` | the project's own sign-off scripts (scan shift, four-state simulation, flat timing, targets) |
