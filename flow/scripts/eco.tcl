@@ -73,11 +73,9 @@ dict for {name net} $touched {
 }
 puts "FLOW: [dict size $touched] nets routed again"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-if {![design_is_routed]} {
-  fail "unrouted nets remain after the ECO"
-}
 global_connect
 check_supplies
 
-write_stage 18_eco
+# The detailed router runs in a session of its own. Run here, after the parasitics had been read, it routed
+# clean and then stopped in its post-processing with a Tcl error, before the database was written.
+write_stage 18_eco_edit

@@ -1,0 +1,16 @@
+# Detailed route after the ECO, in a session of its own
+
+source $::env(FLOW_ROOT)/flow/scripts/common.tcl
+read_libraries
+read_stage $::env(FLOW_PREVIOUS)
+set reports $build/reports
+
+# The wires of untouched nets stay as they are, and the router starts from them.
+set_flow_layers
+detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas
+if {![design_is_routed]} {
+  fail "unrouted nets remain after the ECO"
+}
+
+write_stage 18_eco
