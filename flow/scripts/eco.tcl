@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 
-# Wires of every net that touches a new, moved or resized cell are taken up and routed again
+# Nets that touch a new, moved or resized cell
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -67,12 +67,16 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
-dict for {name net} $touched {
+puts "FLOW: [dict size $touched] nets touched"
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+
+# Every signal wire is taken up and the router starts again from the guides. With only the touched nets
+# taken up, it stopped in its second pass with DRT-1231 on a scan-enable pin that no edit had touched.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "FLOW: [dict size $touched] nets routed again"
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 global_connect
 check_supplies
 

@@ -5,7 +5,6 @@ read_libraries
 read_stage $::env(FLOW_PREVIOUS)
 set reports $build/reports
 
-# The wires of untouched nets stay as they are, and the router starts from them.
 set_flow_layers
 detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas
