@@ -44,9 +44,11 @@ foreach corner {slow fast} {
     [expr {[sta::worst_slack_scene $corner max] * 1e12}] [expr {[sta::worst_slack_scene $corner min] * 1e12}]]
 }
 
-# Only new and changed cells move in legalization
+# Only new and resized cells move in legalization
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} { continue }
+  if {[lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
 }
