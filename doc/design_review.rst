@@ -94,7 +94,7 @@ The twelve bench runs pass on the current RTL with LANES = 1, built with Verilat
      - In shift mode one test clock drives every root, and port and cfg trees much shorter than the core tree give 130 to 250 ps of skew on crossing and chain paths, which costs hold buffers.
      - The ``port_clk`` and ``cfg_clk`` trees are built to the core tree's insertion.
      - hold in ``shift`` at FF in ``signoff`` (check slack), ``hold_buffers.tcl`` per level, and the shift-mode skew figure of ``clock_tree.tcl``
-     - scripts exist, not run on a final layout. Sign-off slack not run.
+     - partly. Inside the partition both trees are built to one insertion. At the top the ``port_clk`` pins are not delayed to the core tree, because the link-layer inputs would then need a hold buffer each at the top (-204 ps in the first trial). Crossings inside a partition see the root skew in capture, which the integration notes (section Scan) hand to the ATPG set-up.
    * - DR-14
      - minor
      - A BF16 product can leave the FP32 range. An exponent sum without a range check wraps, so 2^-130 reads as 2^126.

@@ -106,6 +106,8 @@ Scan
 
 In ``shift`` all clock pins (``core_clk``, ``port_clk0`` to ``port_clk3`` and ``cfg_clk``) must carry the same 5 ns test clock. The block's shift timing assumes that the test clock reaches these six pins at the same time, because skew between them adds directly to the hold paths between domains. No chain mixes clock domains.
 
+Inside the block the two trees of a partition do not start together. Each partition's ``core_clk`` pin is reached through the top's core tree, about 200 ps after the block pin at SS, while its ``port_clk`` pin sits right behind the block pin, since the link-layer budgets count from that pin and a delayed port clock would cost a hold buffer on every link-layer input at the top. Both trees inside the partition have the same insertion. The paths between ``port_clk`` and ``core_clk`` registers of a partition are the FIFO and flush crossings, which are asynchronous in operation. In a capture cycle they see the root skew, so an ATPG setup must pulse the port clocks and the core clock in separate capture cycles, or mask the crossing registers.
+
 The chains are stitched in the layout after placement, so ``scan_out`` is tied low in the RTL and driven by its chain in the netlist. Every SDFH flop shifts through its inverted output, so a chain inverts when its length plus the inverters on it is odd. On the placed databases the partition chains hold 2,394, 2,395 and 2,359 flops, and the top's own chains 12 to 15 hold 1,343, 1,344, 1,344 and 89. The lengths and inversions of the final layout will be written with its netlist.
 
 Power

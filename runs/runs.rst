@@ -105,6 +105,28 @@ Each row is one run of the flow. Timing is at SS (0.63 V, 100 C) with placement 
      -
      -
      - 2,941.6
+   * - P6
+     - 54540c5 (RTL of 5c8459b)
+     - txe_port
+     - routed, filled, extracted; link budgets from the pin, M5 at 4.32 um
+     - -40.6
+     - -0.577
+     - -9.2 (FF)
+     - 0
+     - 0
+     - 39,211 with clock and hold buffers
+     - 5,753.7
+   * - P7
+     - a9cb3b6 (RTL of 28b2342, arrays mapped to flops)
+     - txe_port
+     - routed, filled, extracted, before the ECO
+     - -23.6
+     - -0.101
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 39,483 with clock and hold buffers
+     - 5,771.0
 
 Records of the runs that decided something are in this folder, one file a decision.
 
