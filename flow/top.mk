@@ -48,9 +48,9 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/16_final.odb $(TOP_PORT_GDS)
 	  || { tail -20 logs/gds.log; exit 1; }
 	@grep -E "ERROR|WARNING.*ALLOW" $(TOP_BUILD)/logs/gds.log | head -5 || true
 
-# Routed picture without the power grid
+# Routed picture without fill and power grid
 $(TOP_BUILD)/reports/routed.png: $(TOP_BUILD)/16_final.odb $(SCRIPTS)/image_top.py
-	IMAGE_DEF=$(TOP_BUILD)/final.def IMAGE_PNG=$@ IMAGE_LEFS="$(KIT_LEFS) $(TOP_ROUTED_LEFS)" \
+	IMAGE_DEF=$(TOP_BUILD)/reports/routed_picture.def IMAGE_PNG=$@ IMAGE_LEFS="$(KIT_LEFS) $(TOP_ROUTED_LEFS)" \
 	  klayout -zz -r $(SCRIPTS)/image_top.py
 
 top-timing: $(TOP_BUILD)/11_timing.odb

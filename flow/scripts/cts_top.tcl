@@ -1,4 +1,5 @@
-# txe_top clock trees, early SRAM clocks, port and cfg trees to the core insertion, timing repair
+# txe_top clock trees: the register tree, own branches for the SRAMs and the flag slice, partition trunks,
+# the cfg tree at the core insertion, and timing repair
 
 source $::env(FLOW_ROOT)/flow/scripts/common.tcl
 source $::env(FLOW_ROOT)/flow/scripts/corners_top.tcl
@@ -30,40 +31,6 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# SRAM and partition clock pins off the tree
-# The tree builder puts macros on a macro tree of their own and balances it against the registers by its
-# own estimate. The placement abstract's clock pin carries 2.2 pF of unbuffered flops, which got the
-# registers a 246-buffer delay chain. So the tree is built for the registers alone, and each macro pin
-# is hung on it afterwards at the time that it needs.
-set sram_masters [concat [list $bank_master] $table_masters]
-set sram_clocks {}
-set partition_clocks {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  foreach iterm [$inst getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {$master in $sram_masters && $pin in {clk rclk wclk}} {
-      lappend sram_clocks $iterm
-      $iterm disconnect
-    } elseif {$master eq $partition_master && $pin eq "core_clk"} {
-      lappend partition_clocks $iterm
-      $iterm disconnect
-    }
-  }
-}
-puts "FLOW: [llength $sram_clocks] SRAM and [llength $partition_clocks] partition clock pins taken off the tree"
-
-# Clock trees
-estimate_parasitics -placement
-# SLVT buffers of x12 and up in clusters of 30 put the top's flops at 307 ps on average in a trial, near the
-# planned 290. LVT buffers gave 351 ps, and an RVT tree of x4 and x8 in the default clusters 530.
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 100 -repair_clock_nets -apply_ndr none
-
-set ::clock_tree_built 1
-read_constraints
-estimate_parasitics -placement
-
 # Registers that launch into an SRAM input, searched back through up to four gates
 proc launching_flops {inst} {
   set flops [dict create]
@@ -91,18 +58,94 @@ proc launching_flops {inst} {
   return [dict values $flops]
 }
 
-# Clock nets from a register up to the root, each with its driver
-proc tree_nets {flop} {
-  set nets {}
-  set net [[$flop findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    set driver [output_iterm $net]
-    if {$driver eq ""} { break }
-    lappend nets [list $net $driver]
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return $nets
+# A buffer and its output net. The net must not share the buffer's name, since a SPEF reader takes a node
+# such as name:12 for a pin of the instance of that name and drops the net's parasitics.
+proc new_buffer {name master x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
 }
+
+proc centroid {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# Sinks in order of x, cut where the next one is further than limit from the group's first or the group is full
+proc groups_along_x {iterms limit size} {
+  set sorted [lsort -real -index 0 [lmap iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    list $x $y $iterm
+  }]]
+  set groups {}
+  set group {}
+  foreach item $sorted {
+    lassign $item x y iterm
+    if {[llength $group] && ([llength $group] >= $size || abs($x - $first_x) > $limit || abs($y - $first_y) > $limit)} {
+      lappend groups $group
+      set group {}
+    }
+    if {![llength $group]} {
+      set first_x $x
+      set first_y $y
+    }
+    lappend group $iterm
+  }
+  lappend groups $group
+  return $groups
+}
+
+# Clock sinks off the tree
+# The tree builder puts macros on a macro tree of their own and balances it against the registers by its
+# own estimate. The placement abstract's clock pin carries 2.2 pF of unbuffered flops, which got the
+# registers a 246-buffer delay chain. So the tree is built for the registers alone, and the macro pins get
+# branches of their own afterwards. So do the flag slice's flops in the port-buffer strip: the builder reached
+# them by leaves 95 um down the centre channel, 25 to 45 ps after the mean, and they are port registers.
+set sram_masters [concat [list $bank_master] $table_masters]
+set sram_clocks {}
+set partition_clocks {}
+set strip_clocks {}
+set strip_top [dbu $partition_y]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$master in $sram_masters && $pin in {clk rclk wclk}} {
+      lappend sram_clocks $iterm
+      $iterm disconnect
+    } elseif {$master eq $partition_master && $pin eq "core_clk"} {
+      lappend partition_clocks $iterm
+      $iterm disconnect
+    } elseif {$pin eq "CLK" && [[$inst getBBox] yMax] <= $strip_top && [$iterm getNet] ne "NULL" \
+        && [trace_to_port [$iterm getNet]] eq "core_clk"} {
+      lappend strip_clocks $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "FLOW: [llength $sram_clocks] SRAM, [llength $partition_clocks] partition and [llength $strip_clocks] strip clock pins taken off the tree"
+
+# Register tree
+# SLVT buffers of x12 and up in clusters of 30 put the top's flops at 297 ps on average and 349 ps at worst in
+# a trial. Clusters of 60 um at most left the mean and brought the latest flop to 329 ps. LVT buffers gave
+# 351 ps on average, and an RVT tree of x4 and x8 in the default clusters 530.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -repair_clock_nets -apply_ndr none
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
 
 set core_flops {}
 set cfg_flops {}
@@ -113,88 +156,204 @@ foreach inst [$block getInsts] {
   if {$clock eq "core_clk"} { lappend core_flops $clk }
   if {$clock eq "cfg_clk"} { lappend cfg_flops $clk }
 }
-proc delay_chain {name net sink target location} {
-  for {set count 0} {$count < 24} {incr count} {
-    if {[arrival $sink] >= $target - 20.0} { break }
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R -location $location \
-      -buffer_name ${name}_delay$count -net_name ${name}_delay$count
-    estimate_parasitics -placement
+set core_target [mean [lmap iterm $core_flops {arrival $iterm}]]
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[string match clknet_* [$net getName]] && [output_iterm $net] ne "" && [trace_to_port $net] eq "core_clk"} {
+    lappend tree_nets $net
   }
-  puts [format "FLOW: %s delayed by %d buffers, sink at %.1f ps against %.1f ps" $name $count [arrival $sink] $target]
+}
+puts [format "FLOW: register tree of %d nets, %d flops at %.1f ps on average" [llength $tree_nets] [llength $core_flops] $core_target]
+
+# Delay cells one at a time before a sink, each the one that lands nearest the target, until none brings it nearer.
+# The SLVT, LVT and RVT BUFx2 add from about 15 to 50 ps at SS.
+proc delay_chain {name sink target} {
+  set count 0
+  while {$count < 24} {
+    set error [expr {[arrival $sink] - $target}]
+    set best ""
+    foreach cell {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R} {
+      lassign [$sink getAvgXY] found x y
+      set buffer [new_buffer ${name}_delay$count $cell $x [expr {$y - [dbu 2.7]}]]
+      set net [$sink getNet]
+      [$buffer findITerm A] connect $net
+      $sink disconnect
+      $sink connect [[$buffer findITerm Y] getNet]
+      estimate_parasitics -placement
+      set trial [expr {[arrival $sink] - $target}]
+      $sink disconnect
+      $sink connect $net
+      odb::dbNet_destroy [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      if {abs($trial) < abs($error) && ($best eq "" || abs($trial) < abs([lindex $best 1]))} { set best [list $cell $trial] }
+    }
+    if {$best eq ""} { break }
+    lassign [$sink getAvgXY] found x y
+    set buffer [new_buffer ${name}_delay$count [lindex $best 0] $x [expr {$y - [dbu 2.7]}]]
+    set net [$sink getNet]
+    [$buffer findITerm A] connect $net
+    $sink disconnect
+    $sink connect [[$buffer findITerm Y] getNet]
+    incr count
+  }
+  estimate_parasitics -placement
+  puts [format "FLOW: %s delayed by %d cells, sink at %.1f ps against %.1f ps" $name $count [arrival $sink] $target]
 }
 
-# SRAM clock pins about 50 ps ahead of the registers beside them
-# The macros ask 50 ps of hold, and that lead meets it without buffers on their 1,342 inputs.
-# Each pin joins the net one level above the leaf of its nearest launching register, and moves up at most
-# two more levels while the measured lead is under 35 ps. Nets nearer the trunk are far from the banks,
-# and their wire to a 25 fF pin slowed a whole branch by up to 100 ps in a trial.
-set sram_lines {}
-foreach iterm $sram_clocks {
-  set inst [$iterm getInst]
-  set flops [launching_flops $inst]
-  if {![llength $flops]} { fail "no register launches into [$inst getName]" }
-  set reference [mean [lmap flop $flops {arrival [$flop findITerm CLK]}]]
-  lassign [$iterm getAvgXY] found x y
-  set nearest [lindex [lsort -real -index 0 [lmap flop $flops {
-    lassign [[$flop findITerm CLK] getAvgXY] found flop_x flop_y
-    list [expr {abs($flop_x - $x) + abs($flop_y - $y)}] $flop
-  }]] 0 1]
-  set path [tree_nets $nearest]
-  set top [expr {min(3, [llength $path] - 1)}]
-  for {set level 1} {$level <= $top} {incr level} {
-    $iterm connect [lindex $path $level 0]
-    estimate_parasitics -placement
-    if {$reference - [arrival $iterm] >= 35.0 || $level == $top} { break }
-    $iterm disconnect
+# Distance from a point to the nearest pin of a net, and that pin's place
+proc nearest_pin {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $pin_x $pin_y] }
   }
-  if {[$iterm getNet] eq "NULL"} { $iterm connect [lindex $path 0 0] }
-  lappend sram_lines [list $iterm $reference]
+  return $best
 }
 
-# The partitions and the cfg tree are timed against the register tree as the SRAMs left it.
+# A branch hangs on a tree net whose arrival brings its sinks nearest their target without being late, and
+# delay cells before its root make up the rest. Its root moves next to the nearest pin of that net, so the tree
+# net gains one buffer input and no wire, and its own timing hardly moves. The error function gives how late
+# the sinks are. A first tap on the nearest net gives the arrival that the root needs, and the nets that
+# arrive up to 60 ps before it are tried, nearest first.
+proc hang_branch {root error_of} {
+  set input [$root findITerm A]
+  lassign [$input getAvgXY] found x y
+  set first [lindex [lsort -real -index 0 [lmap net $::tree_nets {list [lindex [nearest_pin $net $x $y] 0] $net}]] 0 1]
+  $input connect $first
+  estimate_parasitics -placement
+  set need [expr {[arrival $input] - [{*}$error_of]}]
+  $input disconnect
+
+  set candidates {}
+  foreach net $::tree_nets {
+    set at [arrival [output_iterm $net]]
+    if {$at < $need - 60.0 || $at > $need + 5.0} { continue }
+    lappend candidates [concat [nearest_pin $net $x $y] [list $net]]
+  }
+  set best ""
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
+    lassign $candidate distance pin_x pin_y net
+    $root setLocation [expr {round($pin_x)}] [expr {round($pin_y) + [dbu 0.27]}]
+    $input connect $net
+    estimate_parasitics -placement
+    set error [{*}$error_of]
+    $input disconnect
+    set key [expr {$error > 0.0 ? 1000.0 + $error : -$error}]
+    if {$best eq "" || $key < [lindex $best 2]} { set best [list $net $error $key $pin_x $pin_y] }
+  }
+  if {$best eq ""} {
+    set best [list $first 0.0 0.0 $x $y]
+  }
+  lassign $best net error key pin_x pin_y
+  $root setLocation [expr {round($pin_x)}] [expr {round($pin_y) + [dbu 0.27]}]
+  $input connect $net
+  estimate_parasitics -placement
+  if {[{*}$error_of] < -5.0} {
+    delay_chain [$root getName] $input [expr {[arrival $input] - [{*}$error_of]}]
+  }
+  puts [format "FLOW: %s on %s, %d nets tried, sinks %.1f ps from their target" [$root getName] [$net getName] \
+    [llength [lrange $candidates 0 7]] [{*}$error_of]]
+}
+
+# SRAM branches
+# The SRAM clock pins must lead the registers beside them by about 50 ps. The macros ask 50 ps of hold, and that
+# lead meets it without buffers on their 1,342 inputs. Hung one by one on tree nets in a trial, the 25 fF pins
+# and their buffers slowed the branches above them and the top's flops by 15 to 25 ps on average. The pins
+# therefore get branches of their own: a buffer for the pins of each channel, and one for each third of the
+# die, which joins the register tree near it. A single root in the middle put 40 ps of wire on the outer thirds.
+proc sram_leads {pairs} {
+  return [lmap pair $pairs {
+    lassign $pair iterm flops
+    expr {[mean [lmap flop $flops {arrival $flop}]] - [arrival $iterm]}
+  }]
+}
+
+set third [expr {[[$block getDieArea] xMax] / 3}]
+set sides {}
+set channel 0
+foreach group [groups_along_x $sram_clocks [dbu 12.0] 4] {
+  lassign [centroid $group] x y
+  set leaf [new_buffer sram_clock_channel$channel BUFx12f_ASAP7_75t_SL [expr {$x - [dbu 0.6]}] $y]
+  set side [expr {$x < $third ? "west" : ($x > 2 * $third ? "east" : "centre")}]
+  foreach iterm $group {
+    $iterm connect [[$leaf findITerm Y] getNet]
+    set flops [launching_flops [$iterm getInst]]
+    if {![llength $flops]} { fail "no register launches into [[$iterm getInst] getName]" }
+    dict lappend sides $side [list $iterm [lmap flop $flops {$flop findITerm CLK}]]
+  }
+  dict lappend side_leaves $side [$leaf findITerm A]
+  incr channel
+}
+set sram_pairs {}
+dict for {side pairs} $sides {
+  set inputs [dict get $side_leaves $side]
+  lassign [centroid $inputs] x y
+  set mid [new_buffer sram_clock_$side BUFx16f_ASAP7_75t_SL $x $y]
+  foreach input $inputs { $input connect [[$mid findITerm Y] getNet] }
+  hang_branch $mid [list apply {{pairs} {expr {55.0 - [mean [sram_leads $pairs]]}}} $pairs]
+  lappend sram_pairs {*}$pairs
+}
+set leads [sram_leads $sram_pairs]
+puts [format "FLOW: SRAM branches of %d channel buffers, lead on the registers min %.1f mean %.1f max %.1f ps" $channel \
+  [tcl::mathfunc::min {*}$leads] [mean $leads] [tcl::mathfunc::max {*}$leads]]
+
+# Strip branch
+# Leaves of up to 28 flops, a buffer at the slice's mouth of the centre channel, and a root at the top of the
+# channel that drives the 90 um down to it.
+set leaves {}
+set index 0
+foreach group [groups_along_x $strip_clocks [dbu 30.0] 28] {
+  lassign [centroid $group] x y
+  set leaf [new_buffer strip_clock_leaf$index BUFx12f_ASAP7_75t_SL $x $y]
+  foreach iterm $group { $iterm connect [[$leaf findITerm Y] getNet] }
+  lappend leaves [$leaf findITerm A]
+  incr index
+}
+lassign [centroid $leaves] x y
+set strip_mid [new_buffer strip_clock_mouth BUFx16f_ASAP7_75t_SL $x $y]
+foreach input $leaves { $input connect [[$strip_mid findITerm Y] getNet] }
+set channel_top [expr {$strip_top + [[[ord::get_db] findMaster $partition_master] getHeight] + [dbu 1.0]}]
+set strip_root [new_buffer strip_clock_root BUFx16f_ASAP7_75t_SL $x $channel_top]
+[$strip_mid findITerm A] connect [[$strip_root findITerm Y] getNet]
+set error [hang_branch $strip_root {apply {{} {expr {[mean [lmap iterm $::strip_clocks {arrival $iterm}]] - $::core_target}}}}]
+puts [format "FLOW: strip branch of %d leaves, %d flops at %.1f ps against %.1f ps" $index [llength $strip_clocks] \
+  [mean [lmap iterm $strip_clocks {arrival $iterm}]] $core_target]
+lappend core_flops {*}$strip_clocks
 set core_target [mean [lmap iterm $core_flops {arrival $iterm}]]
 
 # Partition clock pins from a trunk of their own
 # The partition's flops must arrive with the top's, so each pin is clocked earlier by the partition's own
-# insertion. A buffer at the core_clk pin drives one buffer under each partition pin, and delay buffers
-# behind that one bring the pin to its time.
+# insertion. The partition's flops spread between its shortest and longest clock path, and the pin is timed
+# to put the middle of that spread on the top's mean. A buffer at the core_clk pin drives one buffer under each
+# partition pin, and delay cells behind that one bring the pin to its time.
 set port_lib [lsearch -inline [env_list FLOW_MACRO_LIBS] *txe_port_ss.lib]
-set core_insertion [block_insertion $port_lib core_clk]
+set core_early [block_insertion $port_lib core_clk min]
+set core_late [block_insertion $port_lib core_clk max]
 set port_insertion [block_insertion $port_lib port_clk]
-if {$core_insertion == 0.0} {
-  set core_insertion 170.0
+if {$core_late == 0.0} {
+  set core_early 170.0
+  set core_late 170.0
   set port_insertion 170.0
   puts "FLOW: the partition view has no clock tree, so 170 ps is assumed inside it"
 }
-set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set core_insertion [expr {($core_early + $core_late) / 2}]
 set root_port [$block findBTerm core_clk]
 lassign [$root_port getFirstPinLocation] found root_x root_y
-set trunk [odb::dbInst_create $block $buffer_master partition_clock_trunk]
-$trunk setLocation $root_x [expr {[[$block getCoreArea] yMin] + [dbu 2.16]}]
-$trunk setPlacementStatus PLACED
-set trunk_net [odb::dbNet_create $block partition_clock_trunk]
-$trunk_net setSigType CLOCK
+set trunk [new_buffer partition_clock_trunk BUFx16f_ASAP7_75t_SL $root_x [expr {[[$block getCoreArea] yMin] + [dbu 2.16]}]]
 [$trunk findITerm A] connect [$root_port getNet]
-[$trunk findITerm Y] connect $trunk_net
 foreach iterm $partition_clocks {
   set partition [$iterm getInst]
   lassign [$iterm getAvgXY] found x y
-  set buffer [odb::dbInst_create $block $buffer_master [$partition getName]_clock]
-  $buffer setLocation $x [expr {[[$partition getBBox] yMin] - [dbu 1.62]}]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block [$partition getName]_core_clk]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $trunk_net
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
+  set buffer [new_buffer [$partition getName]_clock BUFx16f_ASAP7_75t_SL $x [expr {[[$partition getBBox] yMin] - [dbu 1.62]}]]
+  [$buffer findITerm A] connect [[$trunk findITerm Y] getNet]
+  $iterm connect [[$buffer findITerm Y] getNet]
 }
 global_connect
 estimate_parasitics -placement
+
 foreach iterm $partition_clocks {
-  set partition [$iterm getInst]
-  lassign [$iterm getAvgXY] found x y
-  delay_chain [$partition getName]_core_clk [$iterm getNet] $iterm [expr {$core_target - $core_insertion}] \
-    [list [microns $x] [expr {[microns $y] - 2.7}]]
+  delay_chain [[$iterm getInst] getName]_core_clk $iterm [expr {$core_target - $core_insertion}]
 }
 
 # cfg tree to the core insertion
@@ -202,12 +361,12 @@ foreach iterm $partition_clocks {
 # test clock drives both, and buffers at its root keep the handshake crossings and chain 15 from that skew.
 # The port clocks get no such buffers: their registers are inside the partitions, so the link-layer budgets
 # count from the pin, and every picosecond on the port_clk pin would be a hold miss on the p* inputs.
-set cfg_port [$block findBTerm cfg_clk]
-set cfg_early [lindex [lsort -command {apply {{a b} {expr {[arrival $a] < [arrival $b] ? -1 : 1}}}} $cfg_flops] 0]
-set cfg_offset [expr {[mean [lmap iterm $cfg_flops {arrival $iterm}]] - [arrival $cfg_early]}]
-lassign [$cfg_port getFirstPinLocation] found x y
-delay_chain cfg_clk [$cfg_port getNet] $cfg_early [expr {$core_target - $cfg_offset}] \
-  [list [microns $x] [expr {[microns $y] - 4.0}]]
+set cfg_root ""
+foreach iterm [[[$block findBTerm cfg_clk] getNet] getITerms] {
+  if {[$iterm isInputSignal]} { set cfg_root $iterm }
+}
+set cfg_offset [expr {[mean [lmap iterm $cfg_flops {arrival $iterm}]] - [arrival $cfg_root]}]
+delay_chain cfg_clk $cfg_root [expr {$core_target - $cfg_offset}]
 
 # Timing repair on the built tree, with port budgets from the final clock arrivals
 detailed_placement
@@ -275,20 +434,16 @@ set all_core [lmap iterm $core_flops {arrival $iterm}]
 foreach port {0 1 2 3} {
   set sink [[$block findInst u_port$port] findITerm core_clk]
   set pin_time [arrival $sink]
-  lappend all_core [expr {$pin_time + $core_insertion}]
-  puts $file [format "core_clk, u_port%d pin %.1f ps, flops %.1f ps with %.1f ps inside" $port $pin_time \
-    [expr {$pin_time + $core_insertion}] $core_insertion]
+  lappend all_core [expr {$pin_time + $core_early}] [expr {$pin_time + $core_late}]
+  puts $file [format "core_clk, u_port%d pin %.1f ps, flops %.1f to %.1f ps with %.1f to %.1f ps inside" $port $pin_time \
+    [expr {$pin_time + $core_early}] [expr {$pin_time + $core_late}] $core_early $core_late]
   set sink [[$block findInst u_port$port] findITerm port_clk]
   set inside $port_insertion
   puts $file [format "port_clk%d, u_port%d pin %.1f ps, flops %.1f ps with %.1f ps inside" $port $port [arrival $sink] \
     [expr {[arrival $sink] + $inside}] $inside]
 }
 puts $file [spread "cfg_clk, register port flops" $cfg_flops]
-set leads {}
-foreach line $sram_lines {
-  lassign $line iterm reference
-  lappend leads [expr {$reference - [arrival $iterm]}]
-}
+set leads [sram_leads $sram_pairs]
 puts $file [format "SRAM clock pins %d, lead on their registers min %.1f  mean %.1f  max %.1f ps" [llength $leads] \
   [tcl::mathfunc::min {*}$leads] [mean $leads] [tcl::mathfunc::max {*}$leads]]
 set all_core [lsort -real $all_core]

@@ -46,6 +46,17 @@ foreach port {0 1 2 3} {
   fix_macro [dict get $partitions $port] [expr {$port * $partition_pitch}] $partition_y R0
 }
 
+# Channels between partitions
+# Global placement strung the flag sequencer's output queue along the centre channel towards the slice, and
+# every cell there takes tracks that the nets crossing the channel need. Soft blockages keep global placement
+# out. Repair and clock buffers may still land in the channels, since legalization ignores soft blockages.
+foreach port {0 1 2} {
+  set west [[dict get $partitions $port] getBBox]
+  set east [[dict get $partitions [expr {$port + 1}]] getBBox]
+  set blockage [odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+  $blockage setSoft
+}
+
 # Banks north of their partition. Pins are on the west edge, so the west bank of a pair is mirrored.
 set bank_width [microns [[$db findMaster $bank_master] getWidth]]
 foreach port {0 1 2 3} {

@@ -1,4 +1,4 @@
-# Routed layout picture of txe_top without the power grid, for klayout -zz
+# Routed layout picture of txe_top, signal routing on M2 to M7 only, for klayout -zz
 import os
 import pya
 
@@ -12,6 +12,18 @@ options.lefdef_config.produce_special_routing = False
 
 view = pya.LayoutView()
 view.load_layout(os.environ["IMAGE_DEF"], options, "", True)
+layout = view.cellview(0).layout()
+
+# The rails put M1 on every row, which hides the routing, so only the signal layers are drawn.
+shown = {"M2", "M3", "M4", "M5", "M6", "M7"}
+layers = view.begin_layers()
+while not layers.at_end():
+    properties = layers.current()
+    info = layout.get_info(properties.layer_index()) if properties.layer_index() >= 0 else None
+    properties.visible = info is not None and info.name in shown
+    view.set_layer_properties(layers, properties)
+    layers.next()
+
 view.max_hier()
 view.zoom_fit()
 view.set_config("background-color", "#ffffff")

@@ -8,54 +8,6 @@ set_flow_layers
 set_flow_dont_use
 set block [ord::get_db_block]
 
-# Flag slice at the xf pins
-# Global placement leaves the slice halfway to the flag sequencer, where the 443 ps that xf_ready and xf_data
-# have inside the top go on wire. Its cells go into the port-buffer strip around the pins instead.
-set slice_cells [dict create]
-foreach inst [$block getInsts] {
-  if {[string first u_flag_slice. [$inst getName]] == 0} { dict set slice_cells [$inst getName] $inst }
-}
-
-# Synthesis gives the slice's muxes no names of their own, so the gates that feed only the slice go with it.
-for {set level 0} {$level < 3} {incr level} {
-  foreach inst [dict values $slice_cells] {
-    foreach input [$inst getITerms] {
-      if {![$input isInputSignal] || [$input getNet] eq "NULL"} { continue }
-      set net [$input getNet]
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-      }
-      if {$driver eq "" || [dict exists $slice_cells [$driver getName]]} { continue }
-      if {[[$driver getMaster] isBlock] || [[$driver getMaster] isSequential]} { continue }
-      set only_slice 1
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![dict exists $slice_cells [[$iterm getInst] getName]]} { set only_slice 0 }
-      }
-      if {$only_slice && [llength [$net getBTerms]] == 0} { dict set slice_cells [$driver getName] $driver }
-    }
-  }
-}
-set slice_cells [dict values $slice_cells]
-set pin_x {}
-foreach bterm [$block getBTerms] {
-  if {[string match xf_* [$bterm getName]]} { lappend pin_x [lindex [$bterm getFirstPinLocation] 1] }
-}
-set low [expr {[tcl::mathfunc::min {*}$pin_x] - [dbu 8.0]}]
-set high [expr {[tcl::mathfunc::max {*}$pin_x] + [dbu 8.0]}]
-set x $low
-set y [[$block getCoreArea] yMin]
-foreach inst $slice_cells {
-  $inst setLocation $x $y
-  set x [expr {$x + [[$inst getMaster] getWidth] + [dbu 0.216]}]
-  if {$x > $high} {
-    set x $low
-    set y [expr {$y + [dbu 0.27]}]
-  }
-}
-puts "FLOW: [llength $slice_cells] u_flag_slice cells moved to the xf pins"
-detailed_placement
-
 estimate_parasitics -placement
 report_worst_slack -max
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 60
