@@ -91,6 +91,15 @@ scheme = "other"
 from = ["port_rst_n*"]
 reason = "each port reset runs straight to its partition, where the reset synchronizer is checked at the partition's own level"
 
+# Element events from the partitions
+# Bit 1 of each partition's element count is a constant 0 at LANES = 1, so the partition's timing view gives that
+# output no clock. Bit 0 is registered on core_clk inside the partition.
+[[crossing]]
+scheme = "other"
+from = ["u_port*.evt_elem"]
+to = ["u_regs.elem_q"]
+reason = "bit 1 is tied low inside each partition at one lane and never changes; bit 0 leaves a core_clk register of the partition"
+
 # Scan is stitched in the layout, after synthesis
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -185,3 +194,9 @@ reason = "with LANES = 1 the adder takes one element a cycle in stream order and
 [[goal]]
 figure = "die_area_um2"
 max = 99090.8
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["xf_data[54]", "xf_data[55]", "xf_data[56]", "xf_data[57]", "xf_data[58]", "xf_data[59]", "xf_data[60]", "xf_data[61]", "xf_data[62]", "xf_data[63]"]
+reason = "bits 63 to 54 of the flag message are zero by the interface specification"
