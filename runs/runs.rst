@@ -127,6 +127,17 @@ Each row is one run of the flow. Timing is at SS (0.63 V, 100 C) with placement 
      - 0
      - 39,483 with clock and hold buffers
      - 5,771.0
+   * - P7 ECO
+     - a716360 (RTL of 28b2342)
+     - txe_port
+     - one timing ECO round on the routed database, routed again, filled, extracted, whole signoff run
+     - -13.7
+     - -0.062
+     - +1.8 (FF)
+     - 0
+     - 0
+     - 39,646 with clock and hold buffers
+     - 5,786.1
 
 Records of the runs that decided something are in this folder, one file a decision.
 
@@ -135,4 +146,6 @@ Records of the runs that decided something are in this folder, one file a decisi
 
    lanes
    port_route
+   port_rtl_check
+   port_route2
    top_route
