@@ -138,6 +138,17 @@ Each row is one run of the flow. Timing is at SS (0.63 V, 100 C) with placement 
      - 0
      - 39,646 with clock and hold buffers
      - 5,786.1
+   * - T4
+     - abf4a04 (RTL of 28b2342), partition views of P7 before its ECO
+     - txe_top
+     - routed, filled, extracted, streamed with the partition GDS of P7 after its ECO, whole signoff run
+     - +15.9
+     - 0
+     - met
+     - 0
+     - 0
+     - 17,818
+     - 2,799.1
 
 Records of the runs that decided something are in this folder, one file a decision.
 

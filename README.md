@@ -4,33 +4,39 @@ Dezful-TXE is the mixture-of-experts token exchange engine of a scale-up acceler
 
 ![txe_port routed](doc/images/txe_port_routed.png)
 
-The picture shows the port partition `txe_port` routed (run P5 in `runs/`, power grid hidden), 106.7 x 88.0 um, with the link-layer and crossbar buses on its south edge and the accumulator bus on its north edge. At the top, four of these stand side by side along the south edge of a 444.9 x 222.8 um outline, each with its row of four accumulator banks to the north, and the slot and order tables sit at the centre of the north strip (doc/floorplan.rst).
+The picture shows the port partition `txe_port` routed (run P7 in `runs/`, after its ECO, power grid hidden), 106.7 x 88.0 um, with the link-layer and crossbar buses on its south edge and the accumulator bus on its north edge. At the top, four of these stand side by side along the south edge of a 444.9 x 222.8 um outline, each with its row of four accumulator banks to the north, and the slot and order tables sit at the centre of the north strip (doc/floorplan.rst). 
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels is complete at full size, the testbench passes with its mutants, and both levels are synthesized and placed at the real clock. The partition is routed and streamed, and its whole `signoff run` fails 8 checks (setup by 32.6 ps and hold by 5.3 ps at SS and FF, slew on 351 long scan links, IR drop 0.569% against 0.5%, two structure items, gate-level simulation, where RTL assertions of the top's units fire on the first clock edge before the reset synchronizers have acted, and RTL matching of the synthesized netlist, not traced yet). The top has been taken through a trial clock tree and routing against partition models from the clock-tree stage, and has no sign-off run yet. Every miss stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. The RTL is frozen at commit 28b2342 (doc/spec.rst, section RTL freeze), and both levels are routed to GDS at full size with the real clocks.
 
-Bench and mutant figures come from commit 5c8459b (RTL unchanged since). Layout figures name their run in `runs/runs.rst`: P4 and P5 are the partition with the flow of commit 44b0ee0, T2 the top placed at commit 8226e19 with the flag bus slice.
+The partition's whole `signoff run` (run P7, after one ECO round) passes every check but setup at SS: 12 endpoints miss by up to 13.7 ps in the combine unit's address compares, and 2 `acc_wdata` outputs by up to 5.4 ps. Bench, coverage, mutants, gate-level simulation from every start, equivalence, RTL matching, structure, crossings, clocks, hold at every corner, slew, IR drop, power, DRC and LVS pass.
+
+The top (run T4) routes with no global-route overflow and no router markers. Its whole `signoff run` passes setup and hold at SS, TT and FF in both modes, bench, coverage, mutants, gate-level simulation, equivalence, RTL matching, placement, grid, LVS, power and the constraint checks. It fails on IR drop (3.46% on VSS against 2.5%, in the north strip and over the partitions), clock-pin slew at TT on 4 bank registers (81.6 ps against 60 ps), slew on one tie net with 45 loads (0.98 ns), and the check `levels`, which wants a passing partition run. A configuration entry for the flag message's zero bits and one for a constant partition output were added after that run. A second top build with a denser M8 grid, shorter clock leaves along the bank channels and a tie cell beside each constant load is routed and not yet signed off.
+
+Every miss stands in `signoff/pending` with its figure and cause. Bench, coverage and mutant figures come from commit 28b2342 (the frozen RTL). Layout figures name their run in `runs/runs.rst`: P7 is the partition with the flow of commit a716360, T4 the top with the flow of commit abf4a04.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Dispatch latency, port edge to crossbar edge | at most 14 core cycles | 12 | bench `+test=latency` |
 | Dispatch throughput, four ports, 8-flit messages | at least 0.98 flits per port clock | 1.000 | bench `+test=throughput` |
 | Combine rate per lane (LANES = 1) | at least 0.95 | 0.999 | bench `+test=workload` |
-| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 27 / 19 | `signoff --only mutants` |
-| Setup at SS, core_clk, txe_port | WNS 0 | -9.1 ps placed, -32.6 ps routed | P4, P5 |
-| Setup at SS, core_clk, txe_top placed | WNS 0 | +15.8 ps | T2 |
-| Hold at SS, TT and FF, txe_port | 0 | -5.3 ps at FF, -1.1 ps at TT | P5 |
-| Hold buffers, txe_port | under 8% of cell area | 1.10% | P5 |
-| Clock insertion and skew, txe_port | 350 ps per level, 80 ps skew | 171 ps, 18 ps (core_clk) and 35 ps (port_clk) | P5 |
-| Utilization, txe_port / txe_top | 58% / 53% | 57.6% placed, 60.9% routed / 52.7% placed | P4, P5, T2 |
-| Channels between partitions | at most 12 um | 6.0 um | T2 |
-| SLVT share, txe_port / txe_top | at most 28% | 6.8% routed / 4.6% placed | P5, T2 |
-| Static IR drop, txe_port | 0.5% | 0.569% | P5 |
-| DRC, LVS, txe_port | no error beyond a stock block's | pass, pass (router: 0 markers) | P5 |
-| Top: hold, hold buffers, insertion, skew, IR, DRC, LVS | 10% hold buffers, 350/595/100 ps, 2.5% | trial route only, not signed off | `runs/top_route.rst` |
+| Coverage, lines / branches, top | 90% / 90% | 99.8% / 99.8% | `signoff --only coverage` |
+| Mutants caught, all modules / control logic, top | 26 of 30 / 14 of 20 | 27 / 19 | `signoff --only mutants` |
+| Mutants caught, all modules / control logic, txe_port | 26 of 30 / 14 of 20 | 26 / 19 | `signoff --only mutants` |
+| Setup at SS, txe_port | WNS 0 | -13.7 ps (12 endpoints), outputs -5.4 ps (2) | P7, sign-off |
+| Hold at SS, TT and FF, txe_port | 0 | met | P7, sign-off |
+| Setup and hold, txe_top | 0 | met at SS, TT and FF in both modes | T4, sign-off |
+| Hold buffers, txe_port / txe_top | 8% / 10% of cell area | 3.15% / 3.18% | P7, T4 |
+| Clock insertion, top flops / partition flops | 350 ps per level, 595 ps root to partition flop | 271 ps mean / 248 to 292 ps at SS | T4 |
+| Skew, partition / across levels | 80 ps / 100 ps | 15 ps core_clk, 23 ps port_clk / 56 ps | P7, T4 |
+| Utilization, txe_port / txe_top | 58% / 53% | 62.4% routed / 52.9% routed | P7, T4 |
+| Channels between partitions | at most 12 um | 6.0 um | T4 |
+| SLVT share, txe_port / txe_top | at most 28% | 5.9% / 5.0% | P7, T4 |
+| Static IR drop, txe_port / txe_top | 0.5% / 2.5% | pass / 3.46% (VSS) | P7, T4, sign-off |
+| DRC, LVS, txe_port / txe_top | no error beyond a stock block's | pass, pass / pass, pass | P7, T4, sign-off |
 
-Cell counts: `txe_port` synthesizes to 36,680 cells (placed 36,051 with 7,148 flops), 53% over the plan's estimate of 24,000 because it holds 7,148 flops against the 4,200 estimated; LANES was set to 1 to bring it nearest that estimate. `txe_top` has 14,180 cells of its own at synthesis.
+Cell counts: `txe_port` synthesizes to 36,599 cells with 7,134 flops, 53% over the plan's estimate of 24,000 because it holds 7,134 flops against the 4,200 estimated; LANES was set to 1 to bring it nearest that estimate. `txe_top` has 17,818 standard cells of its own when routed.
 
 ## Using it
 
