@@ -117,5 +117,5 @@ The hold buffers rose with the link-layer budgets, which now put the hold delay 
 Not done
 --------
 
-- A second ECO round, which would repair against the parasitics of the ECO's own route, did not run.
+- A second ECO round was tried by hand on a copy of the ECO's result (the same three scripts, with its database taken as the routed input). Its edits touched 131 nets and estimated +3.1 ps, and after its route setup read -9.2 ps at SS (TNS -11 ps), hold +3.0 ps at FF. That is 4.5 ps better than one round and still short, so the flow keeps one round and the partition stays at -13.7 ps.
 - The worst setup paths all lie in the combine unit's address compares, which decide in one cycle whether a word's older sum is still in flight. A register stage there is an RTL change after the freeze and has not been made.
