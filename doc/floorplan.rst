@@ -172,6 +172,8 @@ The pair channels come to 10.016 and 9.968 um once every bank is on the track gr
 
 Keep-outs are the row halos of ``row_halo``: no row lies within 1.08 um east or west, or 0.54 um north or south, of a macro. The rows in the 6 um partition channels and the bank channels are short, and they get an end cap, which is a tap cell, at each end.
 
+The three partition channels also carry a soft placement blockage from the bottom to the top of the partitions. Without it, global placement strung the flag sequencer's output queue (130 flops and 530 other cells) down the centre channel towards the flag slice, and those cells took the tracks that the nets crossing the channel need. A soft blockage only keeps global placement out, so repair and clock buffers can still be legalized into a channel.
+
 Power grid
 ----------
 
@@ -213,13 +215,18 @@ The partition has M1 and M2 rails and straps up to M6, and its supply pins are i
    * - top
      - M7
      - 0.544
-     - 10.8
-     - crosses every partition M6 pin
+     - 5.4
+     - crosses every partition M6 pin. At 10.8 um the drop on VSS reached 2.59% at the partitions' pins
    * - top
-     - M8, M9
+     - M8
      - 1.6
-     - 21.6
-     - the top's supply pins are on M9
+     - 10.8
+     - at 21.6 um the drop on VSS reached 2.95% beside the tables
+   * - top
+     - M9
+     - 1.6
+     - 50, three straps 6 um apart
+     - under each bump column of its rail, the top's supply pins
 
 pdngen's default via arrays above M6 break the cut spacing rules, so the M6 to M7 and M7 to M8 connections use a cut pitch of 0.078 um and M8 to M9 one of 0.114 um. pdngen also makes pin shapes on M1, M2 and M6 where rails and straps meet the die edge. The partition's power stage removes them, so that the abstract has only the full M6 straps as supply pins. Each power stage runs ``check_power_grid`` on VDD and VSS and checks that every supply pin of every instance is on its net.
 
@@ -359,6 +366,186 @@ Hand-off views
 
 The top reads ``build/port/txe_port.lef`` and one Liberty view per corner, ``txe_port_ss.lib``, ``txe_port_tt.lib`` and ``txe_port_ff.lib``. ``views.tcl`` writes each Liberty file in a session of its own, with only that corner's cells and the final SPEF loaded. With several corners in one session, every view gets the slow corner's clock-to-output, which would hide hold misses at the top. Each is written from a copy of the func SDC without ``set_driving_cell``, since ``write_timing_model`` counts an input's driving cell into every arc, the clock pin's into the clock latency too. The LEF comes from ``write_abstract_lef`` in the SS session.
 
+
+Top from placement to GDS
+-------------------------
+
+The top shares the partition's stages up to detailed placement, except for global placement and the scan stitch, and then goes on through stages of its own in ``flow/top.mk``. Each writes its database under ``build/top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Work
+   * - ``6_gpl``
+     - ``global_place_top.tcl``
+     - timing-driven global placement with the flag slice's flops held at the xf pins, then a tie cell for each constant load
+   * - ``7_stitch``
+     - ``scan_stitch_top.tcl``
+     - chains 12 to 15 in a serpentine over bands of 20 rows
+   * - ``11_timing``
+     - ``timing_top.tcl``
+     - setup repair at placement
+   * - ``12_cts``
+     - ``cts_top.tcl``
+     - register tree, SRAM and strip branches, partition trunks, cfg delay, setup and hold repair
+   * - ``13_shift``
+     - ``shift_top.tcl``
+     - hold repair in shift mode
+   * - ``14_grt``
+     - ``grt_top.tcl``
+     - global route, setup and hold repair on its parasitics
+   * - ``15_drt``
+     - ``drt_top.tcl``
+     - detailed route, hold repair on the extracted layout, second route, fill
+   * - ``16_final``
+     - ``final_top.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.sdc``, extraction and the figures at SS, TT and FF
+
+``make top-final`` also streams ``build/top/final.gds``, with the partition's own GDS from ``build/port/final.gds``, and ``make top-picture`` draws the routing in ``build/top/reports/routed.png``.
+
+Flag slice and scan order
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flag slice (``u_flag_slice``) registers the flag bus right at the xf pins, so that ``xf_ready`` and ``xf_data`` see only a port buffer and a flop inside the top. Its flops are placed in bit order in every other row of the port-buffer strip, between 6 um west and 6 um east of the xf pins, and held there while global placement places the rest around them. The chains, the repairs and the clock tree then see them where they stay. In the first trial the slice was moved there after placement, and it took its scan links, its repair buffers and the gates that fed it 140 um north and back through the 6 um centre channel.
+
+The shared stitch sorts by x before the row band, so its chains run up and down the die at each x. At the top that put 172 links across the partition row. ``scan_stitch_top.tcl`` sorts by band first, and its bands are 20 rows (5.4 um) high. On the globally placed top, bands of 5.4 um give 10.6 mm of chain links, against 20.1 mm for bands of 1.08 um and 79.7 mm for the shared order, and the lowest band is exactly the port-buffer strip.
+
+Clock trees at the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+``clock_tree_synthesis`` builds the core tree for the top's registers alone, from SLVT BUFx12 and BUFx16f with a BUFx24 root, in clusters of at most 20 sinks and 60 um. Clusters of 100 um gave the same mean and a latest flop 20 ps later, and leaves of 30 flops along a bank channel broke the 60 ps limit on clock slew at TT (73.6 ps). Every other core_clk sink is taken off the net before the tree is built and gets a branch of its own afterwards. A branch's root joins the tree net whose arrival brings the branch's sinks nearest their target without being late, next to a pin of that net, and delay cells before the root make up the rest. The tree net therefore gains one buffer input and no wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Branch
+     - Target
+   * - 20 SRAM clock pins
+     - a BUFx12f for the pins of each channel (nine), a BUFx16f for each third of the die
+     - 55 ps ahead of the registers that launch into the SRAM
+   * - 115 flops of the port-buffer strip (the flag slice)
+     - leaves of up to 28 flops, a buffer at the mouth of the centre channel and a root at its top
+     - the mean of the top's flops
+   * - four partition ``core_clk`` pins
+     - a BUFx16f at the ``core_clk`` pin, a BUFx16f under each partition pin, delay cells
+     - the middle of the partition's own clock paths (137.4 to 162.6 ps at SS) on the top's mean
+   * - ``cfg_clk`` tree
+     - delay cells before its root
+     - the mean of the top's core_clk flops, for shift mode
+   * - ``port_clk0`` to ``port_clk3``
+     - none, the pin drives the partition directly
+     - as early as possible, since the link-layer inputs count from the pin
+
+The SRAM pins were first hung one by one on tree nets, each behind a buffer of its own. Those 20 loads on nets near the top of the tree slowed everything below them, and the mean of the top's flops rose by 7 to 27 ps in eight trials, so the pins now hang on three taps only. The delay cells are the SLVT, LVT and RVT BUFx2, which add from about 15 to 50 ps at SS, and each step takes the one that lands nearest the target.
+
+Placement and global-route parasitics estimate clock wires on M5 and read the tree up to 60 ps slower than the extracted layout, which is what counts against the limits. The table gives both.
+
+.. list-table:: core_clk at SS
+   :header-rows: 1
+
+   * - Figure
+     - Placement estimate, after hold repair
+     - Extracted, routed top
+     - Limit
+   * - top flops, earliest to latest
+     - 286.4 to 362.1 ps
+     - 263.0 to 344.7 ps
+     - 350 ps
+   * - top flops, mean
+     - 309.0 ps
+     - 285.1 ps
+     -
+   * - flag slice flops, mean
+     - 305.1 ps
+     - 293.3 ps
+     - within 30 ps of the mean
+   * - partition pins
+     - 155.4 to 166.1 ps
+     - 114.1 to 133.2 ps
+     -
+   * - skew over the top's and the partitions' flops
+     - 75.7 ps
+     - 93.2 ps
+     - 100 ps
+   * - SRAM clock lead on their registers
+     - 44.4 to 92.7 ps, mean 66.4
+     -
+     -
+
+The latest flops (``u_regs.range_q[1]`` and ``msg_q[1]``) hang on one leaf whose buffer takes 75 ps, so the latest arrival and the skew sit within 6 ps of their limits.
+
+Hold and routing
+~~~~~~~~~~~~~~~~
+
+Hold is repaired four times, and the p* link-layer nets into the partitions are left do-not-touch throughout. The clock-tree stage repairs func hold at SS and FF with a 5 ps margin, the shift stage repairs shift hold with 5 ps, global route repairs func hold with 10 ps, and the detailed route stage repairs what is still missing on the extracted layout at SS, TT and FF with 5 ps. Extraction reads long wires much faster than the global-route estimate, which is why the last step is needed. In the first routed build the scan input into ``u_port0`` lost 40 ps that way and missed by 15.1 ps at SS, and a margin of 5 ps at global route left the outer partitions' ``acc_wdata`` missing their bank stages by up to 6 ps at FF. A margin of 25 ps at global route would have put buffers on 3,624 endpoints, against 296 for 10 ps. In the last repair only the new and resized cells may move, the wires of their nets are removed, and an incremental global route and a second detailed route take only those nets again. The second route also restores the router's patches, which extraction drops.
+
+Global routing runs on M2 to M7 with the stock 0.25 adjustment and up to 100 congestion passes. Over the partitions only M7 is free and it runs north to south, so every east-west run of the top lies in the strip, the channels or the rows above the partitions. Detailed routing runs to at most 64 iterations. Fill is plain FILLER and FILLERxp5 of each Vt, since decap cells placed after routing can break spacing to the wires.
+
+The stages name every net that they create apart from its driver (``sram_clock_west`` drives ``sram_clock_west_net``). A SPEF names a net's inner nodes as net:index, and where an instance has the net's name the reader takes those nodes for the instance's pins and drops the net's parasitics. The final stage stops if any net shares a name with an instance.
+
+Routed top
+~~~~~~~~~~
+
+These figures come from one run of ``make top-final top-picture`` on commit f084740, with the routed partition's views in ``build/port`` whose p_* budgets count from its ``port_clk`` pin. Setup and hold are in func and WNS is in ps. The SRAMs have only a typical view, so every figure that rests on their arcs is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (SS)
+     - Hold WNS
+     - Overflow or markers
+     - Cells (taps apart)
+     - Cell area (um2)
+   * - placed (``10_report``)
+     - +32.7
+     -
+     -
+     - 16,886
+     - 2,647.5
+   * - clock tree and hold repair (``12_cts``)
+     - +1.0
+     - met
+     -
+     -
+     - 2,792.6
+   * - global route, repaired (``14_grt``)
+     - +7.5
+     - met
+     - overflow 0
+     -
+     -
+   * - routed, repaired, filled and extracted (``16_final``)
+     - +15.7
+     - met at SS, TT and FF
+     - 0 markers
+     - 18,266
+     - 2,859.5
+
+.. list-table:: Routed top against its targets
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Routed top
+   * - setup at SS, TT and FF
+     - 0
+     - +15.7, +127.6 and +175.2 ps
+   * - hold at SS, TT and FF
+     - 0
+     - met at all three, the link-layer inputs included
+   * - hold buffers
+     - 10% of the standard-cell area
+     - 1,256 cells, 128.2 um2, 4.48%
+   * - utilization, cells, SRAMs and partitions over the core
+     - 53%
+     - 52.9%
+   * - SLVT share of the cells
+     - 28%
+     - 5.3%
 
 Flow and checks
 ---------------

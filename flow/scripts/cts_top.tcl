@@ -109,8 +109,8 @@ proc groups_along_x {iterms limit size} {
 # The tree builder puts macros on a macro tree of their own and balances it against the registers by its
 # own estimate. The placement abstract's clock pin carries 2.2 pF of unbuffered flops, which got the
 # registers a 246-buffer delay chain. So the tree is built for the registers alone, and the macro pins get
-# branches of their own afterwards. So do the flag slice's flops in the port-buffer strip: the builder reached
-# them by leaves 95 um down the centre channel, 25 to 45 ps after the mean, and they are port registers.
+# branches of their own afterwards. So do the flag slice's flops in the port-buffer strip, which are port
+# registers. The builder reached them through leaves 95 um down the centre channel, 25 to 45 ps after the mean.
 set sram_masters [concat [list $bank_master] $table_masters]
 set sram_clocks {}
 set partition_clocks {}
@@ -138,10 +138,12 @@ puts "FLOW: [llength $sram_clocks] SRAM, [llength $partition_clocks] partition a
 # Register tree
 # SLVT buffers of x12 and up in clusters of 30 put the top's flops at 297 ps on average and 349 ps at worst in
 # a trial. Clusters of 60 um at most left the mean and brought the latest flop to 329 ps. LVT buffers gave
-# 351 ps on average, and an RVT tree of x4 and x8 in the default clusters 530.
+# 351 ps on average, and an RVT tree of x4 and x8 in the default clusters 530. Leaves of 30 flops along a bank
+# channel reached 74 ps of clock slew at TT in sign-off, over its 60 ps. Leaves of 20 cut the worst slew at SS
+# from 109 to 74 ps on the placement estimate, for 4 ps more on the mean.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 -repair_clock_nets -apply_ndr none
 
 set ::clock_tree_built 1
 read_constraints
@@ -258,8 +260,8 @@ proc hang_branch {root error_of} {
 
 # SRAM branches
 # The SRAM clock pins must lead the registers beside them by about 50 ps. The macros ask 50 ps of hold, and that
-# lead meets it without buffers on their 1,342 inputs. Hung one by one on tree nets in a trial, the 25 fF pins
-# and their buffers slowed the branches above them and the top's flops by 15 to 25 ps on average. The pins
+# lead meets it without buffers on their 1,342 inputs. Hung one by one on tree nets, the 25 fF pins and their
+# buffers slowed the branches above them and raised the mean of the top's flops by 7 to 27 ps in trials. The pins
 # therefore get branches of their own: a buffer for the pins of each channel, and one for each third of the
 # die, which joins the register tree near it. A single root in the middle put 40 ps of wire on the outer thirds.
 proc sram_leads {pairs} {
@@ -316,7 +318,7 @@ foreach input $leaves { $input connect [[$strip_mid findITerm Y] getNet] }
 set channel_top [expr {$strip_top + [[[ord::get_db] findMaster $partition_master] getHeight] + [dbu 1.0]}]
 set strip_root [new_buffer strip_clock_root BUFx16f_ASAP7_75t_SL $x $channel_top]
 [$strip_mid findITerm A] connect [[$strip_root findITerm Y] getNet]
-set error [hang_branch $strip_root {apply {{} {expr {[mean [lmap iterm $::strip_clocks {arrival $iterm}]] - $::core_target}}}}]
+hang_branch $strip_root {apply {{} {expr {[mean [lmap iterm $::strip_clocks {arrival $iterm}]] - $::core_target}}}}
 puts [format "FLOW: strip branch of %d leaves, %d flops at %.1f ps against %.1f ps" $index [llength $strip_clocks] \
   [mean [lmap iterm $strip_clocks {arrival $iterm}]] $core_target]
 lappend core_flops {*}$strip_clocks
@@ -359,7 +361,7 @@ foreach iterm $partition_clocks {
 # cfg tree to the core insertion
 # cfg_clk reaches only the register port, so its tree comes out far shorter than the core tree. In shift one
 # test clock drives both, and buffers at its root keep the handshake crossings and chain 15 from that skew.
-# The port clocks get no such buffers: their registers are inside the partitions, so the link-layer budgets
+# The port clocks get no such buffers. Their registers are inside the partitions, so the link-layer budgets
 # count from the pin, and every picosecond on the port_clk pin would be a hold miss on the p* inputs.
 set cfg_root ""
 foreach iterm [[[$block findBTerm cfg_clk] getNet] getITerms] {

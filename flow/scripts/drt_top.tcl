@@ -51,7 +51,7 @@ set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 global_route -start_incremental
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-if {[catch {repair_timing -hold -hold_margin 3 -max_buffer_percent 10} message]} {
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
   puts "FLOW: hold repair stopped: $message"
 }
 set_flow_dont_use

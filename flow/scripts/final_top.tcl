@@ -9,13 +9,6 @@ set_flow_layers
 set block [ord::get_db_block]
 set reports $build/reports
 
-# Views, written before extraction because it drops the router's patches
-write_stage 16_final
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]] \
-  $build/final.v
-
 # A net named like an instance loses its parasitics in the SPEF, whose nodes name:index read as that instance's pins.
 set clashes 0
 foreach net [$block getNets] {
@@ -27,6 +20,13 @@ foreach net [$block getNets] {
 if {$clashes > 0} {
   fail "$clashes nets share their name with an instance"
 }
+
+# Views, written before extraction because it drops the router's patches
+write_stage 16_final
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]] \
+  $build/final.v
 
 # Extracted timing
 # The kit has one set of RC rules, so every corner reads the same SPEF.

@@ -57,6 +57,20 @@ foreach inst $slice {
   $inst setPlacementStatus PLACED
 }
 
+# A tie cell for each constant load
+# Synthesis leaves one TIELO for the unused write data of the tables and ten buffers, and its 47 loads across
+# the north strip saw 0.89 ns of slew in sign-off. The new ties stand next to their loads, and detailed placement
+# legalizes them with the rest.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^TIE(LO|HI)x1_} [$master getName] -> level]} { continue }
+  set cell [get_lib_cells [$master getName]]
+  set port "[get_name [get_property $cell library]]/[$master getName]/[expr {$level eq "LO" ? "L" : "H"}]"
+  if {[info exists done($port)]} { continue }
+  set done($port) 1
+  repair_tie_fanout -separation 1.0 $port
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -43,8 +43,8 @@ puts [format "FLOW: global route, setup WNS %.1f ps, hold WNS %.1f ps, %.1f ps o
 # The link-layer nets into the partitions stay as the clock-tree stage left them (do-not-touch), so their
 # hold misses remain for the partition to close. Setup keeps 15 ps for the detailed router and hold 10 ps.
 # With 5 ps the routed layout missed hold by up to 6 ps at FF, from the outer partitions' acc_wdata into their
-# bank stages. A margin of 25 ps would have put buffers on 3,624 endpoints; 10 ps takes 296, and the detailed
-# route stage repairs the rest on extracted parasitics.
+# bank stages. A margin of 25 ps would have put buffers on 3,624 endpoints and 10 ps takes 296, so the
+# detailed route stage repairs the rest on extracted parasitics.
 set hold_margin 10.0
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }

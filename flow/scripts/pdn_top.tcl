@@ -15,8 +15,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# Each partition draws about 25 mW through its M6 straps, and with M7 at a pitch of 10.8 um the VSS straps of u_port2
+# sat 18.1 mV (2.59%) from the bumps in sign-off. At 5.4 um M7 joins every M6 strap twice as often.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 5.4 -offset 2.0
+# M8 carries the current east and west from the M9 straps. At a pitch of 21.6 um the logic around the two tables
+# in the middle of the north strip, 16 to 22 um from the nearest VSS strap, dropped 20.7 mV (2.95%) in sign-off.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 
 # M9 runs only under the bump columns (VDD at x = 25 + 50m, VSS 25 um east of it), three straps to each 16 um pad.
 # The sign-off feed points in signoff/txe_top.toml sit on these straps, so both must change together.

@@ -12,7 +12,7 @@ The design is **not signed off**. The RTL is frozen at commit 28b2342 (doc/spec.
 
 The partition's whole `signoff run` (run P7, after one ECO round) passes every check but setup at SS: 12 endpoints miss by up to 13.7 ps in the combine unit's address compares, and 2 `acc_wdata` outputs by up to 5.4 ps. Bench, coverage, mutants, gate-level simulation from every start, equivalence, RTL matching, structure, crossings, clocks, hold at every corner, slew, IR drop, power, DRC and LVS pass.
 
-The top (run T4) routes with no global-route overflow and no router markers. Its whole `signoff run` passes setup and hold at SS, TT and FF in both modes, bench, coverage, mutants, gate-level simulation, equivalence, RTL matching, placement, grid, LVS, power and the constraint checks. It fails on IR drop (3.46% on VSS against 2.5%, in the north strip and over the partitions), clock-pin slew at TT on 4 bank registers (81.6 ps against 60 ps), slew on one tie net with 45 loads (0.98 ns), and the check `levels`, which wants a passing partition run. A configuration entry for the flag message's zero bits and one for a constant partition output were added after that run. A second top build with a denser M8 grid, shorter clock leaves along the bank channels and a tie cell beside each constant load is routed and not yet signed off.
+The top (run T4) routes with no global-route overflow and no router markers. Its whole `signoff run` passes setup and hold at SS, TT and FF in both modes, bench, coverage, mutants, gate-level simulation, equivalence, RTL matching, placement, grid, LVS, power and the constraint checks. It fails on IR drop (3.46% on VSS against 2.5%, in the north strip and over the partitions), clock-pin slew at TT on 4 bank registers (81.6 ps against 60 ps), slew on one tie net with 45 loads (0.98 ns), and the check `levels`, which wants a passing partition run. A configuration entry for the flag message's zero bits and one for a constant partition output were added after that run. A second top build (`runs/top_route2.rst`), with a denser M8 grid, shorter clock leaves along the bank channels and a tie cell beside each constant load, read 2.59% drop on VSS, with clock slew, electrical checks and slack passing, in a sign-off run of placement, routing, grid, IR and timing only. Its scripts are the committed ones. Its whole sign-off has not run, and the T4 figures above come from commit abf4a04.
 
 The project's own scripts (`make own-signoff`) ran on P7 and T4. The scan shift simulation passes through all 16 chains at the top and the 3 of the partition, and the four-state simulation leaves no control output unknown after reset. Flat timing across the hierarchy misses setup by 13.7 ps at SS (the partition's own paths), hold by 6.5 ps at FF on the partitions' accumulator write data into the bank stages, and hold by 82 ps in shift on the FIFO pointer synchronizers inside each partition, where the port clock arrives about 120 ps before the core clock. Routed utilization (62.8% and 53.2%) and the skew over every flop of both levels (119.9 ps) are over their targets.
 
