@@ -160,3 +160,4 @@ Records of the runs that decided something are in this folder, one file a decisi
    port_rtl_check
    port_route2
    top_route
+   top_route2
