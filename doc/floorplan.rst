@@ -410,7 +410,7 @@ Flag slice and scan order
 
 The flag slice (``u_flag_slice``) registers the flag bus right at the xf pins, so that ``xf_ready`` and ``xf_data`` see only a port buffer and a flop inside the top. Its flops are placed in bit order in every other row of the port-buffer strip, between 6 um west and 6 um east of the xf pins, and held there while global placement places the rest around them. The chains, the repairs and the clock tree then see them where they stay. In the first trial the slice was moved there after placement, and it took its scan links, its repair buffers and the gates that fed it 140 um north and back through the 6 um centre channel.
 
-The shared stitch sorts by x before the row band, so its chains run up and down the die at each x. At the top that put 172 links across the partition row. ``scan_stitch_top.tcl`` sorts by band first, and its bands are 20 rows (5.4 um) high. On the globally placed top, bands of 5.4 um give 10.6 mm of chain links, against 20.1 mm for bands of 1.08 um and 79.7 mm for the shared order, and the lowest band is exactly the port-buffer strip.
+The partition's stitch (``scan_stitch.tcl``) sorts by x before the row band, so its chains run up and down the die at each x. At the top that put 172 links across the partition row. ``scan_stitch_top.tcl`` sorts by band first, and its bands are 20 rows (5.4 um) high. On the globally placed top, bands of 5.4 um give 10.6 mm of chain links, against 20.1 mm for bands of 1.08 um and 79.7 mm for the partition's order, and the lowest band is exactly the port-buffer strip.
 
 Clock trees at the top
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -452,30 +452,28 @@ Placement and global-route parasitics estimate clock wires on M5 and read the tr
      - Limit
    * - top flops, earliest to latest
      - 286.4 to 362.1 ps
-     - 263.0 to 344.7 ps
+     - 261.1 to 332.0 ps
      - 350 ps
    * - top flops, mean
      - 309.0 ps
-     - 285.1 ps
+     - 284.1 ps
      -
    * - flag slice flops, mean
      - 305.1 ps
-     - 293.3 ps
+     - 267.8 ps
      - within 30 ps of the mean
    * - partition pins
      - 155.4 to 166.1 ps
-     - 114.1 to 133.2 ps
+     - 115.1 to 134.6 ps
      -
    * - skew over the top's and the partitions' flops
      - 75.7 ps
-     - 93.2 ps
+     - 79.6 ps
      - 100 ps
    * - SRAM clock lead on their registers
      - 44.4 to 92.7 ps, mean 66.4
      -
      -
-
-The latest flops (``u_regs.range_q[1]`` and ``msg_q[1]``) hang on one leaf whose buffer takes 75 ps, so the latest arrival and the skew sit within 6 ps of their limits.
 
 Hold and routing
 ~~~~~~~~~~~~~~~~
@@ -513,17 +511,19 @@ These figures come from one run of ``make top-final top-picture`` on commit f084
      -
      - 2,792.6
    * - global route, repaired (``14_grt``)
-     - +7.5
+     - +7.0
      - met
      - overflow 0
      -
      -
    * - routed, repaired, filled and extracted (``16_final``)
-     - +15.7
+     - +13.6
      - met at SS, TT and FF
      - 0 markers
-     - 18,266
-     - 2,859.5
+     - 18,252
+     - 2,858.1
+
+Sign-off's layout and timing checks (placement, grid, parasitics, electrical, slack, corners, ir, clocks, constrained, exceptions, sdc and routing) pass on this database. They read setup slack of +12.7 ps at SS, hold slack of +4.9 ps at FF, and a static drop of 1.69% on VDD and 2.01% on VSS. drc and lvs have not run on it.
 
 .. list-table:: Routed top against its targets
    :header-rows: 1
@@ -533,13 +533,13 @@ These figures come from one run of ``make top-final top-picture`` on commit f084
      - Routed top
    * - setup at SS, TT and FF
      - 0
-     - +15.7, +127.6 and +175.2 ps
+     - +13.6, +129.4 and +177.0 ps
    * - hold at SS, TT and FF
      - 0
      - met at all three, the link-layer inputs included
    * - hold buffers
      - 10% of the standard-cell area
-     - 1,256 cells, 128.2 um2, 4.48%
+     - 1,242 cells, 126.8 um2, 4.44%
    * - utilization, cells, SRAMs and partitions over the core
      - 53%
      - 52.9%

@@ -149,6 +149,28 @@ Each row is one run of the flow. Timing is at SS (0.63 V, 100 C) with placement 
      - 0
      - 17,818
      - 2,799.1
+   * - T5
+     - 00f5391 with M7 at 10.8 um (RTL of 28b2342), partition of P7 after its ECO
+     - txe_top
+     - routed, filled, streamed; sign-off of placement, routing, grid, IR and timing (VSS drop 2.59%)
+     - +15.7
+     - 0
+     - +22.2
+     - 0
+     - 0
+     - 18,266
+     - 2,859.5
+   * - T6
+     - 00f5391 (RTL of 28b2342), partition of P7 after its ECO
+     - txe_top
+     - routed, filled, streamed; sign-off of placement, routing, grid, IR and timing all pass
+     - +13.6
+     - 0
+     - +21.2
+     - 0
+     - 0
+     - 18,252
+     - 2,858.1
 
 Records of the runs that decided something are in this folder, one file a decision.
 

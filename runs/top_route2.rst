@@ -1,7 +1,7 @@
 Top level from placement to GDS, second run
 ============================================
 
-The first trial (:doc:`top_route`) stopped in detailed routing with a global-route overflow of 10,873 in the centre channel. This run took ``txe_top`` from synthesis to a routed, filled and streamed layout, twice. The first build read the routed partition views that were in ``build/port`` at the start. The partition's views were then replaced by ones whose p_* budgets count from its ``port_clk`` pin, and the final build, with the fixes that the first sign-off run asked for, read those. Both builds have the RTL of commit f084740. The SRAMs have only a typical timing view, so every figure that rests on their arcs is an estimate. Unless a line says otherwise, timing is at SS in func.
+The first trial (*Top level from placement to route, first trial*) stopped in detailed routing with a global-route overflow of 10,873 in the centre channel. This run took ``txe_top`` from synthesis to a routed, filled and streamed layout three times. The first build read the routed partition views that were in ``build/port`` at the start. The partition's views were then replaced by ones whose p_* budgets count from its ``port_clk`` pin, and the second and final builds read those, each with the fixes that the sign-off run of the build before asked for. All three have the RTL of commit f084740. The SRAMs have only a typical timing view, so every figure that rests on their arcs is an estimate. Unless a line says otherwise, timing is at SS in func.
 
 Why the channel overflowed
 --------------------------
@@ -12,7 +12,7 @@ We read the trial's global-route database (``14_grt.odb``) before changing anyth
     M3             2003546        207603           10.36%             1 /  8 / 8301
     Total          9220165        520330            5.64%            21 / 18 / 10873
 
-354 nets had a pin in the port-buffer strip or the centre channel and another north of the partitions, where only the flag bus (66 nets), the clock and the reset were meant to cross. 231 of them were scan links. The shared stitch (``scan_stitch.tcl``) sorts its flops by x before the row band, so its chains run up and down the die at each x instead of along the rows. The trial then moved the flag slice to the xf pins after the stitch and after placement repair, so every slice flop's scan link went back to the north strip, its repair buffers stayed 120 um north of it, and the gates that fed it came south with it and pulled their inputs through the channel. For example::
+354 nets had a pin in the port-buffer strip or the centre channel and another north of the partitions, where only the flag bus (66 nets), the clock and the reset were meant to cross. 231 of them were scan links. The partition's stitch (``scan_stitch.tcl``, which the top used too) sorts its flops by x before the row band, so its chains run up and down the die at each x instead of along the rows. The trial then moved the flag slice to the xf pins after the stitch and after placement repair, so every slice flop's scan link went back to the north strip, its repair buffers stayed 120 um north of it, and the gates that fed it came south with it and pulled their inputs through the channel. For example::
 
     _00360_ : u_slot.s1_key[5]/SI (220,184)  <-  u_flag_slice.spare_data[0]/QN (218,1)
     xf_data[27]1323 : output3701/A (221,3)  <-  place1323/Y (223,120)
@@ -26,7 +26,7 @@ We changed only scripts of the top and kept the outline, the partition placement
 
 - ``global_place_top.tcl`` places the slice's flops in bit order in every other row of the strip, 6 um either side of the xf pins, and holds them (FIRM) during timing-driven global placement.
 - ``floorplan_top.tcl`` puts a soft placement blockage over each partition channel.
-- ``scan_stitch_top.tcl`` sorts by band first, in bands of 20 rows. On the globally placed top the chain links come to 10.6 mm, against 20.1 mm for bands of four rows and 79.7 mm for the shared order.
+- ``scan_stitch_top.tcl`` sorts by band first, in bands of 20 rows. On the globally placed top the chain links come to 10.6 mm, against 20.1 mm for bands of four rows and 79.7 mm for the partition's order.
 
 .. list-table:: Nets between the strip or centre channel and the north of the die
    :header-rows: 1
@@ -39,7 +39,7 @@ We changed only scripts of the top and kept the outline, the partition placement
      - 354
      - 231
      - not counted
-   * - slice held at the pins, shared stitch, placed
+   * - slice held at the pins, partition's stitch, placed
      - 274
      - 125
      - 532 cells and 130 flops
@@ -88,14 +88,14 @@ The placement estimate reads clock wires on M5 and comes out up to 60 ps slower 
 Routing
 -------
 
-Global routing now runs with the stock 0.25 adjustment and up to 100 passes, and it converged with no overflow in 40 seconds::
+Global routing now runs with the stock 0.25 adjustment and up to 100 passes. In the final build it converged with no overflow in 36 seconds::
 
-    Total          7745034        347610            4.49%             0 /  0 /  0
-    [INFO GRT-0018] Total wirelength: 240484 um
-    FLOW: global route, setup WNS -46.0 ps, hold WNS -10.1 ps, -10.1 ps off the link-layer inputs (counted up to 10)
-    FLOW: repair round 1, setup WNS 7.5 ps, hold WNS 10.0 ps, 10.0 ps off the link-layer inputs (counted up to 10)
+    Total          7626164        347753            4.56%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 240635 um
+    FLOW: global route, setup WNS -46.3 ps, hold WNS -7.8 ps, -7.8 ps off the link-layer inputs (counted up to 10)
+    FLOW: repair round 1, setup WNS 7.0 ps, hold WNS 10.0 ps, 10.0 ps off the link-layer inputs (counted up to 10)
 
-The detailed router reached 0 markers in its fifth pass (5,207, 523, 271, 1, 0).
+The detailed router reached 0 markers in its fifth pass (5,088, 455, 320, 8, 0).
 
 In the first build, global route repaired hold with 5 ps of margin, and the extracted layout then missed hold on a few paths::
 
@@ -104,15 +104,14 @@ In the first build, global route repaired hold with 5 ps of margin, and the extr
 
 Extraction reads long wires and the long clock trunks much faster than the global-route estimate. The scan input into ``u_port0`` had more than 25 ps of hold slack at global route, so it lost at least 40 ps. A margin of 25 ps at global route would have buffered 3,624 endpoints, so global route now keeps 10 ps (296 endpoints), and the detailed route stage extracts the routed layout, repairs hold at SS, TT and FF with 5 ps, moves only the new and resized cells, and routes their nets again. In the final build::
 
-    FLOW: routed, 27 hold misses off the link-layer inputs, worst -8.5 ps
-    [INFO RSZ-0032] Inserted 54 hold buffers.
-    FLOW: 54 cells added or resized, 108 nets routed again
+    FLOW: routed, 28 hold misses off the link-layer inputs, worst -5.7 ps
+    FLOW: 53 cells added or resized, 106 nets routed again
 
-The second route reached 0 markers in six passes (317, 28, 10, 1, 1, 0), and the whole stage took 20 minutes on six threads.
+The second route reached 0 markers in four passes (304, 30, 12, 0), and the whole stage took about 20 minutes on six threads.
 
 The first build also read its extracted clock branches wrong. Each new buffer's output net had the buffer's own name, and the SPEF reader took the net's inner nodes for the instance's pins::
 
-    [WARNING STA-1652] /work/main/build/top/final.spef line 1536290, pin sram_clock_channel4:40 not found.
+    [WARNING STA-1652] build/top/final.spef line 1536290, pin sram_clock_channel4:40 not found.
 
 The nets now take a ``_net`` suffix, and the final stage stops if any net shares its name with an instance.
 
@@ -147,6 +146,15 @@ Sign-off of the first build
 
 The link-layer inputs, which missed hold by 57.2 ps at SS in the flow's own report of the first build, pass against the new views (134 ps of slack at SS on ``p0_ret_data[0]``), since the partition no longer asks hold at its ``port_clk`` pin.
 
+Sign-off of the second build
+----------------------------
+
+The second build, with the fixes above, passed every check of the same run (``build/h14/so2``) but one. Slack, routing and clocks failed only on pending rows that no longer match anything, and the drop failed on VSS::
+
+    fail drop/VSS: 2.5873 % (at most 2.5), 18.1 mV at u_port2 (278.76, 49.653)
+
+Sign-off now had the partition's own run and counted its 25.3 mW at each partition's supply pins, where the first run had counted nothing (0.0 W for each ``u_port``). The tables' spot had come down from 20.7 to 17.4 mV with the denser M8. The partitions draw their current through the M7 straps that cross their M6 pins, so the final build has M7 at a pitch of 5.4 um instead of 10.8 um, which joins every M6 strap twice as often.
+
 Final build
 -----------
 
@@ -158,15 +166,15 @@ Final build
      - Setup TNS (ps)
      - Hold
    * - SS
-     - +15.7
+     - +13.6
      - 0
      - met, link-layer inputs included
    * - TT
-     - +127.6
+     - +129.4
      - 0
      - met
    * - FF
-     - +175.2
+     - +177.0
      - 0
      - met
 
@@ -187,23 +195,23 @@ Final build
      - 0
    * - top flops at SS, earliest to latest (mean)
      - 314 to 469 ps (364), placement estimate
-     - 263.0 to 344.7 ps (285.1)
+     - 261.1 to 332.0 ps (284.1)
      - 350 ps
    * - flag slice flops at SS, mean
      -
-     - 293.3 ps
+     - 267.8 ps
      - within 30 ps of the top's mean
    * - partition pins at SS
      - 195 to 220 ps, placement estimate
-     - 114.1 to 133.2 ps
+     - 115.1 to 134.6 ps
      -
    * - skew over the top's and the partitions' flops, SS and FF
      - 155 ps, placement estimate
-     - 93.2 and 66.4 ps
+     - 79.6 and 55.3 ps
      - 100 ps
    * - hold buffers
      - 7.39% before routing
-     - 1,256 cells, 128.2 um2, 4.48%
+     - 1,242 cells, 126.8 um2, 4.44%
      - 10%
    * - utilization
      - 52.6%
@@ -214,11 +222,58 @@ Final build
      - 5.3%
      - 28%
 
-The latest top flops (``u_regs.range_q[1]`` and ``msg_q[1]`` at 344.7 ps) hang on one leaf whose buffer takes 75 ps, and with the 20-flop leaves the latest flop and the skew sit within 6 ps of their limits. The GDS is 202 MB, with the partition's own GDS and the SRAMs left empty, since the kit has no GDS for them.
+The GDS is 203 MB, with the partition's own GDS and the SRAMs left empty, since the kit has no GDS for them.
+
+Sign-off of the final build
+---------------------------
+
+The same run on the final build (``build/h14/so3``) passed every check of placement, grid, parasitics, electrical, slack, corners, ir, constrained, clocks, exceptions, sdc and routing. Its verdict is FAIL only because three pending rows written after the first build no longer match anything::
+
+    FAIL  electrical   13 of 14 items passed, 1176 s
+            fail pending/slew/*: nothing fails under the pending row txe_top:electrical:slew/*: remove the row
+    PASS  slack        36 of 36 items passed, 1176 s
+    FAIL  ir           2 of 3 items passed, 1328 s
+            fail pending/drop/*: nothing fails under the pending row txe_top:ir:drop/*: remove the row
+    FAIL  clocks       16 of 17 items passed, 1752 s
+            fail pending/slew/*: nothing fails under the pending row txe_top:clocks:slew/*: remove the row
+    PASS  routing      6 of 6 items passed, 1789 s
+
+.. list-table:: Sign-off figures of the final build
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - setup slack, func (ps)
+     - +12.7
+     - +129.8
+     - +177.1
+   * - hold slack, func and shift (ps)
+     - +21.2
+     - +15.8
+     - +4.9
+   * - static drop, VDD and VSS
+     - 1.69% and 2.01%
+     -
+     -
+   * - clock slew at the clock pins
+     -
+     - 50.8 ps
+     -
+   * - skew over the top's own registers, port skew
+     - 64.7 ps, 15.3 ps
+     -
+     -
+   * - router markers, signal wire
+     - 0, 200,075 um
+     -
+     -
 
 What failed or went unchecked
 -----------------------------
 
+- The pending rows ``txe_top:electrical:slew/*``, ``txe_top:ir:drop/*`` and ``txe_top:clocks:slew/*`` no longer match anything and must be removed.
 - The port clocks are not balanced to the core tree. In shift, the partitions' ``port_clk`` flops sit about 180 ps after the root and the core flops about 290 ps, so the skew over all flops in that mode is well over 100 ps.
 - The flow's own figures read TT clock latency only as a range (``final_clock_typical.rpt``), and the SRAM leads only from placement parasitics.
-- drc and lvs did not run, nor did the sign-off checks outside placement, routing, grid, ir and timing.
+- drc and lvs did not run, nor did the sign-off checks outside placement, routing, grid, ir and timing, nor the project's own scripts (clock insertion, flat timing, hold-buffer share, TT hold).

@@ -12,11 +12,11 @@ The design is **not signed off**. The RTL is frozen at commit 28b2342 (doc/spec.
 
 The partition's whole `signoff run` (run P7, after one ECO round) passes every check but setup at SS: 12 endpoints miss by up to 13.7 ps in the combine unit's address compares, and 2 `acc_wdata` outputs by up to 5.4 ps. Bench, coverage, mutants, gate-level simulation from every start, equivalence, RTL matching, structure, crossings, clocks, hold at every corner, slew, IR drop, power, DRC and LVS pass.
 
-The top (run T4) routes with no global-route overflow and no router markers. Its whole `signoff run` passes setup and hold at SS, TT and FF in both modes, bench, coverage, mutants, gate-level simulation, equivalence, RTL matching, placement, grid, LVS, power and the constraint checks. It fails on IR drop (3.46% on VSS against 2.5%, in the north strip and over the partitions), clock-pin slew at TT on 4 bank registers (81.6 ps against 60 ps), slew on one tie net with 45 loads (0.98 ns), and the check `levels`, which wants a passing partition run. A configuration entry for the flag message's zero bits and one for a constant partition output were added after that run. A second top build (`runs/top_route2.rst`), with a denser M8 grid, shorter clock leaves along the bank channels and a tie cell beside each constant load, read 2.59% drop on VSS, with clock slew, electrical checks and slack passing, in a sign-off run of placement, routing, grid, IR and timing only. Its scripts are the committed ones. Its whole sign-off has not run, and the T4 figures above come from commit abf4a04.
+The top is routed and streamed with no global-route overflow and no router markers. Its latest build (run T6, the committed scripts of 00f5391, against the partition of P7) passes every sign-off check of placement, routing, grid, IR and timing: setup +12.7 ps at SS, hold met at SS, TT and FF in both modes, IR drop 1.69% on VDD and 2.01% on VSS, clock-pin slew 50.8 ps at TT. The rest of the sign-off (DRC, LVS, simulation, equivalence, power) has not run on T6. It ran on the earlier build T4 (flow of abf4a04), whose whole `signoff run` passed DRC, LVS, bench, coverage, mutants, gate-level simulation, equivalence, RTL matching, power and timing, and failed IR drop (3.46%), clock-pin slew at TT and one tie net's slew, which T6 fixes. The check `levels` stays open until the partition passes. `runs/top_route2.rst` has the top's record.
 
 The project's own scripts (`make own-signoff`) ran on P7 and T4. The scan shift simulation passes through all 16 chains at the top and the 3 of the partition, and the four-state simulation leaves no control output unknown after reset. Flat timing across the hierarchy misses setup by 13.7 ps at SS (the partition's own paths), hold by 6.5 ps at FF on the partitions' accumulator write data into the bank stages, and hold by 82 ps in shift on the FIFO pointer synchronizers inside each partition, where the port clock arrives about 120 ps before the core clock. Routed utilization (62.8% and 53.2%) and the skew over every flop of both levels (119.9 ps) are over their targets.
 
-Every miss stands in `signoff/pending` with its figure and cause. Bench, coverage and mutant figures come from commit 28b2342 (the frozen RTL). Layout figures name their run in `runs/runs.rst`: P7 is the partition with the flow of commit a716360, T4 the top with the flow of commit abf4a04.
+Every miss stands in `signoff/pending` with its figure and cause. Bench, coverage and mutant figures come from commit 28b2342 (the frozen RTL). Layout figures name their run in `runs/runs.rst`: P7 is the partition with the flow of commit a716360, T4 the top with the flow of commit abf4a04, T6 the top with the flow of commit 00f5391.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,14 +28,14 @@ Every miss stands in `signoff/pending` with its figure and cause. Bench, coverag
 | Mutants caught, all modules / control logic, txe_port | 26 of 30 / 14 of 20 | 26 / 19 | `signoff --only mutants` |
 | Setup at SS, txe_port | WNS 0 | -13.7 ps (12 endpoints), outputs -5.4 ps (2) | P7, sign-off |
 | Hold at SS, TT and FF, txe_port | 0 | met | P7, sign-off |
-| Setup and hold, txe_top | 0 | met at SS, TT and FF in both modes | T4, sign-off |
-| Hold buffers, txe_port / txe_top | 8% / 10% of cell area | 3.15% / 3.18% | P7, T4 |
-| Clock insertion, top flops / partition flops | 350 ps per level, 595 ps root to partition flop | 271 ps mean / 248 to 292 ps at SS | T4 |
-| Skew, partition / across levels | 80 ps / 100 ps | 15 ps core_clk, 23 ps port_clk / 56 ps | P7, T4 |
+| Setup and hold, txe_top | 0 | +12.7 ps setup at SS, hold met at SS, TT and FF in both modes | T6, sign-off |
+| Hold buffers, txe_port / txe_top | 8% / 10% of cell area | 3.15% / 4.44% | P7, T6 |
+| Clock insertion, top flops | 350 ps per level | 261 to 332 ps, mean 284 ps at SS | T6 |
+| Skew, partition / across levels | 80 ps / 100 ps | 15 ps core_clk, 23 ps port_clk / 79.6 ps at SS, 55.3 ps at FF | P7, T6 |
 | Utilization, txe_port / txe_top | 58% / 53% | 62.4% routed / 52.9% routed | P7, T4 |
 | Channels between partitions | at most 12 um | 6.0 um | T4 |
-| SLVT share, txe_port / txe_top | at most 28% | 5.9% / 5.0% | P7, T4 |
-| Static IR drop, txe_port / txe_top | 0.5% / 2.5% | pass / 3.46% (VSS) | P7, T4, sign-off |
+| SLVT share, txe_port / txe_top | at most 28% | 5.9% / 5.3% | P7, T6 |
+| Static IR drop, txe_port / txe_top | 0.5% / 2.5% | pass / 1.69% VDD, 2.01% VSS | P7, T6, sign-off |
 | DRC, LVS, txe_port / txe_top | no error beyond a stock block's | pass, pass / pass, pass | P7, T4, sign-off |
 
 Cell counts: `txe_port` synthesizes to 36,599 cells with 7,134 flops, 53% over the plan's estimate of 24,000 because it holds 7,134 flops against the 4,200 estimated; LANES was set to 1 to bring it nearest that estimate. `txe_top` has 17,818 standard cells of its own when routed.
