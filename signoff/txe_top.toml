@@ -190,10 +190,6 @@ module = "txe_combine"
 text = ["if (add_valid[stage][other] && (add_addr[stage][other] == ent_addr[issue_slot[lane]])"]
 reason = "with LANES = 1 the adder takes one element a cycle in stream order and two contributions to one word are at least eight elements apart, so an older sum of the same half has always left the adder before a following word issues; the check serves larger LANES"
 
-# Outline at RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max = 99090.8
 
 # Structure
 [[allow]]
