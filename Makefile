@@ -36,15 +36,29 @@ $(PORT_EARLY_VIEWS): $(PORT_BUILD)/abstract/txe_port_%.lib: $(PORT_BUILD)/11_abs
 early-top: top-synth $(PORT_EARLY_VIEWS)
 	signoff run signoff/txe_top.toml -D port=$(PORT_BUILD)/abstract --early $(TOP_BUILD)/orfs/results/asap7/txe_top/base/1_2_yosys.v --out $(BUILD)/signoff/early-top -j $(JOBS)
 
-# Whole sign-off of every level, from a clean checkout to GDS, then the project's own scripts
-signoff: signoff-port signoff-top
-	$(MAKE) own-signoff
+# Whole sign-off of every level, from a clean checkout to GDS, then the project's own scripts.
+# Every part runs even when an earlier one fails, and the target fails unless each level reads SIGNOFF PASS
+# and every own script passes. Each part's outcome is listed in $(BUILD)/signoff/summary.txt.
+SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 
+signoff:
+	@mkdir -p $(BUILD)/signoff
+	@: > $(SIGNOFF_SUMMARY)
+	@for part in signoff-port signoff-top own-signoff; do \
+	  if $(MAKE) -k $$part; then echo "$$part: pass" >> $(SIGNOFF_SUMMARY); \
+	  else echo "$$part: FAIL" >> $(SIGNOFF_SUMMARY); fi; \
+	done
+	@cat $(SIGNOFF_SUMMARY)
+	@! grep -q FAIL $(SIGNOFF_SUMMARY)
+
+# A level passes only on SIGNOFF PASS. OPEN (every miss listed as pending) still fails here.
 signoff-port: port-final port-views
-	signoff run signoff/txe_port.toml --out $(BUILD)/signoff/txe_port -j $(JOBS)
+	signoff run signoff/txe_port.toml --out $(BUILD)/signoff/txe_port -j $(JOBS) | tee $(BUILD)/signoff/txe_port.log
+	tail -1 $(BUILD)/signoff/txe_port.log | grep -q "^SIGNOFF PASS"
 
-signoff-top: signoff-port top-final
-	signoff run signoff/txe_top.toml --out $(BUILD)/signoff/txe_top -j $(JOBS)
+signoff-top: top-final
+	signoff run signoff/txe_top.toml --out $(BUILD)/signoff/txe_top -j $(JOBS) | tee $(BUILD)/signoff/txe_top.log
+	tail -1 $(BUILD)/signoff/txe_top.log | grep -q "^SIGNOFF PASS"
 
 clean:
 	rm -rf $(BUILD)/*
