@@ -550,7 +550,7 @@ Sign-off's layout and timing checks (placement, grid, parasitics, electrical, sl
 Flow and checks
 ---------------
 
-``flow/flow.mk`` is included by the top Makefile. Its targets are ``port-synth``, ``port-floorplan`` (through the power grid), ``port-gpl`` (through the scan stitch, the part that CI runs), ``port-place``, ``port-abstract``, ``port-cts`` (through hold repair), ``port-route``, ``port-eco`` (the timing ECO on the routed database), ``port-final`` (with the GDS), ``port-views``, ``port-picture``, ``port-check``, and ``top-synth``, ``top-floorplan``, ``top-place`` and ``top-check``. Each stage reads the previous stage's database and writes its own ``.odb`` under ``build/port`` or ``build/top``. A stage's stamp holds a hash of its script, the shared settings, its SDC and the previous stamp, and is rewritten only when that hash changes, so a fresh checkout over an old ``build`` folder reruns nothing. Each run uses 6 threads, and the thread count is part of every stamp.
+``flow/flow.mk`` is included by the top Makefile. Its targets are ``port-synth``, ``port-floorplan`` (through the power grid), ``port-gpl`` (through the scan stitch, the part that CI runs), ``port-place``, ``port-abstract``, ``port-cts`` (through hold repair), ``port-route``, ``port-eco`` (the timing ECO on the routed database), ``port-final`` (with the GDS), ``port-views``, ``port-picture``, ``port-check``, and ``top-synth``, ``top-floorplan``, ``top-place`` and ``top-check``. Each stage reads the previous stage's database and writes its own ``.odb`` under ``build/port`` or ``build/top``. A stage's stamp holds a hash of its script, the shared settings, its SDC and the previous stamp, and is rewritten only when that hash changes, so a fresh checkout over an old ``build`` folder reruns nothing. Each run uses 8 threads, and the thread count is part of every stamp.
 
 The top is synthesized and placed with the partition as a black box, from the LEF of ``write_abstract_lef`` and an SS Liberty of ``write_timing_model`` in ``build/port/abstract``, so that CI never waits for the partition to route. That abstract is written from the placed partition and a copy of the SDC without ``set_driving_cell``, because ``write_timing_model`` counts an input's driving cell into every arc. On the clock pin that cell, driving the unbuffered clock net of some 7,000 to 8,000 flops, put 3.4 to 4.5 ns of clock tree path into the first model and failed every partition path at the top by 3.4 ns. Until the partition has a clock tree, its clock nets also get no wire load in that session, so the model carries no insertion delay at all. Timing at the top therefore rests on a placement-stage abstract with an ideal partition clock and on the fakeram models' single view, and is an estimate.
 

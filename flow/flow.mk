@@ -2,7 +2,7 @@
 
 FLOW_ROOT ?= $(CURDIR)
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 OPENROAD ?= openroad
 PYTHON ?= python3
 

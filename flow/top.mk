@@ -1,6 +1,6 @@
 # txe_top after placement: clock tree, routing, final views and GDS
 
-TOP_THREADS := 6
+TOP_THREADS := $(FLOW_THREADS)
 TOP_STAGE_COMMON := $(SCRIPTS)/corners_top.tcl
 
 # From the clock tree on, the top reads the routed partition's hand-off views. Its FF view is found beside the SS one.
