@@ -37,16 +37,21 @@ early-top: top-synth $(PORT_EARLY_VIEWS)
 	signoff run signoff/txe_top.toml -D port=$(PORT_BUILD)/abstract --early $(TOP_BUILD)/orfs/results/asap7/txe_top/base/1_2_yosys.v --out $(BUILD)/signoff/early-top -j $(JOBS)
 
 # Whole sign-off of every level, from a clean checkout to GDS, then the project's own scripts.
-# Every part runs even when an earlier one fails, and the target fails unless each level reads SIGNOFF PASS
-# and every own script passes. Each part's outcome is listed in $(BUILD)/signoff/summary.txt.
+# The partition's sign-off runs beside the top's flow. Every part runs even when an earlier one fails,
+# and the target fails unless each level reads SIGNOFF PASS and every own script passes. Each part's outcome is listed in $(BUILD)/signoff/summary.txt.
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 
 signoff:
 	@mkdir -p $(BUILD)/signoff
+	@rm -f $(BUILD)/signoff/txe_port.log $(BUILD)/signoff/txe_top.log
+	-$(MAKE) -k -j2 signoff-port signoff-top
 	@: > $(SIGNOFF_SUMMARY)
-	@for part in signoff-port signoff-top own-signoff; do \
-	  if $(MAKE) -k $$part; then echo "$$part: pass" >> $(SIGNOFF_SUMMARY); \
-	  else echo "$$part: FAIL" >> $(SIGNOFF_SUMMARY); fi; \
+	@for level in txe_port txe_top; do \
+	  if tail -1 $(BUILD)/signoff/$$level.log 2>/dev/null | grep -q "^SIGNOFF PASS"; then echo "$$level: pass"; \
+	  else echo "$$level: FAIL"; fi >> $(SIGNOFF_SUMMARY); \
+	done
+	@for part in own-signoff; do \
+	  if $(MAKE) -k $$part; then echo "$$part: pass"; else echo "$$part: FAIL"; fi >> $(SIGNOFF_SUMMARY); \
 	done
 	@cat $(SIGNOFF_SUMMARY)
 	@! grep -q FAIL $(SIGNOFF_SUMMARY)

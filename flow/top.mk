@@ -33,10 +33,10 @@ $(eval $(call top_stage,16_final,$(SCRIPTS)/final_top.tcl,15_drt,$(TOP_SDC)))
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/16_final.odb
 
-# GDS from the final DEF, with the kit's cells and the partition's own GDS once it exists.
+# GDS from the final DEF, with the kit's cells and the partition's own GDS.
 # The lyt's LEF paths count from the DEF's folder, so it is written there.
-TOP_PORT_GDS := $(wildcard $(PORT_BUILD)/final.gds)
-TOP_GDS_EMPTY := fake.*$(if $(TOP_PORT_GDS),,|txe_port)
+TOP_PORT_GDS := $(PORT_BUILD)/final.gds
+TOP_GDS_EMPTY := fake.*
 TOP_KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/16_final.odb $(TOP_PORT_GDS)
