@@ -431,6 +431,56 @@ module txe_combine (
     );
   end
 
+  // Follow match, one stage ahead
+
+  // We compare a following word's address with the adder output a cycle early, against the
+  // address and follow bit that the slot holds after this edge, since the sum select behind
+  // the compare reaches every bit of the slot. Each 16-bit group of the slot's word has its
+  // own copy of the match (groups 0 and 1 in the lower half, 2 and 3 in the upper).
+  logic follow_keep [DEPTH][LANES];
+  logic follow_fill [DEPTH][LANES];
+  logic follow_set [DEPTH][LANES][4];
+  logic follow_hit [DEPTH][LANES][4];
+
+  // feed_go arrives late, so it only picks between the match for the slot as it is and
+  // the match for the word that would refill it.
+  always_comb begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        follow_keep[slot][lane] = ent_follow[slot] && (add_addr[2][lane] == ent_addr[slot]);
+        follow_fill[slot][lane] = follow_keep[slot][lane];
+        // A refilled slot follows when the word is busy, and a valid stage-2 sum with its
+        // address already makes it busy, so word_busy is left out of this path.
+        for (int word = 0; word < 2; word++) begin
+          if (word_valid[word] && (slot_step(tail, word) == SLOT_W'(slot))) begin
+            follow_fill[slot][lane] = word_read[word] && (add_addr[2][lane] == word_addr[word]);
+          end
+        end
+        for (int group = 0; group < 4; group++) begin
+          follow_set[slot][lane][group] = rst_n && !flush && add_valid[2][lane]
+            && (add_half[2][lane] == 1'(group / 2))
+            && (feed_go ? follow_fill[slot][lane] : follow_keep[slot][lane]);
+        end
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_follow
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      for (genvar group = 0; group < 4; group++) begin : g_group
+        logic hit;
+
+        // keep on the block stops synthesis from merging the identical copies.
+        (* keep *)
+        always_ff @(posedge clk) begin
+          hit <= follow_set[slot][lane][group];
+        end
+
+        assign follow_hit[slot][lane][group] = hit;
+      end
+    end
+  end
+
   // Word buffer contents with this cycle's products, read data and sums applied
 
   logic [23:0] now_prod [DEPTH][2];
@@ -463,11 +513,15 @@ module txe_combine (
       end
       // A following word takes every sum for its address. Sums leave the adder in stream
       // order, so the last one before issue is the youngest older contribution.
-      if (ent_follow[slot]) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (add_valid[3][lane] && (add_addr[3][lane] == ent_addr[slot])) begin
-            now_old[slot][add_half[3][lane]] = add_sum[lane];
-            now_old_ok[slot][add_half[3][lane]] = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int group = 0; group < 4; group++) begin
+          if (follow_hit[slot][lane][group]) begin
+            now_old[slot][group / 2][16 * (group % 2) +: 16] = add_sum[lane][16 * (group % 2) +: 16];
+          end
+        end
+        for (int half = 0; half < 2; half++) begin
+          if (follow_hit[slot][lane][2 * half]) begin
+            now_old_ok[slot][half] = 1'b1;
           end
         end
       end
@@ -736,6 +790,31 @@ module txe_combine (
       for (int lane = 0; lane < LANES; lane++) begin
         if (add_valid[3][lane] && !flush) begin
           evt_elem <= 2'(lane + 1);
+        end
+      end
+    end
+  end
+
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= 1'b1;
+    end
+  end
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (rst_n && check_armed) begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          for (int group = 0; group < 4; group++) begin
+            assert (follow_hit[slot][lane][group] === (ent_follow[slot] && add_valid[3][lane]
+                && (add_addr[3][lane] == ent_addr[slot]) && (add_half[3][lane] == 1'(group / 2))))
+              else $error("follow match of slot %0d lane %0d group %0d differs from the address compare",
+                slot, lane, group);
+          end
         end
       end
     end
