@@ -48,8 +48,9 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/16_final.odb $(TOP_PORT_GDS)
 	  || { tail -20 logs/gds.log; exit 1; }
 	@grep -E "ERROR|WARNING.*ALLOW" $(TOP_BUILD)/logs/gds.log | head -5 || true
 
-# Routed picture without fill and power grid
-$(TOP_BUILD)/reports/routed.png: $(TOP_BUILD)/16_final.odb $(SCRIPTS)/image_top.py
+# Routed picture without fill and power grid, partitions and SRAMs outlined, for the README
+doc/images/txe_top_routed.png: $(TOP_BUILD)/16_final.odb $(SCRIPTS)/image_top.py
+	@mkdir -p $(@D)
 	IMAGE_DEF=$(TOP_BUILD)/reports/routed_picture.def IMAGE_PNG=$@ IMAGE_LEFS="$(KIT_LEFS) $(TOP_ROUTED_LEFS)" \
 	  klayout -zz -r $(SCRIPTS)/image_top.py
 
@@ -58,4 +59,4 @@ top-cts: $(TOP_BUILD)/13_shift.odb
 top-grt: $(TOP_BUILD)/14_grt.odb
 top-route: $(TOP_BUILD)/15_drt.odb
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
-top-picture: $(TOP_BUILD)/reports/routed.png
+top-picture: doc/images/txe_top_routed.png
