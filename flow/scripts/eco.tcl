@@ -44,40 +44,56 @@ foreach corner {slow fast} {
     [expr {[sta::worst_slack_scene $corner max] * 1e12}] [expr {[sta::worst_slack_scene $corner min] * 1e12}]]
 }
 
-# Only new and resized cells move in legalization
+# Only new and resized cells move in legalization, and cells that came locked (the taps) stay locked
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} { continue }
   if {[lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 
 # Nets that touch a new, moved or resized cell
 set touched {}
+set changed 0
+set present {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  dict set present $name 1
   set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} { continue }
+  incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
     dict set touched [$net getName] $net
   }
 }
+set removed 0
+foreach name [dict keys $before] {
+  if {![dict exists $present $name]} { incr removed }
+}
 puts "FLOW: [dict size $touched] nets touched"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 
 # Every signal wire is taken up and the router starts again from the guides. With only the touched nets
 # taken up, it stopped in its second pass with DRT-1231 on a scan-enable pin that no edit had touched.
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# Without a single edit the routed wires stay, and the route stage then finds nothing to do.
+if {$changed == 0 && $removed == 0} {
+  puts "FLOW: no cell added, moved, resized or removed, routed wires kept"
+} else {
+  puts "FLOW: $changed cells added, moved or resized, $removed removed, every signal wire taken up"
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
 }
 global_connect
 check_supplies

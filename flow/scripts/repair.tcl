@@ -96,6 +96,32 @@ if {[info exists pin_registers] && $pin_registers} {
     incr moved
   }
   puts "FLOW: $moved boundary registers placed at their pins"
+
+  # Scan links of the output registers
+  # The chains were stitched before the move, so an output register can still feed the SI pin of a flop tens of
+  # microns away, and that wire loads the port path (12.9 fF of 14.0 fF on acc_wdata[152] in run P7). A buffer
+  # beside the register takes over every link longer than 10 um, so the register drives only its port buffer.
+  set isolated 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "OUTPUT"} { continue }
+    set register [lindex [output_chain $bterm] end]
+    if {$register eq ""} { continue }
+    lassign [$register getLocation] x y
+    set net "NULL"
+    foreach iterm [$register getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "SI"} { continue }
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      if {abs($load_x - $x) + abs($load_y - $y) <= [dbu 10]} { continue }
+      set name scan_link$isolated
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [string map {\\ {}} [$iterm getName]]] \
+        -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
+      incr isolated
+    }
+  }
+  puts "FLOW: $isolated scan links of output registers buffered"
 }
 
 repair_design
