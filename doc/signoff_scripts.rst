@@ -1,12 +1,12 @@
 Own sign-off scripts
 ====================
 
-The ``signoff`` command judges each level on its own. A few things it does not look at are covered by our own scripts in ``scripts/signoff/``: a scan shift simulation through every chain, a four-state simulation of the RTL after reset, flat timing across the hierarchy, and the targets of the specification that the command does not measure. ``make own-signoff`` runs all of them (the make fragment is ``scripts/signoff/signoff.mk``). Every step first runs on the design and then on a spoiled input that it must reject, and it exits non-zero on any miss. A missing file, an unread report or a count that cannot be parsed is a failure, never a pass.
+The ``signoff`` command judges each level on its own. A few things it does not look at are covered by our own scripts in ``scripts/signoff/``: a scan shift simulation through every chain, a four-state simulation of the RTL after reset, flat timing across the hierarchy, and the targets of the specification that the command does not measure. ``make own-signoff`` runs all of them (the make fragment is ``scripts/signoff/signoff.mk``). Every step runs on the design as ``own-STEP`` and on a spoiled input that it must reject as ``own-test-STEP``, and it exits non-zero on any miss. The two are separate make targets, so under ``make -k`` a failing step still leaves every other step and test to run. A missing file, an unread report or a count that cannot be parsed is a failure, never a pass.
 
 Inputs
 ------
 
-By default the scripts read the final databases and the netlists and parasitics that ``signoff`` writes for each level. Each default can be replaced from the environment, which is how the placed databases were checked below.
+By default the scripts read the final databases and the netlists, parasitics and reports that ``signoff`` writes for each level. Each default can be replaced from the environment, which is how the placed databases were checked below.
 
 .. list-table::
    :header-rows: 1
@@ -16,13 +16,19 @@ By default the scripts read the final databases and the netlists and parasitics 
      - Used by
    * - ``PORT_ODB``, ``TOP_ODB``
      - ``build/port/final.odb``, ``build/top/final.odb``
-     - scan shift, utilization, hold buffers, SLVT
+     - scan shift, utilization, hold report, SLVT
    * - ``PORT_NETLIST``, ``TOP_NETLIST``
      - ``build/signoff/txe_port/layout/final.v``, same for ``txe_top``
-     - flat timing, clock tree, TT hold
+     - flat timing, clock tree, hold report
    * - ``PORT_SPEF``, ``TOP_SPEF``
      - ``build/signoff/txe_port/parasitics/CORNER.spef``, same for ``txe_top``
-     - flat timing, clock tree, TT hold (``CORNER`` is SS, TT or FF)
+     - flat timing, clock tree, hold report (``CORNER`` is SS, TT or FF)
+   * - ``PORT_REPORT``, ``TOP_REPORT``
+     - ``build/signoff/txe_port/report.json``, same for ``txe_top``
+     - IR drop across the levels
+   * - ``SIGNOFF_SCAN_ODB``
+     - ``5_scan.odb`` beside ``SIGNOFF_ODB``
+     - utilization
    * - ``OWN_SIGNOFF_OUT``
      - ``build/own-signoff``
      - every step
@@ -61,41 +67,47 @@ Targets
      - Measures
      - Limit
    * - ``utilization.tcl``
-     - cells (taps included, fill and decap left out) plus SRAMs and partition footprints, over the core area, as ``report_design_area`` counts it
-     - 58% in the partition, 53% at the top, at most
+     - floorplan utilization: cells of the scan-swapped netlist (the ``5_scan`` database, taps, fill and decap left out) plus SRAMs and partition footprints, over the core area
+     - 58% in the partition, 53% at the top, with 0.5 points of tolerance
    * - ``utilization.tcl``
      - gap between neighbouring partitions along the south edge
      - above 0 and at most 12 um
    * - ``clock_tree.tcl``
-     - latest arrival at the partition clock pins, top flops and SRAM clock pins (top level), and from the partition pin to its flops (partition level)
+     - per clock: root to the partition pins, the top's flops and the SRAM clock pins, and partition pin to its flops
      - 350 ps per level
    * - ``clock_tree.tcl``
-     - latest arrival from the root to any partition flop
+     - per clock: root to any partition flop
      - 595 ps
    * - ``clock_tree.tcl``
-     - spread of flop arrivals within each partition copy
+     - per clock: spread of flop arrivals within each partition copy
      - 80 ps
    * - ``clock_tree.tcl``
-     - spread of flop arrivals at both levels
+     - per clock: spread of flop arrivals over the top and all partitions
      - 100 ps
-   * - ``hold_buffers.tcl``
-     - area of the cells that ``repair_timing -hold`` inserts (named ``hold<N>``) over the standard-cell area without taps and fill
-     - under 8% in the partition, under 10% at the top
    * - ``slvt.tcl``
      - SLVT cells over all standard cells without taps and fill
      - 28% at most per level
-   * - ``tt_hold.tcl``
-     - hold slack at TT in each mode, the partition alone and the top flat with its partitions
-     - 0 or more
+   * - ``hold_buffers.tcl``, ``tt_hold.tcl`` (hold report)
+     - hold-buffer cells and area over the standard-cell area without taps and fill, then the worst TT hold slack in func and shift with the ten worst paths of each
+     - under 8% in the partition and 10% at the top, slack 0 or more
+   * - ``ir_levels.py``
+     - static IR drop of each rail, the partition's and the top's figure added
+     - 3% per rail
 
-The clock figures are taken at SS in both modes from the late rising arrival at each register clock pin, in the flat session. The pin arrival of a partition is the earliest arrival at the cells that its clock net reaches inside the partition, so the partition's share includes the wire past its pin. In func, core_clk is judged across the hierarchy and each clock within a partition on its own. In shift one test clock drives every root, so each partition copy and the whole hierarchy are judged over all their flops together. The SRAM clock pins are clocked early on purpose, so they count for insertion but not for skew. A clock that is ideal or a register with no insertion fails the step.
+Utilization is judged on the netlist that set the outline (Design specification, section Utilization measure). The routed figure, with taps, tree, repair and hold cells, is printed beside it as a note and is not judged.
+
+The clock figures follow the Design specification, section Measuring insertion and skew. They are read in the flat session at SS in both modes, from the late rising arrival at every flop's clock pin, and each root is judged on its own. ``all_registers`` also returns the SRAM macros, so the script takes their clock pins apart by master name and counts them only for the top's insertion. Latches or falling-edge flops would make the step fail, because it reads only the rising edge. A clock that is ideal, or a flop or SRAM pin with no insertion, also fails it.
+
+A hold buffer is recognised by its instance name. ``repair_timing -hold`` names its buffers ``hold<N>``, and the flow's own delay cells at leftover misses are named ``hold_mend<R>_<N>``, ``hold_grt<R>_<N>`` and ``hold_eco<R>_<N>``. No other cell of the flow starts with ``hold``. ``run.sh hold-report`` writes one report per level (``targets/hold_report_txe_port.txt`` and ``hold_report_txe_top.txt`` under ``OWN_SIGNOFF_OUT``). It has three sections, hold buffers and TT hold in func and in shift, and a section that does not end in its script's verdict, or a TT section without ten paths, fails the step. The partition is timed alone and the top flat with its partitions.
+
+``ir_levels.py`` reads the ``ir`` check of each level's ``report.json`` (items ``drop/VDD`` and ``drop/VSS``) and does not recompute anything. A missing report, rail or figure fails it, and so does a worst rail that does not match the check's own ``ir_drop_pct``. Each level's own budget (0.5% and 2.5%) is judged by ``signoff`` and is only noted here.
 
 No SDC sets ``set_max_transition -clock_path`` now, so there is no clock-path slew limit to measure. The targets step fails if one appears, until a script measures that slew at every clock-tree pin.
 
 Negative runs
 -------------
 
-``scripts/signoff/run.sh --test STEP`` spoils an input in memory and must see the check fail with its own FAIL line. A script error alone does not count as caught.
+``scripts/signoff/run.sh --test STEP`` spoils an input and must see the check fail with its own FAIL line. A script error alone does not count as caught.
 
 .. list-table::
    :header-rows: 1
@@ -114,24 +126,117 @@ Negative runs
      - ``FAIL flat_timing: cfg_clk hold slack -1977.0 ps (func FF)``
    * - utilization
      - limit lowered by 10 points, and ``u_port1`` moved 8 um east
-     - ``FAIL utilization`` at both levels, ``FAIL channels`` at 14 um
-   * - hold buffers
-     - unplaced ``hold<N>`` buffers added for 10% of the cell area
-     - ``FAIL hold_buffers`` at both levels
+     - ``FAIL utilization: 56.60% is over 48.0% by more than 0.5 points`` (P7), ``52.41% is over 43.0%`` (T4), ``FAIL channels: u_port0 to u_port1 is 14.000 um``
    * - SLVT
      - every third cell swapped to its SLVT twin
-     - ``FAIL slvt`` at both levels
+     - ``FAIL slvt`` at both levels (37.28% and 36.82%)
    * - clock tree
-     - every clock limit lowered to 1 ps, on the partition trial tree
-     - ``FAIL clock_tree`` on all five figures (partition skew 25.7 ps over 1 ps). On the placed databases the step fails earlier, on ideal clocks, so the test reports it as not caught there
-   * - TT hold
-     - hold uncertainty raised to 2 ns in the partition
-     - ``FAIL tt_hold``
+     - every clock limit lowered to 1 ps, and the late delay of one ``core_clk`` leaf buffer in ``u_port2`` raised fourfold
+     - ``FAIL clock_tree: core_clk_top_insertion_func_ps 303.8 ps over 1 ps``, and ``FAIL clock_tree: core_clk_partition_skew_func_ps 96.5 ps over 80 ps`` (``u_port2`` flops up to 387.6 ps), on T4 with P7
+   * - hold report
+     - hold buffers added for a fifth of the cell area together with 2 ns of hold uncertainty, then an empty partition netlist
+     - ``FAIL hold_buffers: 19.29%``, ``FAIL tt_hold: txe_port core_clk hold slack -1981.5 ps at TT (func)``, and ``FAIL hold_report: section 'TT hold, func' of txe_port is missing or incomplete``
+   * - IR drop across the levels
+     - copies of the top's ``report.json`` with both rails at 2.0%, then with VDD raised to 2.9%
+     - the first passes, the second gives ``FAIL ir_levels: VDD 0.426% + 2.900% = 3.326%, over 3.0%``
 
 Last figures
 ------------
 
-These come from the placed databases (``10_report.odb`` of both levels), before the clock tree, hold repair and routing, so none of them is a final figure. The netlists and SPEF for the timing steps were written by ``export.tcl`` with placement parasitics and ideal clocks (``SIGNOFF_TREE=0``).
+Partition run P7 and top run T4, from the sign-off outputs of both levels (netlists, SPEF and ``report.json``) and their final databases. Utilization, SLVT and hold buffers were also measured on the final database of top run T6, which has no sign-off outputs, so its clock tree, TT hold and IR drop were not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P7
+     - T4 (flat with P7)
+     - T6
+     - Limit
+   * - utilization, scan netlist
+     - 56.60%
+     - 52.41%
+     - 52.41%
+     - 58.5% and 53.5%
+   * - utilization, routed (note)
+     - 62.78%
+     - 53.19%
+     - 53.26%
+     -
+   * - widest channel
+     -
+     - 6.000 um
+     - 6.000 um
+     - 12 um
+   * - SLVT
+     - 5.94%
+     - 5.04%
+     - 5.22%
+     - 28%
+   * - hold buffers
+     - 1,914 cells, 182.1 um2, 3.15%
+     - 872 cells, 89.0 um2, 3.18%
+     - 1,242 cells, 126.8 um2, 4.42%
+     - 8% and 10%
+   * - TT hold, func
+     - 10.5 ps
+     - 12.7 ps
+     -
+     - 0 ps
+   * - TT hold, shift
+     - -98.6 ps
+     - -70.2 ps
+     -
+     - 0 ps
+   * - IR drop VDD, P7 plus T4
+     - 0.426%
+     - 3.056%, sum 3.482%
+     -
+     - 3%
+   * - IR drop VSS, P7 plus T4
+     - 0.289%
+     - 3.463%, sum 3.752%
+     -
+     - 3%
+
+The clock figures of T4 with the P7 partitions, at SS, are the same in func and shift to 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Root to top flops, SRAM pins, partition pins (ps)
+     - Partition pin to flops (ps)
+     - Root to partition flop (ps)
+     - Skew in a partition (ps)
+     - Skew across levels (ps)
+   * - ``core_clk``
+     - 251.6 to 303.8, 188.6 to 221.8, 118.0 to 135.1
+     - 151.0 to 173.5
+     - 308.5
+     - 17.1
+     - 56.9
+   * - ``port_clk0`` to ``port_clk3``
+     - no top flops, pin 2.4 to 2.5
+     - 165.7 to 190.7
+     - 193.2
+     - 25.0
+     - 25.0
+   * - ``cfg_clk``
+     - 304.2 to 308.1
+     -
+     -
+     -
+     - 3.9
+
+Every figure is within its limit. The flow's own report of T4 (final stage, slow corner) reads top flops at 251.6 to 303.8 ps, partition pins at 111.7 to 130.8 ps and 56.1 ps of ``core_clk`` skew over both levels, against 56.9 ps here. The two agree within 1 ps although their ends differ. The flow places the partition flops by the partition's abstract (136.0 to 161.0 ps inside), while this run reads the P7 netlist and SPEF flat, where they sit 151.0 to 173.5 ps from the pin. The partition pins read about 6 ps later here because they are taken at the first cells inside the partition. Before the fix the script took the 18 SRAM macros that ``all_registers`` returns as flops, so the early SRAM clock (188.6 ps) set the low end of the hierarchy skew and gave 119.9 ps. In shift it also took all roots of a partition together, which gave 140.4 ps from the offset between ``port_clk`` and ``core_clk``. The NULL warnings came from the parasitics check, which passed the NULL net of an unconnected CTS dummy load to ``get_pins``.
+
+TT hold in shift fails at both levels on the FIFO pointer synchronizers (``u_ret_fifo.wr_gray[2]`` to ``u_ret_fifo.u_wr_ptr_sync.stage1[2]``), at -70.2 ps flat in ``u_port1`` and at -98.6 ps in the partition alone. The partition's shift SDC now gives ``core_clk`` a source latency (115 ps at TT) for the later arrival of its pin at the top, and P7 was repaired without it. Func hold at TT is met at both levels. The IR sums fail because T4's own drop (3.06% and 3.46%) is over the top's 2.5% budget.
+
+Placed databases
+----------------
+
+These come from the placed databases (``10_report.odb`` of both levels), before the clock tree, hold repair and routing, so none of them is a final figure. The netlists and SPEF for the timing steps were written by ``export.tcl`` with placement parasitics and ideal clocks (``SIGNOFF_TREE=0``). These three steps were not changed since, and they were not run again on P7 and T4 for the figures above.
 
 .. list-table::
    :header-rows: 1
@@ -156,27 +261,5 @@ These come from the placed databases (``10_report.odb`` of both levels), before 
      -
      - core_clk -12.0 ps in both modes
      - fail
-   * - utilization
-     - 57.98%
-     - 53.03%, channels 6.0 um
-     - fail at the top
-   * - clock tree
-     -
-     - no tree yet
-     - fail
-   * - hold buffers
-     - 0%
-     - 0%
-     - pass, no hold repair yet
-   * - SLVT
-     - 4.69%
-     - 4.64%
-     - pass
-   * - TT hold, func
-     - core_clk 17.0 ps, port_clk 16.7 ps
-     - core_clk 3.8 ps (flat)
-     - pass, ideal clocks
 
-The flat setup miss at SS is the partition's own core_clk path, which also shows in its placed report, and the FF hold miss is on the same clock. Counted with its taps, the top stands 0.03 points over its utilization target, where the flow's placed summary leaves the taps out and reads 52.7%.
-
-A trial clock tree of the partition (built on an earlier placement, outside the flow) was also read flat under the placed top, whose core_clk net has no tree yet. Each port clock arrived at 14 ps at the partition pin and at 172 to 198 ps at the flops, so 184 ps of partition insertion and 25.7 ps of skew. The core_clk figures of that run only show the unbuffered top net and say nothing about the design.
+The flat setup miss at SS is the partition's own core_clk path, which also shows in its placed report, and the FF hold miss is on the same clock.

@@ -73,6 +73,8 @@ proc read_level {level mode corner} {
   read_corner_libraries $corner
   set ::clock_tree_built [env_or SIGNOFF_TREE 1]
   if {$mode eq "func"} { set ::env(SCAN_HELD) 1 }
+  # The partition's shift SDC picks its core pin offset by the corner that sign-off names
+  set ::env(SIGNOFF_CORNER) $corner
 
   read_verilog [need_file $::env(SIGNOFF_PORT_NETLIST)]
   if {$level eq "txe_port"} {
@@ -113,8 +115,17 @@ proc check_annotation {} {
   set open 0
   foreach line [split $text \n] {
     if {![regexp {^ (\S+)$} $line -> name]} { continue }
-    set net [get_nets -quiet -of_objects [get_pins $name]]
-    if {$net eq ""} { continue }
+    # A driver is a cell pin or an input port. A pin with no net (a CTS dummy load) gives NULL, not an empty list.
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      fault parasitics "unannotated driver $name is not found in the netlist"
+      continue
+    }
+    if {$net eq "" || $net eq "NULL"} { continue }
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
     if {[llength $loads] + [llength $ports] == 0} { continue }

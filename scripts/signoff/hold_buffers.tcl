@@ -6,8 +6,9 @@ read_db [need_file $::env(SIGNOFF_ODB)]
 set block [ord::get_db_block]
 
 set limit [expr {$design eq "txe_port" ? 8.0 : 10.0}]
-# repair_timing -hold names each buffer it inserts hold<N>, and nothing else in the flow uses that prefix.
-set hold_pattern {^hold\d+$}
+# repair_timing -hold names its buffers hold<N>, and the flow's own delay cells at leftover misses are
+# hold_mend<R>_<N>, hold_grt<R>_<N> and hold_eco<R>_<N>. Nothing else in the flow uses the prefix.
+set hold_pattern {^hold(\d+|_[a-z]+\d+_\d+)$}
 
 # Test spoil: unplaced buffers named as hold buffers, for a fifth more area
 if {[spoil] eq "hold"} {

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Usage: scripts/signoff/run.sh [--test] scan-sim|xcheck|flat-timing|targets
+# Usage: scripts/signoff/run.sh [--test] scan-sim|xcheck|flat-timing|targets|hold-report|ir-levels
 set -u
 cd "$(dirname "$0")/../.."
 root=$PWD
@@ -19,6 +19,8 @@ export SIGNOFF_PORT_NETLIST=${PORT_NETLIST:-build/signoff/txe_port/layout/final.
 export SIGNOFF_TOP_NETLIST=${TOP_NETLIST:-build/signoff/txe_top/layout/final.v}
 export SIGNOFF_PORT_SPEF=${PORT_SPEF:-build/signoff/txe_port/parasitics/CORNER.spef}
 export SIGNOFF_TOP_SPEF=${TOP_SPEF:-build/signoff/txe_top/parasitics/CORNER.spef}
+port_report=${PORT_REPORT:-build/signoff/txe_port/report.json}
+top_report=${TOP_REPORT:-build/signoff/txe_top/report.json}
 threads=3
 mkdir -p "$out"
 
@@ -152,15 +154,14 @@ case $step in
       set -- $pair
       design=$1
       odb=$2
-      spoils="utilization hold slvt"
+      spoils="utilization slvt"
       [ $design = txe_top ] && spoils="$spoils channel"
-      for script in utilization hold_buffers slvt; do
+      for script in utilization slvt; do
         if [ $test_mode -eq 1 ]; then
           for spoil in $spoils; do
             case $script:$spoil in
               utilization:utilization) EXPECT="^FAIL utilization:" ;;
               utilization:channel) EXPECT="^FAIL channels:" ;;
-              hold_buffers:hold) EXPECT="^FAIL hold_buffers:" ;;
               slvt:slvt) EXPECT="^FAIL slvt:" ;;
               *) continue ;;
             esac
@@ -173,16 +174,16 @@ case $step in
       done
     done
 
+    # A lowered limit must fail on a measured figure, and one slow leaf buffer must show as skew
     if [ $test_mode -eq 1 ]; then
-      EXPECT="^FAIL clock_tree: .*_ps" SIGNOFF_SPOIL=limits SIGNOFF_MODE=func run_target clock_tree_func sta_run scripts/signoff/clock_tree.tcl || status=1
-      EXPECT="^FAIL tt_hold:" SIGNOFF_SPOIL=hold SIGNOFF_DESIGN=txe_port SIGNOFF_MODE=func run_target tt_hold_txe_port sta_run scripts/signoff/tt_hold.tcl || status=1
+      EXPECT="^FAIL clock_tree: core_clk_.*_ps" SIGNOFF_SPOIL=limits SIGNOFF_MODE=func \
+        run_target clock_tree_func_limits sta_run scripts/signoff/clock_tree.tcl || status=1
+      EXPECT="^FAIL clock_tree: core_clk_partition_skew_func_ps" SIGNOFF_SPOIL=slow_leaf SIGNOFF_MODE=func \
+        run_target clock_tree_func_slow_leaf sta_run scripts/signoff/clock_tree.tcl || status=1
       exit $status
     fi
     for mode in func shift; do
       SIGNOFF_MODE=$mode run_target clock_tree_$mode sta_run scripts/signoff/clock_tree.tcl || status=1
-      for design in txe_port txe_top; do
-        SIGNOFF_DESIGN=$design SIGNOFF_MODE=$mode run_target tt_hold_${design}_$mode sta_run scripts/signoff/tt_hold.tcl || status=1
-      done
     done
 
     # Clock-path slew is measured only where an SDC limits it
@@ -193,6 +194,105 @@ case $step in
       echo "== clock_slew: no SDC sets set_max_transition -clock_path, so there is no limit to measure"
     fi
     exit $status
+    ;;
+
+  hold-report)
+    mkdir -p $out/targets
+    # One report per level: hold-buffer share from the database, then TT hold of each mode from the netlist and SPEF
+    hold_report() {
+      local design=$1 odb=$2 report=$3
+      local logs=${report%.txt}
+      local netlists=$SIGNOFF_PORT_NETLIST
+      [ $design = txe_top ] && netlists="$SIGNOFF_TOP_NETLIST $netlists"
+      {
+        echo "Hold report of $design"
+        echo "database $odb"
+        echo "netlists $netlists"
+        echo
+        echo "== hold buffers"
+        SIGNOFF_DESIGN=$design SIGNOFF_ODB=$odb openroad_run scripts/signoff/hold_buffers.tcl > $logs.buffers.log 2>&1
+        grep -E "^(test mode|[0-9]+ hold buffers|figure|FAIL|hold_buffers:)" $logs.buffers.log
+        for mode in func shift; do
+          echo
+          echo "== TT hold, $mode"
+          SIGNOFF_DESIGN=$design SIGNOFF_MODE=$mode sta_run scripts/signoff/tt_hold.tcl > $logs.$mode.log 2>&1
+          grep -E "^(test mode|note|parasitics|figure|path|FAIL|tt_hold:)" $logs.$mode.log
+        done
+      } > $report
+
+      # Every section must end in its script's verdict, and the TT sections must list ten paths
+      local result=0 section
+      for section in "hold buffers:hold_buffers" "TT hold, func:tt_hold" "TT hold, shift:tt_hold"; do
+        local title=${section%:*} script=${section#*:}
+        local body=$(sed -n "/^== $title\$/,/^\$/p" $report)
+        local paths=$(grep -c "^path" <<< "$body")
+        if ! grep -q -E "^$script: (pass|[0-9]+ failures)" <<< "$body"; then
+          echo "FAIL hold_report: section '$title' of $design is missing or incomplete" | tee -a $report
+          result=1
+        elif [ $script = tt_hold ] && [ $paths -ne 10 ]; then
+          echo "FAIL hold_report: section '$title' of $design lists $paths paths, not 10" | tee -a $report
+          result=1
+        fi
+      done
+      grep -q "^FAIL" $report && result=1
+      return $result
+    }
+
+    status=0
+    if [ $test_mode -eq 1 ]; then
+      # Hold buffers and hold uncertainty both raised, then an empty netlist on which the timing sessions stop
+      SIGNOFF_SPOIL=hold hold_report txe_port $port_odb $out/targets/hold_report_spoiled.txt > /dev/null
+      for pattern in "^FAIL hold_buffers:" "^FAIL tt_hold:"; do
+        expect_failure hold_report "$pattern" $out/targets/hold_report_spoiled.txt || status=1
+      done
+      : > $out/targets/empty.v
+      SIGNOFF_PORT_NETLIST=$out/targets/empty.v hold_report txe_port $port_odb $out/targets/hold_report_unread.txt > /dev/null
+      expect_failure hold_report_section "^FAIL hold_report: section 'TT hold, func'" $out/targets/hold_report_unread.txt || status=1
+      exit $status
+    fi
+    for pair in "txe_port $port_odb" "txe_top $top_odb"; do
+      set -- $pair
+      report=$out/targets/hold_report_$1.txt
+      hold_report $1 $2 $report || status=1
+      echo "== $report"
+      grep -E "^(figure|FAIL|[0-9]+ hold buffers)" $report
+    done
+    exit $status
+    ;;
+
+  ir-levels)
+    mkdir -p $out/targets
+    if [ $test_mode -eq 1 ]; then
+      # Copies of the top's report: one with both rails at 2% must pass, the same with VDD raised to 2.9% must fail
+      status=0
+      for case in "passing 2.0 2.0" "raised 2.9 2.0"; do
+        set -- $case
+        python3 - $top_report $out/targets/ir_top_$1.json $2 $3 <<'EOF'
+import json, re, sys
+report = json.load(open(sys.argv[1]))
+check = report["checks"]["ir"]
+for item in check["items"]:
+    for rail, value in (("VDD", sys.argv[3]), ("VSS", sys.argv[4])):
+        if item["name"] == "drop/" + rail:
+            item["text"] = re.sub(r"^\s*[0-9.]+", value, item["text"])
+check["figures"]["ir_drop_pct"]["value"] = max(float(sys.argv[3]), float(sys.argv[4]))
+json.dump(report, open(sys.argv[2], "w"))
+EOF
+        [ $? -eq 0 ] || { echo "test ir_levels: cannot write the copy of $top_report"; exit 1; }
+      done
+      if python3 scripts/signoff/ir_levels.py $port_report $out/targets/ir_top_passing.json > $out/targets/ir_levels_passing.log 2>&1; then
+        echo "test ir_levels: the copy at 2% passes"
+      else
+        echo "test ir_levels: the copy at 2% does not pass"
+        cat $out/targets/ir_levels_passing.log
+        status=1
+      fi
+      python3 scripts/signoff/ir_levels.py $port_report $out/targets/ir_top_raised.json > $out/targets/ir_levels_raised.log 2>&1
+      expect_failure ir_levels "^FAIL ir_levels: VDD" $out/targets/ir_levels_raised.log || status=1
+      exit $status
+    fi
+    python3 scripts/signoff/ir_levels.py $port_report $top_report | tee $out/targets/ir_levels.log
+    exit ${PIPESTATUS[0]}
     ;;
 
   *)

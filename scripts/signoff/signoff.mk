@@ -1,25 +1,17 @@
 # The project's own sign-off scripts, beside the signoff command
-# Inputs default to the final databases and to the netlists and parasitics that signoff writes.
+# Inputs default to the final databases and to the netlists, parasitics and reports that signoff writes.
 
 OWN_SIGNOFF := scripts/signoff/run.sh
+OWN_STEPS := scan-sim xcheck flat-timing targets hold-report ir-levels
 
-.PHONY: own-signoff scan-sim xcheck flat-timing targets-check
+.PHONY: own-signoff $(addprefix own-,$(OWN_STEPS)) $(addprefix own-test-,$(OWN_STEPS))
 
-own-signoff: scan-sim xcheck flat-timing targets-check
+# Each check runs on the design, then on a spoiled input that it must reject.
+# The two are separate targets, so that under make -k a failing design check still leaves its test to run.
+own-signoff: $(foreach step,$(OWN_STEPS),own-$(step) own-test-$(step))
 
-# Each check runs on the design, then on a spoiled input that it must reject
-scan-sim:
-	$(OWN_SIGNOFF) scan-sim
-	$(OWN_SIGNOFF) --test scan-sim
+$(addprefix own-,$(OWN_STEPS)): own-%:
+	$(OWN_SIGNOFF) $*
 
-xcheck:
-	$(OWN_SIGNOFF) xcheck
-	$(OWN_SIGNOFF) --test xcheck
-
-flat-timing:
-	$(OWN_SIGNOFF) flat-timing
-	$(OWN_SIGNOFF) --test flat-timing
-
-targets-check:
-	$(OWN_SIGNOFF) targets
-	$(OWN_SIGNOFF) --test targets
+$(addprefix own-test-,$(OWN_STEPS)): own-test-%:
+	$(OWN_SIGNOFF) --test $*
