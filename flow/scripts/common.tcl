@@ -71,6 +71,15 @@ proc set_flow_layers {} {
   source $::platform/setRC.tcl
   # Clock wires are estimated on M5 (19 ohm/um) rather than the platform's 51 ohm/um average.
   set_wire_rc -clock -layer M5
+
+  # Layer capacitance in fF/um, fitted to the extraction of run P7 over the signal nets longer than 10 um. The fit is
+  # 9 to 17% above the platform's values, which left global-route timing 24 ps optimistic. Resistance stays at the
+  # platform's values, which matched the routed delays better. The clock estimate above is taken first and keeps them.
+  set_layer_rc -layer M2 -resistance 4.62311E-02 -capacitance 0.206
+  set_layer_rc -layer M3 -resistance 3.63251E-02 -capacitance 0.180
+  set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 0.207
+  set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 0.199
+  set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 0.206
 }
 
 # Only synthesis bars the scan flops. From placement on, repair may size SDFHx1 up to x4.

@@ -24,7 +24,8 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 # A second round takes what the first one's legalization and rerouting undid.
-# Detailed routing lost about 20 ps against these parasitics in earlier runs, so setup keeps that margin here.
+# With the fitted layer capacitance, detailed routing of run P7 still lost 8 ps on average over its 40 worst paths
+# and up to 25 ps where a high-fanout net's routed tree reaches its far sink the long way, so setup keeps 15 ps here.
 for {set round 1} {$round <= 2} {incr round} {
   if {[sta::worst_slack_cmd max] >= 0.015e-9 && [sta::worst_slack_cmd min] >= 0.005e-9} { break }
   global_route -start_incremental
