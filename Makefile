@@ -3,12 +3,13 @@ SHELL := /bin/bash
 BUILD := build
 JOBS ?= 8
 
-.PHONY: all ci bench-top bench-port early-port early-top signoff signoff-port signoff-top clean
+.PHONY: all ci bench-top bench-port early-port early-top signoff signoff-port signoff-top views clean
 
 all: ci
 
 include flow/flow.mk
 include flow/top.mk
+include flow/views.mk
 include model/model.mk
 include scripts/signoff/signoff.mk
 
@@ -50,7 +51,7 @@ signoff:
 	  if tail -1 $(BUILD)/signoff/$$level.log 2>/dev/null | grep -q "^SIGNOFF PASS"; then echo "$$level: pass"; \
 	  else echo "$$level: FAIL"; fi >> $(SIGNOFF_SUMMARY); \
 	done
-	@for part in own-signoff; do \
+	@for part in views own-signoff; do \
 	  if $(MAKE) -k $$part; then echo "$$part: pass"; else echo "$$part: FAIL"; fi >> $(SIGNOFF_SUMMARY); \
 	done
 	@cat $(SIGNOFF_SUMMARY)
@@ -64,6 +65,9 @@ signoff-port: port-final port-views
 signoff-top: top-final
 	signoff run signoff/txe_top.toml --out $(BUILD)/signoff/txe_top -j $(JOBS) | tee $(BUILD)/signoff/txe_top.log
 	tail -1 $(BUILD)/signoff/txe_top.log | grep -q "^SIGNOFF PASS"
+
+# Hand-off views of both levels, in $(VIEWS_DIR)
+views: port-handoff top-handoff
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,30 +1,90 @@
 Integration notes
 =================
 
-Dezful-TXE is delivered as one hard block, ``txe_top``, for placement in the switch once per four ports. It contains four hardened ``txe_port`` partitions and 18 SRAM macros, so the integrator sees a single macro with its power grid up to M9. Its ports, flit formats, registers and reset behaviour are fixed in the Interface specification, and what the chip around it must provide is collected here.
+Dezful-TXE is delivered as one hard block, ``txe_top``, which the switch places once for every four ports. It contains four hardened ``txe_port`` partitions and 18 SRAM macros, so the integrator sees a single macro with its own power grid up to M9. Its ports, flit formats, registers and reset behaviour are fixed in the Interface specification. These notes give what the chip around it must provide, and how the block is placed and timed.
+
+Status
+------
+
+Neither level is signed off. The partition's sign-off run on run P7 passes every check but setup at SS (-13.7 ps on 12 endpoints inside the combine unit, -5.4 ps on two ``acc_wdata`` outputs), so the top's check of its levels stays open. The views below were built from partition run P7 and top run T6, and every figure in these notes names the run that gave it.
 
 Hand-off views
 --------------
 
-The views are built by the Makefile from a clean checkout, and none is committed to the repository. ``make top-final`` writes the GDS, netlist, DEF, SDC and SPEF of ``txe_top``, and ``make port-final port-views`` writes those of ``txe_port`` with its LEF and Liberty views, which the top reads. There is no target yet for the LEF and Liberty of ``txe_top``. No view has been built from a signed-off layout.
+``make views`` writes the views of both levels into ``build/views/txe_port`` and ``build/views/txe_top`` (``VIEWS_DIR`` moves the folder), and ``make signoff`` builds them after the top's sign-off run. The rules are in ``flow/views.mk``. No view is committed. Each file is named after its level, for example ``txe_top_ff.lib`` or ``txe_port_shift.sdc``.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - ``txe_top`` with the four partitions and the macros merged in
-   * - LEF
-     - abstract of ``txe_top``, with signal pins on the south and north edges and VDD and VSS on M9
-   * - Liberty
-     - timing model of ``txe_top`` at SS (0.63 V, 100 C), TT and FF, each written in a session with only that corner loaded
-   * - netlist
-     - final Verilog netlist of ``txe_top`` and of ``txe_port``
-   * - SPEF
-     - extracted parasitics at the slow corner with maximum RC and the fast corner with minimum RC, one file for each level
-   * - SDC
-     - constraints for ``func`` and for ``shift``
+   * - ``LEVEL.gds``
+     - the flow's stream of the final DEF with the kit's cell layouts. The top's contains the partitions' GDS. The fakeram and fakeregfile cells are empty references, because the PDK has no layout for them.
+   * - ``LEVEL.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, written in the SS session. Signal pins are on M5. The supply pins are the M6 straps in the partition and the M9 straps at the top. Every layer that the level uses is an obstruction over the whole outline, M1 to M6 in the partition and M1 to M9 at the top, so nothing of the chip routes over the block. The kit's threshold-voltage implant layers appear as obstructions too.
+   * - ``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``write_timing_model`` of the functional mode, each written in a session with only that corner's cells loaded, from the final SPEF and the functional SDC without its ``set_driving_cell``. The top's sessions read the partition's view of the same corner and the SRAMs' typical view.
+   * - ``LEVEL.v``
+     - the final netlist. The partition's contains its tap and fill cells, the top's leaves them out.
+   * - ``LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - three copies of one OpenRCX extraction. The platform has one RC rule set with a single model, so the flow cannot extract a different RC corner, and the corners differ only in their cell libraries. The top's SPEF holds its own nets, and the partition's nets are in the partition's SPEF.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``write_sdc`` after the mode's SDC was read on the final database with extracted parasitics and propagated clocks. Port delays name the register nearest the mean clock arrival as ``-reference_pin``. The functional file is written with ``scan_en`` and ``scan_mode`` held at 0, as sign-off reads that mode.
+   * - ``LEVEL_func_clocks.txt``, ``LEVEL_shift_clocks.txt``
+     - clock insertion from each clock pin at SS, TT and FF, as tabled under Clocks
+
+The SPEF and SDC are read on the same database as the GDS, so their net and pin names match the netlist. The SRAM macros have only a typical timing view, which is used at every corner with a 10% derate on its arcs, so every timing figure of ``txe_top`` that rests on those arcs, its Liberty views included, is an estimate.
+
+These are the files of the ``make views`` run on P7 and T6, in bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - ``txe_port``
+     - ``txe_top``
+   * - ``LEVEL.gds``
+     - 61,745,582
+     - 202,691,020
+   * - ``LEVEL.lef``
+     - 183,376
+     - 455,144
+   * - ``LEVEL_ss.lib``
+     - 979,706
+     - 1,918,493
+   * - ``LEVEL_tt.lib``
+     - 978,897
+     - 1,917,005
+   * - ``LEVEL_ff.lib``
+     - 977,186
+     - 1,910,890
+   * - ``LEVEL.v``
+     - 6,263,548
+     - 2,461,250
+   * - ``LEVEL_ss.spef``
+     - 82,304,530
+     - 65,220,311
+   * - ``LEVEL_tt.spef``
+     - 82,304,530
+     - 65,220,311
+   * - ``LEVEL_ff.spef``
+     - 82,304,530
+     - 65,220,311
+   * - ``LEVEL_func.sdc``
+     - 480,905
+     - 850,983
+   * - ``LEVEL_shift.sdc``
+     - 481,725
+     - 852,790
+
+Partition abstract
+------------------
+
+The top treats each partition as a macro. It places ``txe_port`` from ``txe_port.lef`` and times it from ``txe_port_ss.lib``, ``txe_port_tt.lib`` and ``txe_port_ff.lib``. The abstract blocks M1 to M6 over the whole partition, so the top routes over it on M7 only and joins its M6 supply straps from M7. Up to placement the top uses an abstract written from the placed partition (in ``build/port/abstract``), so that it does not wait for the partition's route. From the clock tree on it reads the routed partition's views.
+
+A timing model holds only the partition's boundary paths. Paths inside a partition are signed off at the partition's own level, and the project's flat timing script times the two levels together (Own sign-off scripts).
+
+The same holds one level up. The Liberty of ``txe_top`` carries every port arc of the block, partition and SRAM arcs included. Its ``max_clock_tree_path`` and ``min_clock_tree_path`` count only the top's own registers and the SRAM clock pins, however. On ``port_clk0`` to ``port_clk3`` they read 0.1 ps, because those clocks reach no register of the top, and the partition's tree lies inside the port arcs. A chip clock tree must therefore be balanced against the insertion table below, not against those attributes.
 
 Clocks
 ------
@@ -49,41 +109,174 @@ Clocks
      - management bus
      - north
 
-The clocks are asynchronous to each other and need no phase relation. The clock insertion inside the block will be given by the Liberty view of the final layout. Each bus is timed against the clock named for it in the Interface specification, and the integrator's budgets are 350 ps on the port buses, 445 ps on the crossbar buses and the flag bus, and 4 ns on the register port.
+The clocks are asynchronous to each other and need no phase relation. ``core_clk`` drives the top's registers, the SRAM clock pins and the four partitions' core trees. Each ``port_clk{i}`` pin runs to its partition's pin with no buffer of the top, and ``cfg_clk`` drives only the register port.
 
-Resets
-------
+The insertion below was measured on top run T6 with partition run P7's views, on T6's extracted SPEF and the top's own SDCs, by ``make views``. It counts from the arrival at the pin, so the SDC's driving ``BUFx4_ASAP7_75t_R`` sets the slew there but its delay is left out. The early figure takes the 0.95 derate and the late one the 1.05 derate of the SDC. A partition's flops are counted as their partition pin plus the clock tree path of the partition's view at that corner.
 
-The block has five resets (``core_rst_n``, ``port_rst_n0`` to ``port_rst_n3`` and ``cfg_rst_n``), all active low and synchronized inside. Their minimum low times are given in the Interface specification, section Clocks and resets. Every control flop has a synchronous reset, so the clock of a reset's domain must run for the whole minimum length.
+.. list-table:: Clock insertion on T6, early to late (mean) in ps
+   :header-rows: 1
 
-No sequencing is required. Resets may be asserted and released in any order and may overlap. The block is ready for traffic once the last reset is released and the table initialization (128 ``core_clk`` cycles after ``core_rst_n`` rises) and any port flush have ended. Until then the affected ``p{i}_disp_ready``, ``p{i}_ret_ready`` and ``cfg_ack`` stay low, so the link layer and the management bus can simply wait on them.
+   * - Pin
+     - Sinks
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - top flops (4,030)
+     - 207.8 to 310.7 (243.4)
+     - 169.0 to 261.4 (200.2)
+     - 149.4 to 237.8 (179.0)
+   * - ``core_clk``
+     - partition flops, through the four ``core_clk`` pins
+     - 219.4 to 275.9 (247.3)
+     - 173.5 to 214.4 (193.8)
+     - 148.3 to 180.5 (164.5)
+   * - ``core_clk``
+     - SRAM clock pins
+     - 152.6 to 206.9 (178.4)
+     - 121.8 to 167.5 (145.4)
+     - 105.6 to 150.0 (128.3)
+   * - ``port_clk0`` to ``port_clk3``
+     - flops of its partition
+     - 144.4 to 177.5 (161.0)
+     - 107.2 to 136.7 (121.9)
+     - 86.1 to 114.2 (100.1)
+   * - ``cfg_clk``
+     - register port flops (89)
+     - 259.1 to 303.2 (280.8)
+     - 182.2 to 213.5 (197.5)
+     - 138.2 to 162.3 (149.9)
 
-A port reset alone leaves the other three ports running. Its flush lasts until the crossbar has returned the done pulses of all messages of that port that it had started, so a crossbar that withholds done pulses also keeps the port not ready.
+The ``shift`` mode gave exactly the same figures, because both modes time the same trees. The SRAM clock pins lead the registers beside them on purpose (Design specification, section Early SRAM clock).
+
+Port budgets
+------------
+
+The block's port delays are those of the specification (Timing constraints, section Port budgets at the top). The minimum delay is 0 on every port, so the chip must hold each input until the block's clock has arrived at the reference register below and must not count on any hold margin beyond it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` delay, in and out (ps)
+     - Counted from
+     - ``shift`` delay (ps)
+   * - ``p{i}_disp_*``, ``p{i}_ret_*``
+     - ``port_clk{i}``
+     - 350
+     - the ``port_clk{i}`` pin, because the top has no register on that clock
+     - 2,000
+   * - ``x{i}_disp_*``, ``x{i}_ret_*``, ``xf_*``
+     - ``core_clk``
+     - 445
+     - the mean ``core_clk`` arrival at the top's own registers
+     - 2,000
+   * - ``cfg_*``
+     - ``cfg_clk``
+     - 4,000
+     - the mean ``cfg_clk`` arrival at the register port
+     - 2,000
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - the clock of chain *k*
+     - 10% of that clock's period
+     - as the buses of that clock
+     - 2,000
+
+On T6 the mean ``core_clk`` arrival at the top's registers is 243.4, 200.2 and 179.0 ps after the pin at SS, TT and FF, and that of ``cfg_clk`` 280.8, 197.5 and 149.9 ps. The link layer therefore sees the partition's whole port tree inside its 350 ps, while the crossbar's 445 ps start about a quarter of a period after the ``core_clk`` edge at the pin. The reset inputs carry no budget. Each is an asynchronous input with a bound of 888 ps to its synchronizer (below).
+
+Reset
+-----
+
+The five resets (``core_rst_n``, ``port_rst_n0`` to ``port_rst_n3`` and ``cfg_rst_n``) are active low and synchronized inside the block. Their minimum low times are in the Interface specification, section Clocks and resets, and every clock of a reset's domain must run for that whole length, because the block's flops have synchronous resets. No order is required. Resets may overlap and be released in any order, with the outcome given in the Interface specification, section Resets together. Until the logic behind a port is out of reset and initialized, that port's ready stays low, so the link layer and the management bus can simply wait on it.
 
 Crossbar requirements
 ---------------------
 
-The crossbar must follow these rules for ``x{i}_disp_done``:
+The crossbar must return ``x{i}_disp_done`` as the Interface specification, section Crossbar dispatch output, requires. It must discard this engine's partial messages when ``core_rst_n`` is asserted, and it must send no done pulse after the reset for a flit accepted before it. The delay of a done pulse is not bounded by the block but sets its rate. Only 64 messages can be outstanding between grant and flag, so to sustain one flit per port clock on all four ports with 8-flit messages a done pulse must come within about 125 ``core_clk`` cycles of its flit's acceptance (Design specification, section Throughput).
 
-- one pulse for each dispatch data flit, sent only after the flit has been written at its destination
-- pulses in the order in which the crossbar accepted the data flits of that port, at most one per cycle
-- no pulse for a header flit
+Flags leave on ``xf_*`` in one global grant order, so a port whose crossbar output stalls holds back the flags of all four ports. To avoid a deadlock, the crossbar and the receivers must accept the data flits of every port without waiting for a flag.
 
-The delay of a done pulse is not bounded by the block, but it sets the dispatch rate. Only 64 messages can be outstanding between grant and flag, so to sustain one flit per port clock on all four ports with 8-flit messages, a data flit's done pulse must come within about 125 ``core_clk`` cycles of its acceptance. For 2-flit messages at the allocator's full rate the figure is about 55 cycles. The derivation is in the design specification, section Throughput.
+Pin order
+---------
 
-A core reset also resets the crossbar's side of this engine's buses. When ``core_rst_n`` is asserted the crossbar must discard any partial message of this engine on ``x{i}_disp`` and ``x{i}_ret``, and after ``core_rst_n`` is released no ``x{i}_disp_done`` pulse may arrive for a flit accepted before the reset. The block cannot tell such a pulse from a new one, and would count it against a new message. The block ignores ``x{i}_disp_done`` while it is in reset.
+Every bus pin is on M5, 0.024 um wide and 0.192 um deep, on the 0.048 um M5 track grid. The south edge holds the port and crossbar buses in the port shim's bus map order, which ``flow/pins/make_south_edge.py`` writes into ``flow/pins/south_edge.csv``. Both levels place their south pins from that table, and ``make pins-check`` compares it with the generator's output. Offsets are pin centres in um.
 
-The block drives ``xf_valid``, ``x{i}_disp_valid`` and ``x{i}_ret_valid`` low during core reset, and holds its outputs stable while the crossbar's ready is low, for any length of time. Every output of these buses is driven from a flop through a port buffer. A ready input only selects between next values already computed at its flops, and ``xf_ready`` reaches only a two-entry register slice next to its pin, so a flag leaves one cycle after the flag sequencer releases it.
+Within a group the bits run from bit 0 in the west to the top bit in the east, three tracks (0.144 um) apart, and groups are 12 tracks apart. A top pin of quarter *i* lies exactly under its partition pin, at 112.704 *i* um plus the partition offset.
 
-Flag coupling across ports
---------------------------
+.. list-table:: South edge of quarter *i*, M5
+   :header-rows: 1
 
-Flags leave on ``xf_*`` in one global grant order. A port whose crossbar output stalls with a message partly sent therefore holds back the flags of all four ports, and after 64 outstanding messages no port is granted and all four link layers see ready fall. Traffic resumes by itself once the stalled output moves. This coupling is accepted for the decode-phase small-message class. To avoid a deadlock, the crossbar and the receivers must accept the data flits of every port without waiting for a flag.
+   * - Group, west to east
+     - Partition pins
+     - Top pins
+     - Offset in the partition
+   * - dispatch from the link layer
+     - ``p_disp_valid``, ``p_disp_ready``, ``p_disp_data[0:127]``
+     - ``p{i}_disp_*``
+     - 14.844, 14.988, then 15.132 to 33.420
+   * - dispatch to the crossbar
+     - ``x_disp_valid``, ``x_disp_ready``, ``x_disp_done``, ``x_disp_data[0:127]``
+     - ``x{i}_disp_*``
+     - 33.564 to 33.852, then 33.996 to 52.284
+   * - clocks and resets, 8 tracks apart
+     - ``port_clk``, ``port_rst_n``, ``core_clk``, ``core_rst_n``
+     - ``port_clk{i}``, ``port_rst_n{i}``. The core pair is driven from inside the top.
+     - 52.860, 53.244, 53.628, 54.012
+   * - return to the crossbar
+     - ``x_ret_valid``, ``x_ret_ready``, ``x_ret_data[0:127]``
+     - ``x{i}_ret_*``
+     - 54.588, 54.732, then 54.876 to 73.164
+   * - return from the link layer
+     - ``p_ret_valid``, ``p_ret_ready``, ``p_ret_data[0:127]``
+     - ``p{i}_ret_*``
+     - 73.308, 73.452, then 73.596 to 91.884
 
-Port shim pin order
--------------------
+For example ``p2_disp_data[5]`` is at 225.408 + 15.852 = 241.260 um.
 
-All port and crossbar buses land on the south edge, each port's buses in its quarter, abutting the port shim. The pin order of each quarter follows the shim's bus map. It is kept as one table (``flow/pins/south_edge.csv``, written by ``flow/pins/make_south_edge.py``) that both levels read, and the floorplan description lists it. The centre channel carries ``core_clk``, ``core_rst_n`` and ``xf_*``. The register port, ``cfg_clk``, ``cfg_rst_n`` and the scan ports are on the north edge.
+The flag bus and the core clock and reset enter under the centre channel between ``u_port1`` and ``u_port2``, counted from the channel's middle M5 track at 222.396 um.
+
+.. list-table:: South edge, centre channel, M5
+   :header-rows: 1
+
+   * - Pins, west to east
+     - Offset from 222.396 um
+     - At the top
+   * - ``xf_valid``, ``xf_ready``, ``xf_data[0:30]``
+     - -5.136 to -0.528, 3 tracks apart
+     - 217.260 to 221.868
+   * - ``core_rst_n``, ``core_clk``
+     - -0.144, 0.240
+     - 222.252, 222.636
+   * - ``xf_data[31:63]``
+     - 0.624 to 5.232, 3 tracks apart
+     - 223.020 to 227.628
+
+The north edge of ``txe_top`` holds the register port and the scan pins, also on M5. Their pins are spread by ``place_pins`` inside two ranges, so their order is the router's and not the bit order.
+
+.. list-table:: North edge of ``txe_top``, M5, as placed in T6
+   :header-rows: 1
+
+   * - Pins
+     - Range (um from the west edge)
+     - Placed in T6
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr[11:0]``, ``cfg_wdata[31:0]``, ``cfg_ack``, ``cfg_rdata[31:0]``, ``cfg_clk``, ``cfg_rst_n`` (81 pins)
+     - 195.0 to 219.0
+     - 211.260 to 218.940, the buses interleaved, ``cfg_clk`` at 212.508 and ``cfg_rst_n`` at 216.732
+   * - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]`` (34 pins)
+     - 226.0 to 250.0
+     - 226.044 to 249.948, ``scan_mode`` at 248.316 and ``scan_en`` at 248.796
+
+The partition's north edge faces the top's own logic and is not seen by integration (Floorplan, section North edge of the partition).
+
+We read every pin of T6's final database in OpenROAD and compared the 2,160 south pins of the top with the table. All of them match in position, edge and layer, for example ``p0_disp_valid`` at 14.844, ``p2_disp_data[5]`` at 241.260, ``port_clk1`` at 165.564, ``x3_ret_data[127]`` at 411.276, ``core_clk`` at 222.636 and ``xf_data[63]`` at 227.628 um. The north positions above come from the same read. The partition's pins were not read from P7 in this check.
+
+Test clock
+----------
+
+In ``shift`` all six clock pins (``core_clk``, ``port_clk0`` to ``port_clk3`` and ``cfg_clk``) must carry the same 5 ns test clock, at the same time. The block's shift timing counts from equal pin arrivals, and any skew between the pins adds to the hold paths between domains inside the block.
+
+Inside the block the two trees of a partition do not start together. Each partition's ``core_clk`` pin is reached through the top's core tree, while its ``port_clk`` pin sits right behind the block pin, because the link-layer budgets count from that pin. On T6 that puts a partition's core flops about 86 ps at SS on the mean of its flops (72 ps at TT, 64 ps at FF) after its port flops. The partition's shift constraints carry this offset, which is measured in Timing constraints, section Shift-mode clock offset at the partition pins. In a capture cycle the FIFO and flush crossings see the same offset, so an ATPG setup must pulse the port clocks and the core clock in separate capture cycles, or mask the crossing registers.
 
 Scan
 ----
@@ -104,39 +297,63 @@ Scan
      - 16 each
      - one chain per bit, assigned as in the Interface specification, section Scan
 
-In ``shift`` all clock pins (``core_clk``, ``port_clk0`` to ``port_clk3`` and ``cfg_clk``) must carry the same 5 ns test clock. The block's shift timing assumes that the test clock reaches these six pins at the same time, because skew between them adds directly to the hold paths between domains. No chain mixes clock domains.
-
-Inside the block the two trees of a partition do not start together. Each partition's ``core_clk`` pin is reached through the top's core tree, about 200 ps after the block pin at SS, while its ``port_clk`` pin sits right behind the block pin, since the link-layer budgets count from that pin and a delayed port clock would cost a hold buffer on every link-layer input at the top. Both trees inside the partition have the same insertion. The paths between ``port_clk`` and ``core_clk`` registers of a partition are the FIFO and flush crossings, which are asynchronous in operation. In a capture cycle they see the root skew, so an ATPG setup must pulse the port clocks and the core clock in separate capture cycles, or mask the crossing registers.
-
-The chains are stitched in the layout after placement, so ``scan_out`` is tied low in the RTL and driven by its chain in the netlist. Every SDFH flop shifts through its inverted output, so a chain inverts when its length plus the inverters on it is odd. On the placed databases the partition chains hold 2,394, 2,395 and 2,359 flops, and the top's own chains 12 to 15 hold 1,343, 1,344, 1,344 and 89. The lengths and inversions of the final layout will be written with its netlist.
+Chains 3\ *i* and 3\ *i* + 1 of partition *i* run on ``core_clk`` and chain 3\ *i* + 2 on ``port_clk{i}``. Chains 12 to 14 run on ``core_clk`` and chain 15 on ``cfg_clk``. No chain mixes clock domains. The chains are stitched after placement, so ``scan_out`` is tied low in the RTL and driven by its chain only in the netlist. Every SDFH flop shifts through its inverted output, so a chain inverts when its length plus the inverters on it is odd.
 
 Power
 -----
 
-The block has one supply, VDD at 0.7 V nominal, and ground VSS, with pins on M9. The static IR budget of 3% per rail is split as 0.5% inside a partition and 2.5% in the top's grid from the bumps down. The sign-off analysis assumes this bump pattern:
+The block has one supply, VDD (0.7 V at TT, 0.63 V at SS), and ground VSS. Both have their pins on M9. The static IR limit of 3% per rail is split as 0.5% inside a partition and 2.5% in the top's grid from the bumps down. Sign-off feeds the top's grid from this bump pattern, which must be kept by the package or analysed again.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Assumed
-   * - pitch
-     - 50 um square grid for each rail
-   * - offset
-     - VSS grid 25 um from the VDD grid in both directions
+   * - VDD bumps
+     - x = 25 + 50 *m*, y = 25 + 50 *n* um, 36 bumps
+   * - VSS bumps
+     - x = 50 + 50 *m*, y = 50 + 50 *n* um, 32 bumps
    * - pad
-     - 16 um on M9, over the M9 straps of its rail
+     - 16 um on M9, over three M9 straps of its rail 6 um apart
    * - feed
-     - source points along the straps under each pad
+     - nine points per bump, three on each strap under the pad
 
-The estimated power is about 110 mW at TT, of which 26 mW is in the macros (1.5 mW per 256x64 bank and 1.0 mW per two-port table). A package with a coarser bump pitch, or bumps fed at one point each, will exceed the 2.5% top budget, and the grid must then be analysed again. The derivation is in the design specification, section Power plan.
+The power of the analysis is the sign-off workload's on the final netlist, with 1.5 mW added for every fakeram_256x64 and 1.0 mW for every two-port table, and each partition at the power of its own sign-off run (25.3 mW in run P7). The estimate for the whole block at TT is about 110 mW (Design specification, section Power estimate). Sign-off read a drop of 0.43% on the P7 partition and of 1.69% on VDD and 2.01% on VSS on the T6 top (Floorplan, section Routed top). A coarser bump pitch, or a bump fed at one point, will exceed the top's 2.5% share (Design specification, section Bump pitch).
 
-Macro timing
-------------
-
-The SRAM macros (fakeram_256x64 and the two-port fakeregfile_128x64 and fakeregfile_64x64) have only a typical timing view, which sign-off uses at all corners with a 10% derate on the macros' arcs. Any timing figure that rests on those arcs, at either level and in the Liberty views of ``txe_top``, is therefore an estimate. The register stage next to each bank keeps the macro paths inside the block, so no macro arc reaches a port of ``txe_top``.
-
-Not yet delivered
+Timing exceptions
 -----------------
 
-The RTL and the testbench are complete, and the pin order of the port shim is written. Not yet delivered are the routed and signed-off partition and top, the hand-off views from that layout, and the LEF and Liberty of ``txe_top``. No sign-off run has been made on a final layout, so the figures in these notes are derived or estimated, apart from the bench figures in the design specification.
+The block has no multicycle path and no clock group. Every exception is either the bound of an asynchronous crossing or the scan controls' case. The crossings themselves are listed in Timing constraints, section Crossing list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - SDC and mode
+     - Reason
+   * - ``set_max_delay -ignore_clock_latency 888`` and ``set_false_path -hold`` from ``port_rst_n``
+     - ``txe_port``, both modes
+     - asynchronous reset, sampled only by its two-flop synchronizer
+   * - the same from ``core_rst_n``, ``cfg_rst_n`` and ``port_rst_n0`` to ``port_rst_n3``
+     - ``txe_top``, both modes
+     - asynchronous resets into their synchronizers, at the top or in the partitions
+   * - the same between ``port_clk`` and ``core_clk``, both directions
+     - ``txe_port``, ``func``
+     - Gray FIFO pointers through synchronizers, FIFO words read under a synchronized pointer, and the flush handshake levels. One core period keeps a pointer's bits within one capture cycle.
+   * - the same between ``cfg_clk`` and ``core_clk``, both directions
+     - ``txe_top``, ``func``
+     - request and acknowledge toggles through synchronizers, held address, data and read data read after the toggle, and the core-up and cfg reset levels
+   * - the same between ``port_clk0`` to ``port_clk3`` and ``core_clk``
+     - ``scripts/signoff/flat_func.sdc``, flat ``func`` timing of both levels
+     - the partitions' own crossings under the top's clock names
+   * - ``set_case_analysis 0`` on ``scan_en`` and ``scan_mode``
+     - both levels, ``func`` as sign-off and the hand-off SDC read it
+     - holds every scan mux in its functional position
+   * - ``set_false_path -from`` ``scan_en`` and ``scan_mode``
+     - both levels, ``func`` as the flow reads it
+     - both pins are static through each test phase, and the chain links keep hold repair at the functional clocks
+   * - ``set_case_analysis 1`` on ``scan_en`` and ``scan_mode``
+     - both levels, ``shift``
+     - selects the scan input of every scan flop
+
+In ``shift`` the crossings have no exception, because one test clock drives every domain and they are timed as ordinary paths with hold. A chip that times the block flat, from its netlist and SPEF, must give these exceptions under its own clock names.
