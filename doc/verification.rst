@@ -140,7 +140,7 @@ Runs
      - DR-6, DR-15
    * - combine
      - ``+test=combine``
-     - return gaps of 0 to 7 cycles with back-to-back messages of 1 to 15 flits, top-8 contributions on one window, product range edges, infinities and exact cancellation, near cancellation (1 + *x* - 1 for *x* from 2\ :sup:`-1` to 2\ :sup:`-24`, with weights of +1 and -1, so the adder normalizes by every shift up to 24), sums of two normal products that fall below the normal range, 48 windows of signed zeros and denormals (zero products onto +0, -0 and non-zero sums, and non-zero products onto zeros, every sign bit compared), base + length of 256 accepted and 257 dropped with the STATUS bit
+     - return gaps of 0 to 7 cycles with back-to-back messages of 1 to 15 flits, top-8 contributions on one window, product range edges, infinities and exact cancellation, near cancellation (1 + *x* - 1 for *x* from 2\ :sup:`-1` to 2\ :sup:`-24`, with weights of +1 and -1, so the adder normalizes by every shift up to 24), sums of two normal products that fall below the normal range, 48 windows of signed zeros and denormals (zero products onto +0, -0 and non-zero sums, and non-zero products onto zeros, every sign bit compared), base + length of 256 accepted and 257 dropped with the STATUS bit, then the combine hazard cases below
      - DR-1, DR-9, DR-14, DR-15
    * - regs
      - ``+test=regs``
@@ -187,6 +187,35 @@ The port_reset and core_reset runs hold these directed cases.
 6. On ports 0 and 2, a message of three data flits has its header and two data flits accepted, and the crossbar holds ready low with the last flit waiting and one done pulse back. After a port reset, both readies must stay low for 300 port cycles of stall and 150 more with the flit accepted but its done pulses held. The message must then leave a clean flag, and the message sent after the flush must complete.
 7. On every port, a second 8-cycle port reset follows the first at each of 16 port-cycle offsets, from 12 cycles before to 3 cycles after the point where ready rose after a single reset. Messages and return windows are queued before, between and after the two resets, and the scoreboard checks them exactly.
 8. Port 1's crossbar holds the oldest message, and ports 2 and 3 fill the order table behind it. Port 0 has a 2-flit message fully accepted with its done pulses held, and three more messages waiting for grants, when ``port_rst_n0`` is pulsed. Port 1 is then released, which frees one tag and brings one grant into port 0's flush, and port 0's done pulses follow 0 to 15 cycles later, one offset per round. In some round the flush takes that grant in the cycle in which the sent message completes. The sent message must leave a clean flag and the waiting ones error flags or none, and the engine must drain.
+
+Combine hazard cases
+~~~~~~~~~~~~~~~~~~~~
+
+The combine run ends with five directed cases on the word buffer, the bank schedule and the resets. Each one is checked through the reference model, so it fails on a wrong sum, a missing or extra output flit, a STATUS bit or a hang.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Traffic
+     - What it checks
+   * - follow chains
+     - on every port, five one-flit windows with six contributions each, back to back in fixed phase patterns (a first or only message after a last one included), and a one-row middle message inside a two-flit window. This runs once with the crossbar free, once with ``x{i}_ret_ready`` low in 60% of cycles and once with gaps on the return link.
+     - Every word of a middle or last message comes eight elements after the older contribution to it, so without a gap it must take the older sum from the adder or the pending half, while a word of a first or only message must ignore that sum. The stalls change the adder stage that holds the older element when the word-buffer slot is refilled.
+   * - bank clash
+     - on every port, a last or only message A of one or two flits on a primed window, then a last message B on another row of the same banks, sent 0 to 15 port cycles after A's last data flit
+     - For some delay, B's first read wants the bank that A writes in that cycle. The read must wait a cycle, or B adds its products to stale data.
+   * - range drop in a burst
+     - headers with base + length of 257 between the first and the last message of windows that they overlap, on ports 0 and 1
+     - The dropped messages give no output and leave the window unchanged, and STATUS bits 0 and 1 are set.
+   * - port reset in a burst
+     - first, middle and last message on one four-flit window, with a port reset after 1, 3, 5 or 7 output flits (the crossbar holding the rest) or while the burst is still arriving at the link, then the whole window again from a first message, one port per round
+     - The cut output is completed to its full length with 32'h7FC00000 for every sum not yet sent, STATUS bits 8 to 11 are set, and the window sent after the flush is exact. That window is queued during the flush, so it is offered in the first cycle in which ready is high again.
+   * - core reset in a burst
+     - the same burst on all four ports, cut by an 8-cycle core reset once while port 0's output is held at the crossbar and twice at other points, then the whole windows again
+     - Nothing of a cut output appears after the reset, and the windows sent after the initialization are exact.
+
+With one lane, two hazards that the combine unit handles cannot be reached from the ports. A following word is allocated at least eight cycles after the older word to the same address, whose read data is taken five cycles after that word's allocation, so it never meets that read in flight. Also, a flit covers four words and the word buffer holds four, so a word always lands in the slot of its bank. A later word to the same address therefore takes the older word's own slot, which is free only once the older word has issued. With two or three lanes both can occur (at two lanes a one-flit window repeats a word every four cycles), and the unit bench runs those lane counts.
 
 Figures
 -------
