@@ -5,6 +5,8 @@ The plan was reviewed before design work began. Each row below is a fault that w
 
 A review of the revised plan found four more faults (R2-1 to R2-4), all in the reset behaviour of the dispatch path. Their fixes are in the Interface specification, sections Resets and Crossbar dispatch output.
 
+Row S-1 is a fault that the partition's sign-off found after RTL freeze, and its fix is a change to the combine unit's RTL.
+
 The twelve bench runs pass on the current RTL with LANES = 1, built with Verilator and assertions enabled, and the sign-off mutation check catches 27 of 30 random mutants and 19 of 20 control mutants (bars 26 and 14). No layout row has been checked on a final layout, because neither level has been routed and signed off yet. The scripts named in those rows are described in the Own sign-off scripts document.
 
 .. list-table::
@@ -137,3 +139,9 @@ The twelve bench runs pass on the current RTL with LANES = 1, built with Verilat
      - ``core_rst_n`` also resets the engine's crossbar interfaces, and no done pulse for a pre-reset flit may arrive after the reset. This is an integration requirement.
      - ``+test=core_reset`` directed case 4 (the crossbar model must hold no completion after the reset). In every run a done pulse with no data flit accepted since the last core reset fails. ``make model`` (message model, variant 3 must fail).
      - yes, passes
+   * - S-1
+     - serious
+     - In the partition's sign-off run P7, setup at SS failed by 13.7 ps after one ECO round (-23.6 ps before it). The worst nine endpoints are ``ent_old`` bits of one word-buffer slot, reached in one cycle through the compare of the slot's address with adder stage 3 and the select of the sum into the slot, which the worst path reaches through a buffer with 54 loads.
+     - The compare is made one cycle earlier, against the address and follow bit that the slot holds after the edge, and its result is registered with one flop for each 16-bit group of the select. The unit behaves exactly as before, cycle for cycle.
+     - the twelve bench runs, with an assertion in ``txe_combine`` that the registered match equals the direct compare in every cycle, and the combine unit bench at LANES = 1, 2 and 3. Timing is covered by ``signoff`` check slack on the next routed partition.
+     - bench yes, passes. Timing not run yet

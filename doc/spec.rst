@@ -394,6 +394,29 @@ A port clock reaches only its partition, and ``cfg_clk`` only the front end of `
 
 The long port tree makes the port-edge inputs need hold delay in ``func`` too, since their minimum input delay is zero. At FF the insertion is roughly 175 ps, and each of the 258 port inputs of a partition needs about that much delay, some four or five HB4xp67 cells. That is roughly 120 um2, about 4% of a partition's cell area against its 8% limit.
 
+Measuring insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion and skew are read at SS on the flat layout, in both modes, from the late arrival of the rising edge at each flop's clock pin. Every clock tree (one root) is judged on its own. Skew within a partition is the spread over that partition's flops of the root, and skew across the hierarchy is the spread over the top's flops and all partitions' flops of the same root. In shift the test clock enters at every root, and the offset between two roots is not skew, because the hold checks of the crossing and chain paths already time it. So shift mode judges each root on its own too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, per clock and mode
+     - Limit (ps)
+   * - root to the partition clock pins, the top's flops and the SRAM clock pins
+     - 350
+   * - partition clock pin to the partition's flops
+     - 350
+   * - root to any partition flop
+     - 595
+   * - skew within a partition
+     - 80
+   * - skew across the hierarchy
+     - 100
+
+The SRAM clock pins run early on purpose (see Early SRAM clock), so they count for insertion and not for skew. The arrival at a partition clock pin is taken at the first cells that the pin's net reaches inside the partition, so the short wire from the pin to the first buffer is counted in the top's share.
+
 Power plan
 ----------
 
@@ -509,10 +532,15 @@ Area
 
 Utilization is measured by a project script. For a partition it is standard-cell area over core area. For the top it is standard cells, SRAMs and partition footprints over the top's core area, as ``report_design_area`` counts it. The partition sizes in the last column come from a synthesis of 38,292 cells, and the floorplan description gives the derivation. The four partitions and three 6 um channels fill the 444.852 um south edge, and each partition's bank row (two mirrored pairs with a 10 um channel between their pin edges, 96.8 um wide) fits within its 106.704 um width. The outline is fixed from measured area at RTL freeze.
 
+Utilization measure
+~~~~~~~~~~~~~~~~~~~
+
+The targets of 58% and 53% are floorplan utilization. They are measured on the frozen netlist after the scan swap, as placement receives it (the ``5_scan`` database of each build), so no clock-tree, repair or hold cell counts. Taps, fill and decap are left out, and at the top the SRAMs and partition footprints count with the standard cells. A level fails when this figure is more than 0.5 points over its target. The tolerance covers the rounding of the core height to whole rows, since one row is 0.31 points of a partition's core and 0.12 points of the top's. The routed utilization is reported beside it for information.
+
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit 28b2342, the release of a tag once its flag has left at the pins. From then on an RTL change needs a reason from a report, a review or a failing test, and the commit that makes it gives that reason.
+The RTL of both levels is frozen at commit 28b2342, the release of a tag once its flag has left at the pins. From then on an RTL change needs a reason from a report, a review or a failing test, and the commit that makes it gives that reason. Commit dc3c40d moves the combine unit's address compare of a following word one register stage earlier, because the partition's sign-off setup report of run P7 at SS shows that compare and the sum select behind it missing setup by 13.7 ps.
 
 The outline is fixed from the frozen design. The partition synthesizes to 36,599 cells and 4,731.0 um2 with 7,134 flops, and the scan swap adds 7,134 x 0.0729 = 520.1 um2. The 5,251 um2 of cells fill the 106.704 x 86.94 um core to 56.6% before repair. Placed with repair, the same core measured 57.4% (run P6), within the floorplan check's band around the 58% target, so the partition keeps its 106.704 x 88.020 um die (9,392.1 um2). The top keeps its 444.852 x 222.750 um die (99,090.8 um2), which its four partitions and three channels along the south edge fix in width, and at which the placed top measured 52.7% against the target of 53% (run T2). Both die areas stand as goals on ``die_area_um2`` in the sign-off configurations.
 

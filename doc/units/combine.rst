@@ -172,6 +172,8 @@ A word is in flight from its allocation until its bank write is loaded into the 
 - Match: the word takes its old value from the adder output. A sum produced in the allocation cycle, or a lower half waiting in the pending-half register, is copied in at once. After that the slot takes every sum the adder produces for its address and half, the last one winning. This is safe because sums come out in stream order, so the last sum before the word issues is the youngest older contribution.
 - Issue of such a word waits while an older element with the same address and half is in adder stages 0 to 2. A sum in the sum register is passed to issue in the same cycle. Two dependent elements therefore issue at least 4 cycles apart, which is the adder latency plus the issue step.
 
+The match between a following slot and the adder output is registered, so the select that copies a sum into the slot is driven straight from flops. One cycle ahead, the address in adder stage 2 is compared with the address and follow bit that each slot will hold after the edge, which are those of the new word when the slot is refilled at that edge. Each 16-bit group of the slot's 64-bit word has its own copy of the match flop, so each copy selects 16 data bits, and the copies of groups 0 and 2 also set the valid bit of their half. An assertion in ``txe_combine`` checks every cycle that the registered match equals the direct compare of the slot with adder stage 3. We moved the compare after RTL freeze, because as one cycle of compare and select it missed setup at SS in the partition's sign-off run P7.
+
 We do not need an age order in the search. A first or only message needs none of this, since it writes in stream order behind any older write.
 
 Rate

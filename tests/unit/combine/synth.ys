@@ -2,6 +2,9 @@
 
 read_slang txe_pkg.sv rtl/port/txe_bf16_mul.sv rtl/port/txe_fp32_add.sv rtl/port/txe_comb_out.sv rtl/port/txe_combine.sv --top txe_combine
 hierarchy -top txe_combine
+
+# Assertions are for simulation only
+chformal -remove
 synth -top txe_combine -flatten -extra-map +/choices/kogge-stone.v
 
 # Single-bit flops named after their registers
