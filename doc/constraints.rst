@@ -53,6 +53,35 @@ Cells and nets carry a 5% derate, 0.95 early and 1.05 late, in both modes and at
 
 The partition is timed at the top from its own views, and the top's sign-off configuration expects three of them (``txe_port_ss.lib``, ``txe_port_tt.lib`` and ``txe_port_ff.lib``), each written in a session with only that corner loaded. With a view for each corner the partition gets the ordinary 5% derate. Sign-off takes a view that times the same at the slow or fast corner as at the typical one for a typical-only view, and would then ask for the 10% derate on the partition as well. Note that one SS view used at every corner would also make the top's hold at FF optimistic, so the TT and FF views are needed in any case.
 
+Partition timing views
+----------------------
+
+The top times each partition from a Liberty view that ``write_timing_model`` writes from the routed partition, one session for each corner, from the func SDC without ``set_driving_cell``. The tool keeps a single arc from the clock pin to each output, and it takes that arc from the late path, with the high end of every pin's capacitance range (the ASAP7 Liberty gives each input a ``rise_capacitance_range``), and without derates. Views written with the SDC's derates, with both derates at 1.0, with 0.95 early and late, and with ``-analysis_type single`` came out identical. The top then derates the arc once. For setup that is the right figure. For hold at FF it is not, since flat timing takes the early path with the low end of the capacitance ranges.
+
+We compared one bit, ``acc_wdata[18]`` of ``u_port3``, at FF on P7. The partition alone was read with ``final.spef`` and with sign-off's FF parasitics, which are the same extraction (the two files differ only in their date line), so both give the figures below. Arrivals are from the ``core_clk`` pin to the output buffer, falling, with 2.69 fF at the port as the top presents it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path from the ``core_clk`` pin
+     - ps
+   * - partition alone, early path, 0.95 derate
+     - 145.3
+   * - partition alone, early path, no derate
+     - 152.9
+   * - partition alone, late path, no derate
+     - 159.6
+   * - partition alone, late path, 1.05 derate
+     - 167.6
+   * - ``txe_port_ff.lib`` of P7, falling arc at 2.69 fF
+     - 162.8
+   * - the same arc at the top, after its 0.95 derate
+     - 154.6
+
+Flat timing of T5 with the P7 partitions read this path at -6.51 ps, and the top with the P7 view at +2.72 ps. Over all 1,184 paths from a partition output into a bank stage, the view read 6.6 to 11.9 ps more hold slack than the flat netlist. Neither CRPR nor the parasitics play a part. The two clock paths share no buffer below the ``core_clk`` port, and the view's SPEF is the one that sign-off extracts.
+
+``flow/scripts/views.tcl`` therefore moves every clocked output table of the FF view down to the early path. For each table it takes the difference between the table at the SDC's 4 fF and the early arrival at the port without derates, and subtracts it from every entry. On P7 that moved 1,164 tables by 6.8 to 13.1 ps. With the new FF view the same 1,184 paths read -1.3 to +3.7 ps from flat timing (mean +0.8 ps), and ``acc_wdata[18]`` of ``u_port3`` read -5.62 ps against -6.51 ps flat. The rest is mostly the clock slew at the inner partitions' ``core_clk`` pins, which the view has no index for (``u_port1`` and ``u_port2`` read 1.4 ps more on average, ``u_port0`` and ``u_port3`` 0.2 ps). The SS and TT views keep the late arcs. Note that at TT the top therefore still reads its hold on these outputs from the late path.
+
 Drivers and loads
 -----------------
 
@@ -275,6 +304,85 @@ Crossing list
      - checked at the partition's level
 
 The sign-off configurations list the same crossings under their register names.
+
+Shift-mode clock offset at the partition pins
+---------------------------------------------
+
+In ``shift`` the test clock enters the top at every clock pin. Each partition's ``core_clk`` pin hangs on the top's core tree, while its ``port_clk`` pin is joined to the top's pin by wire alone. The partition times both clocks from its own pins, so on its own it sees the ``port_clk`` to ``core_clk`` crossings (FIFO pointers and words, flush levels) as if both edges arrived together, while at the top the ``core_clk`` edge comes about 100 to 130 ps later. We tried giving ``core_clk`` a source latency for that offset in the partition's shift SDC, so that the flow's shift hold stage would put delay on those paths. The trial is described below. The SDC does not carry the latency, because the repair broke func setup, as the end of this section shows.
+
+We measured the arrivals on run T6 in OpenROAD, from its ``final.odb`` and extracted SPEF with the partition view of the same corner, in ``shift`` with the top's SDC and propagated clocks. The arrivals include the 5% derates and are the earliest and latest over the four partitions. The largest offset is the latest ``core_clk`` pin against the earliest ``port_clk`` pin, which is what a crossing's hold sees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` pin
+     - ``port_clk`` pin
+     - Offset, smallest to largest
+     - Source latency
+   * - SS
+     - 99.5 to 134.6
+     - 2.1 to 2.5
+     - 97.0 to 132.5
+     - 150
+   * - TT
+     - 78.7 to 101.0
+     - 1.4 to 1.6
+     - 77.1 to 99.6
+     - 115
+   * - FF
+     - 68.1 to 83.5
+     - 1.1 to 1.2
+     - 66.9 to 82.4
+     - 100
+
+The latest pins are those of ``u_port1`` and ``u_port2``. The latency is the largest offset plus 15 ps, rounded up to 5 ps. The pins moved by about 4 ps between runs T4 and T6 (111.7 to 130.8 ps at SS in T4's flow report), and 15 ps is about one buffer of the top's tree at FF, so a later top run may move a partition branch by a stage without breaking the crossings. Flat timing still checks the real offsets in every run.
+
+Early and late latency are kept equal. A spread between them counts in full against every ``core_clk`` port, because an input delay starts from the early arrival of its reference register and is captured on the late one. On P7 at FF, 60 ps early and 140 ps late took the hold slack of ``acc_rdata[41]`` from +1.8 to -78.2 ps. Register-to-register paths get the spread back as reconvergence pessimism. The single figure overstates the hold slack of the ``core_clk`` to ``port_clk`` crossings, whose core edge comes at least 66.9 ps after the port edge at the top. Those paths meet hold even with no offset at all (+30.7 ps at FF after the repair below).
+
+The latency leaves the port budgets where they were. ``port_clk`` gets none, so the link-layer budgets still count from its pin. The ``core_clk`` budgets count from a reference register whose arrival includes the latency, so they move with it. Sign-off took the same reference registers as before and judged the same 1,140 port registers in its port-skew check, with the mean arrival at SS 150 ps later (322.6 ps against 172.6 ps).
+
+Sign-off reads the SDC once for each corner and names it in ``SIGNOFF_CORNER``, which picks that corner's figure. The flow's shift hold stage times slow and fast in one session and takes the FF figure for both, because hold binds at FF on these paths. We ran the stage on a copy of P7's clock-tree database both ways, and read each result alone at each corner with that corner's figure (placement parasitics).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift hold stage on P7
+     - Hold buffers
+     - Crossing hold at SS, TT, FF
+   * - as run for P7, no offset
+     - 1,090, 111.2 um2, 1.96%
+     -
+   * - SS figure at both corners
+     - 3,245, 331.2 um2, 5.61%
+     - +174.8, not read, +55.1
+   * - FF figure at both corners, as the SDC has it
+     - 2,174, 221.9 um2, 3.83%
+     - +66.6, +31.3, +4.5
+
+Sign-off timing of the P7 database, which was repaired without the offset, reads these misses with the new SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift hold WNS
+     - SS
+     - TT
+     - FF
+   * - P7 sign-off
+     - +25.0
+     - +10.5
+     - +1.8
+   * - P7 with the offset
+     - -120.2 (29 endpoints)
+     - -98.6 (209 endpoints)
+     - -94.3 (1,070 endpoints)
+
+The worst path at every corner is ``u_ret_fifo.wr_gray[2]`` into ``u_ret_fifo.u_wr_ptr_sync.stage1[2]``. The sdc, constrained, exceptions and clocks checks passed as before.
+
+The repair costs func setup. Most of the added delay cells sit in the FIFO read multiplexers, which the ``core_clk`` read-pointer paths into the staging buffer share. At SS with placement parasitics the repaired copy read -216.4 ps of func setup on 1,384 endpoints (``u_disp_fifo.rd_bin[1]`` into ``u_stage.u_stage.storage``), against -47.3 ps after P7's own shift stage. The func stage after it repairs setup without removing buffers. The later stages have not been run on this copy.
+
+The delay cannot go anywhere cheaper. The only part of a crossing path that no ``core_clk`` path shares is the wire from a FIFO storage flop to its read multiplexer, and there are 2,048 of them in a partition, each needing about 100 ps at FF. So the shift SDC keeps both clocks at their pins, the partition meets shift hold on its own, and flat timing in shift still misses on these crossings (see the pending list). The fix we intend next is at the clock: a clock multiplexer behind a wrapper in the partition that, in shift, runs the ``port_clk`` tree from the ``core_clk`` pin, so that both trees start at one pin and the crossings become paths of one clock, while in func the port tree stays short and the link-layer budgets keep their hold margin. The trial SDC's figures are kept above for that work.
 
 Power feed in sign-off
 ----------------------

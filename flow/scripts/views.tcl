@@ -21,7 +21,72 @@ read_constraints $sdc
 
 set name txe_port_[string tolower $corner]
 write_timing_model -library_name $name -cell_name txe_port $build/$name.lib
+foreach line [report_clock_tree] { puts "FLOW: $corner $line" }
+
+# Early output arcs in the FF view
+# write_timing_model keeps one arc per output, from the late path without derates, and the late path takes the
+# high end of every pin's capacitance range. The FF view serves hold at the top, which then read 7 to 12 ps more
+# slack on the acc_* outputs than flat timing. So each clocked output table of this view is moved down by its
+# distance from the early arrival at the port, both underated at the SDC's load, and the top derates it once.
+proc table_at {index values load} {
+  set last [expr {[llength $index] - 2}]
+  for {set i 0} {$i < $last && $load > [lindex $index [expr {$i + 1}]]} {incr i} {}
+  lassign [lrange $index $i [expr {$i + 1}]] x0 x1
+  lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+proc early_arrival {clock port edge} {
+  set paths [find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $port] -path_delay min]
+  if {![llength $paths]} { fail "no early path from $clock to $port" }
+  return [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
+}
+
+if {$corner eq "FF"} {
+  # The SDC's loads are timed only once the SPEF is read after them.
+  read_spef $build/final.spef
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set view_load 4.0
+  # Each search also meets the port_clk and core_clk crossings, whose periods have no common multiple in reach.
+  suppress_message STA 1010
+
+  set file [open $build/$name.lib]
+  set lines [split [read $file] \n]
+  close $file
+  set moved {}
+  set pin ""
+  set clock ""
+  set type ""
+  set edge ""
+  foreach number [lsearch -all -regexp $lines {^\s*(pin\(|related_pin|timing_type|cell_(rise|fall)\(|(rise|fall)_transition|index_1|values)}] {
+    set line [lindex $lines $number]
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set clock ""
+      set type ""
+    }
+    regexp {related_pin : "([^"]+)"} $line -> clock
+    regexp {timing_type : (\w+)} $line -> type
+    if {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} { continue }
+    if {[regexp {^\s*(rise|fall)_transition} $line]} { set edge "" }
+    if {$edge eq "" || $type ne "rising_edge"} { continue }
+    if {[regexp {index_1\("([^"]+)"\)} $line -> text]} {
+      set index [lmap value [split $text ,] {string trim $value}]
+    } elseif {[regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head text tail]} {
+      set values [lmap value [split $text ,] {string trim $value}]
+      set shift [expr {[table_at $index $values $view_load] - [early_arrival $clock $pin $edge]}]
+      lappend moved $shift
+      lset lines $number "$head[join [lmap value $values {format %.5f [expr {$value - $shift}]}] ,]$tail"
+      set edge ""
+    }
+  }
+  set file [open $build/$name.lib w]
+  puts -nonewline $file [join $lines \n]
+  close $file
+  unsuppress_message STA 1010
+  puts [format "FLOW: FF output arcs moved to the early path: %d tables, %.1f to %.1f ps" [llength $moved] \
+    [tcl::mathfunc::min {*}$moved] [tcl::mathfunc::max {*}$moved]]
+}
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/txe_port.lef
 }
-foreach line [report_clock_tree] { puts "FLOW: $corner $line" }
