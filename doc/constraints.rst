@@ -422,4 +422,4 @@ Both sign-off configurations pass ``signoff validate`` and the lock and design c
      - 3 of 3
      - PARTIAL
 
-The crossing check passed on the partition's placed database (10,572 crossings, none unlisted) and on the top's synthesized netlist (89 crossings, none unlisted). The register names in the crossing entries are those of the flow's netlists, and they must be checked again when synthesis settings change. Slack, clock, electrical and IR checks need the routed layout and have not been run.
+The crossing check passed on the partition's placed database (10,572 crossings, none unlisted) and on the top's synthesized netlist (89 crossings, none unlisted). The register names in the crossing entries are those of the flow's netlists, and they must be checked again when synthesis settings change. Slack, clock, electrical and IR checks need the routed layout. They ran later on the routed partition (runs P5 to P7) and the routed top (runs T4 to T6), and their results are in the run records.

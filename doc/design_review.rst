@@ -7,7 +7,7 @@ A review of the revised plan found four more faults (R2-1 to R2-4), all in the r
 
 Row S-1 is a fault that the partition's sign-off found after RTL freeze, and its fix is a change to the combine unit's RTL.
 
-The twelve bench runs pass on the current RTL with LANES = 1, built with Verilator and assertions enabled, and the sign-off mutation check catches 27 of 30 random mutants and 19 of 20 control mutants (bars 26 and 14). No layout row has been checked on a final layout, because neither level has been routed and signed off yet. The scripts named in those rows are described in the Own sign-off scripts document.
+The twelve bench runs pass on the current RTL with LANES = 1, built with Verilator and assertions enabled, and the sign-off mutation check catches 27 of 30 random mutants and 19 of 20 control mutants (bars 26 and 14). The layout rows were checked on the routed partition of run P7 and the routed top of runs T4 and T6, and neither level has passed its whole sign-off yet. The scripts named in those rows, and their last figures, are in the Own sign-off scripts document.
 
 .. list-table::
    :header-rows: 1
@@ -78,25 +78,25 @@ The twelve bench runs pass on the current RTL with LANES = 1, built with Verilat
      - The area estimate left out the flops. About 4,200 flops a partition at 0.3645 um2 need a 5,400 um2 core, not 4,700, and the bank row no longer fitted the partition pitch.
      - The outline is derived again from synthesis. The partition was sized from 38,292 cells with 7,129 flops to a 106.704 x 86.94 um core on a 112.704 um pitch, and the top to 444.852 x 222.75 um (Floorplan document).
      - ``scripts/check_floorplan.sh`` (utilization, channels, bank row, pin sides, keep-outs, chains), run by CI on the partition at global placement, and ``utilization.tcl`` of the own sign-off scripts
-     - floorplan check passes on both placed databases. ``utilization.tcl`` passes the partition (57.98%) and fails the top (53.03%, taps counted). Not run on a final layout.
+     - yes. The floorplan check passes on both placed databases, and ``utilization.tcl`` passes on P7 and T4.
    * - DR-11
      - serious
      - The top's hold-buffer share comes near its 10% limit, because the macros ask 50 ps of hold at every corner and 1,342 SRAM inputs fed straight from register stages need delay cells each.
      - The SRAM clock pins are clocked about 50 ps ahead of their register stage.
      - ``hold_buffers.tcl`` (share per level), and hold at FF in ``signoff`` (check slack)
-     - script exists, run only on placed databases before hold repair (0%). Sign-off slack not run.
+     - yes. ``hold_buffers.tcl`` passes on P7, T4 and T6, and sign-off hold passes at every corner on P7 and T4.
    * - DR-12
      - serious
      - The top's clock insertion was planned at exactly 350 ps, which the 5% late derate pushes over the limit.
      - Flops at about 290 ps at both levels and SRAM pins at about 240 ps.
      - ``clock_tree.tcl`` (insertion per level, root to partition flop, skew within a partition and across the hierarchy, at SS in both modes)
-     - script exists, not run on a final layout. It fails on the placed databases, whose clocks are ideal.
+     - yes, passes on T4 with the P7 partitions.
    * - DR-13
      - serious
      - In shift mode one test clock drives every root, and port and cfg trees much shorter than the core tree give 130 to 250 ps of skew on crossing and chain paths, which costs hold buffers.
      - The ``port_clk`` and ``cfg_clk`` trees are built to the core tree's insertion.
      - hold in ``shift`` at FF in ``signoff`` (check slack), ``hold_buffers.tcl`` per level, and the shift-mode skew figure of ``clock_tree.tcl``
-     - partly. Inside the partition both trees are built to one insertion. At the top the ``port_clk`` pins are not delayed to the core tree, because the link-layer inputs would then need a hold buffer each at the top (-204 ps in the first trial). Crossings inside a partition see the root skew in capture, which the integration notes (section Scan) hand to the ATPG set-up.
+     - partly. Inside the partition both trees are built to one insertion. At the top the ``port_clk`` pins are not delayed to the core tree, because the link-layer inputs would then need a hold buffer each at the top (-204 ps in the first trial). Crossings inside a partition see the root skew in capture, which the integration notes (section Test clock) hand to the ATPG set-up.
    * - DR-14
      - minor
      - A BF16 product can leave the FP32 range. An exponent sum without a range check wraps, so 2^-130 reads as 2^126.
@@ -114,7 +114,7 @@ The twelve bench runs pass on the current RTL with LANES = 1, built with Verilat
      - The IR split favoured the wrong level. A partition fed on its pins drops about 0.2%, while the top's bump feed binds.
      - 0.5% in a partition and 2.5% at the top.
      - ``signoff`` check ir at both levels, with the top fed from the bump sources in ``signoff/txe_top.toml``
-     - configured, not run (needs the routed layout)
+     - partly. Each level meets its own share (P7, T6), but the sum over both levels fails on T4 and has not been read on T6 (``ir_levels`` in the pending list).
    * - R2-1
      - serious
      - A port reset released the flag of a message that had been fully sent to the crossbar before its data had been written.

@@ -8,7 +8,7 @@ Both levels are built by the same flow: ORFS synthesis, then our own OpenROAD st
 Partition
 ---------
 
-The partition is sized from its synthesized area. The first synthesis of ``txe_port`` with LANES = 2 gave 53,891 cells and 6,586 um2, with 8,429 flops, which is more than twice the planned 24,000 cells. The RTL has changed since, between 37,500 and 53,900 cells, and the synthesis that the current floorplan is sized for gave 38,292 cells and 4,845 um2 with 7,129 flops. Every DFFHQNx1 (0.2916 um2) becomes an SDFHx1 (0.3645 um2) in the scan swap, which adds 520 um2, so the core must hold 5,364 um2 of cells. At 58% that is a core of 9,249 um2. The outline must be derived again in the same way at RTL freeze, and the floorplan check fails when the placed utilization drifts more than 3 points below or 6 points above the target.
+The partition is sized from its synthesized area. The first synthesis of ``txe_port`` with LANES = 2 gave 53,891 cells and 6,586 um2, with 8,429 flops, which is more than twice the planned 24,000 cells. The RTL has changed since, between 37,500 and 53,900 cells, and the synthesis that the current floorplan is sized for gave 38,292 cells and 4,845 um2 with 7,129 flops. Every DFFHQNx1 (0.2916 um2) becomes an SDFHx1 (0.3645 um2) in the scan swap, which adds 520 um2, so the core must hold 5,364 um2 of cells. At 58% that is a core of 9,249 um2. At RTL freeze the outline was checked again against the frozen netlist and kept (Design specification, section RTL freeze).
 
 The width is set by the top rather than by the partition. Four partitions and three 6 um channels make up the width of the top, and a 2:1 top at 53% wants partitions of about 106.5 um. We use 106.704 um because it is a whole number of placement sites (1,976 at 0.054 um) and of M5 tracks (2,223 at 0.048 um). With a pitch of 112.704 um (2,348 tracks) every partition origin, and so every partition pin, lands on the top's M5 tracks. The width also holds the 77 um of south pins and the 96.8 um of the bank row. The height then follows from the area.
 
@@ -35,7 +35,7 @@ South edge pin order
 
 The port shim's bus map is written once, as ``flow/pins/south_edge.csv``, by ``flow/pins/make_south_edge.py``. Both levels read that table, and ``make pins-check`` fails if the committed table differs from the generator's output. Each row gives the partition pin, the top pin (with ``{i}`` for the port number), the offset from the west edge of the partition, and the layer.
 
-Every bus pin is on M5, 0.024 um wide and 0.192 um long, three tracks (0.144 um) from its neighbour. Bits run from the least significant bit in the west to the most significant bit in the east. Groups are 12 tracks apart, and the four clock and reset pins stand 8 tracks apart in the middle. The dispatch path enters and leaves in the west half, the return path in the east half.
+Every bus pin is on M5, 0.024 um wide and 0.192 um long, three tracks (0.144 um) from its neighbour. Bits run from the least significant bit in the west to the most significant bit in the east. The bus groups of each half follow one another at that pitch. The four clock and reset pins stand 8 tracks apart in the middle, 12 tracks from the last dispatch pin and from the first return pin. The dispatch path enters and leaves in the west half, the return path in the east half.
 
 .. list-table:: Partition south edge, offsets from the partition's west edge
    :header-rows: 1
@@ -83,7 +83,7 @@ Every bus pin is on M5, 0.024 um wide and 0.192 um long, three tracks (0.144 um)
 
 A top pin of quarter *i* is at 112.704 *i* um plus the offset, so it lies exactly under its partition pin. For example ``p2_disp_data[5]`` is at 225.408 + 15.852 = 241.260 um.
 
-The flag bus and the core clock and reset enter under the centre channel, between ``u_port1`` and ``u_port2``. Their offsets in the table count from the channel's middle M5 track (222.396 um): ``xf_valid``, ``xf_ready`` and ``xf_data[0]`` to ``[31]`` from -5.136 um, then ``core_rst_n`` at -0.144 um and ``core_clk`` at 0.240 um, then ``xf_data[32]`` to ``[63]`` up to 5.232 um.
+The flag bus and the core clock and reset enter under the centre channel, between ``u_port1`` and ``u_port2``. Their offsets in the table count from the channel's middle M5 track (222.396 um): ``xf_valid``, ``xf_ready`` and ``xf_data[0]`` to ``[30]`` from -5.136 to -0.528 um, then ``core_rst_n`` at -0.144 um and ``core_clk`` at 0.240 um, then ``xf_data[31]`` to ``[63]`` from 0.624 to 5.232 um.
 
 North edge of the partition
 ---------------------------
@@ -326,7 +326,7 @@ Clock trees
 
 ``clock_tree_synthesis`` builds both trees in one call, from LVT buffers (the flops' own Vt), with BUFx12f at the root and clock wires estimated on M5. The two trees come out about 20 ps apart, because ``port_clk`` has half as many sinks. In shift mode one test clock drives both pins, so that difference would be skew on every crossing and chain link. ``cts.tcl`` therefore puts BUFx4 delay buffers between the pin and the root of the shorter tree, one at a time, until the mean insertions agree within 12 ps. One buffer is enough here.
 
-.. list-table:: Clock trees at SS, placement parasitics, after hold repair
+.. list-table:: Clock trees of run P5 at SS, placement parasitics, after hold repair
    :header-rows: 1
 
    * - Clock
@@ -364,7 +364,7 @@ Signals route on M2 to M6, so nothing lies above the partition's M6 supply pins.
 Hand-off views
 ~~~~~~~~~~~~~~
 
-The top reads ``build/port/txe_port.lef`` and one Liberty view per corner, ``txe_port_ss.lib``, ``txe_port_tt.lib`` and ``txe_port_ff.lib``. ``views.tcl`` writes each Liberty file in a session of its own, with only that corner's cells and the final SPEF loaded. With several corners in one session, every view gets the slow corner's clock-to-output, which would hide hold misses at the top. Each is written from a copy of the func SDC without ``set_driving_cell``, since ``write_timing_model`` counts an input's driving cell into every arc, the clock pin's into the clock latency too. The LEF comes from ``write_abstract_lef`` in the SS session.
+The top reads ``build/port/txe_port.lef`` and one Liberty view per corner, ``txe_port_ss.lib``, ``txe_port_tt.lib`` and ``txe_port_ff.lib``. ``views.tcl`` writes each Liberty file in a session of its own, with only that corner's cells and the final SPEF loaded. With several corners in one session, every view gets the slow corner's clock-to-output, which would hide hold misses at the top. Each is written from a copy of the func SDC without ``set_driving_cell``, since ``write_timing_model`` counts an input's driving cell into every arc, the clock pin's into the clock latency too. The LEF comes from ``write_abstract_lef`` in the SS session. The FF view's output arcs are then moved to the early path (Timing constraints, section Partition timing views).
 
 
 Top from placement to GDS
@@ -487,7 +487,7 @@ The stages name every net that they create apart from its driver (``sram_clock_w
 Routed top
 ~~~~~~~~~~
 
-These figures come from one run of ``make top-final top-picture`` on commit f084740, with the routed partition's views in ``build/port`` whose p_* budgets count from its ``port_clk`` pin. Setup and hold are in func and WNS is in ps. The SRAMs have only a typical view, so every figure that rests on their arcs is an estimate.
+These figures come from run T6, one run of ``make top-final top-picture`` with the flow of commit 00f5391 on the frozen RTL of commit 28b2342, with the routed partition's views in ``build/port`` whose p_* budgets count from its ``port_clk`` pin. Setup and hold are in func and WNS is in ps. The SRAMs have only a typical view, so every figure that rests on their arcs is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -567,7 +567,7 @@ The flow stops with an error on any of these:
 Results
 -------
 
-These figures come from one run of ``make port-place top-place`` on the RTL as it stood, at SS with placement parasitics and ideal clocks. The top's figures rest on the placement-stage partition abstract and on typical-only SRAM views, so they are estimates. Slack is in ps.
+These figures come from the first placed databases, at SS with placement parasitics and ideal clocks. The partition's is the database that run P5 started from, and the top's is run T1. The top's figures rest on the placement-stage partition abstract and on typical-only SRAM views, so they are estimates. Slack is in ps.
 
 .. list-table::
    :header-rows: 1
@@ -597,12 +597,12 @@ These figures come from one run of ``make port-place top-place`` on the RTL as i
      - -47.7 / -3,800 (161 endpoints)
      - port_clk0 to 3 +268.6 or more, cfg_clk +5,373
 
-In the partition the worst paths run from the ``u_combine`` output registers to the north-edge ``acc_wdata`` pins and from ``u_stage`` to ``slot_req_key``. Those ports keep 25% of the period inside the partition, and placement has not yet pulled the registers to their pins. Inside, ``u_combine.buf_count`` to ``buf_data`` holds the most failing endpoints (127). At the top every failing endpoint starts at ``xf_ready``, which arrives at 445 ps on the south edge and must cross the 140 um from the centre channel to the flag sequencer and the slot allocator in the north strip. No timing repair has run yet at either level.
+In the partition the worst paths run from the ``u_combine`` output registers to the north-edge ``acc_wdata`` pins and from ``u_stage`` to ``slot_req_key``. Those ports keep 25% of the period inside the partition, and placement had not yet pulled the registers to their pins. Inside, ``u_combine.buf_count`` to ``buf_data`` holds the most failing endpoints (127). At the top every failing endpoint starts at ``xf_ready``, which arrives at 445 ps on the south edge and must cross the 140 um from the centre channel to the flag sequencer and the slot allocator in the north strip. No timing repair had run at either level. The fixes that followed are setup repair with the boundary registers at their pins in the partition (run P4) and the flag bus slice at the top (run T2).
 
 Routed partition
 ~~~~~~~~~~~~~~~~
 
-These figures come from one run of ``make port-route port-final port-views`` on commit 5c8459b. Setup is the worst ``core_clk`` slack at SS and hold the worst at FF, both in func. The routed row is timed on the flow's own extraction of the filled layout. Sign-off's figures are in the run record.
+These figures come from run P5, one run of ``make port-route port-final port-views`` with the flow of commit 44b0ee0 on the RTL of commit 5c8459b. Runs P6 and P7 later replaced this database, and their figures are in the run records. Setup is the worst ``core_clk`` slack at SS and hold the worst at FF, both in func. The routed row is timed on the flow's own extraction of the filled layout. Sign-off's figures are in the run record.
 
 .. list-table::
    :header-rows: 1

@@ -164,7 +164,7 @@ We take the stop at arbitration, against the tags granted plus the grants in the
 A ring smaller than the outstanding messages of one key
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The interface specification allows a ring of 1 to 4,096 slots and up to 64 outstanding messages. When one key has more outstanding messages than its ring has slots, two messages hold one slot. With ``RING`` = 2 the model finds it at once: headers for key 1 from port 1, port 0 and port 1 are granted seq 0, 1 and 2, and the third is given slot 0 while the first still holds it. At full size a RING value of 5 or less (32 slots or fewer) allows this. The engine has no way to prevent it, so the interface specification should state that software must keep the outstanding messages of a key at or below the ring size, or set RING to 6 or more. The test sets RING to 1, holds the done pulses back, and checks that two messages of one key both carry slot 0 and that their flags leave in seq order.
+The interface specification allows a ring of 1 to 4,096 slots and up to 64 outstanding messages. When one key has more outstanding messages than its ring has slots, two messages hold one slot. With ``RING`` = 2 the model finds it at once: headers for key 1 from port 1, port 0 and port 1 are granted seq 0, 1 and 2, and the third is given slot 0 while the first still holds it. At full size a RING value of 5 or less (32 slots or fewer) allows this. The engine has no way to prevent it, so the interface specification (section Slot and sequence assignment) states that software must keep the outstanding messages of a key at or below the ring size, or set RING to 6 or more. The test sets RING to 1, holds the done pulses back, and checks that two messages of one key both carry slot 0 and that their flags leave in seq order.
 
 Checks of the review's fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -143,7 +143,7 @@ Negative runs
 Last figures
 ------------
 
-Partition run P7 and top run T4, from the sign-off outputs of both levels (netlists, SPEF and ``report.json``) and their final databases. Utilization, SLVT and hold buffers were also measured on the final database of top run T6, which has no sign-off outputs, so its clock tree, TT hold and IR drop were not run.
+Partition run P7 and top run T4, from the sign-off outputs of both levels (netlists, SPEF and ``report.json``) and their final databases. Utilization, SLVT and hold buffers were also measured on the final database of top run T6, which has no whole sign-off run, so its clock tree, TT hold and IR sum were not run.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +231,7 @@ The clock figures of T4 with the P7 partitions, at SS, are the same in func and 
 
 Every figure is within its limit. The flow's own report of T4 (final stage, slow corner) reads top flops at 251.6 to 303.8 ps, partition pins at 111.7 to 130.8 ps and 56.1 ps of ``core_clk`` skew over both levels, against 56.9 ps here. The two agree within 1 ps although their ends differ. The flow places the partition flops by the partition's abstract (136.0 to 161.0 ps inside), while this run reads the P7 netlist and SPEF flat, where they sit 151.0 to 173.5 ps from the pin. The partition pins read about 6 ps later here because they are taken at the first cells inside the partition. Before the fix the script took the 18 SRAM macros that ``all_registers`` returns as flops, so the early SRAM clock (188.6 ps) set the low end of the hierarchy skew and gave 119.9 ps. In shift it also took all roots of a partition together, which gave 140.4 ps from the offset between ``port_clk`` and ``core_clk``. The NULL warnings came from the parasitics check, which passed the NULL net of an unconnected CTS dummy load to ``get_pins``.
 
-TT hold in shift fails at both levels on the FIFO pointer synchronizers (``u_ret_fifo.wr_gray[2]`` to ``u_ret_fifo.u_wr_ptr_sync.stage1[2]``), at -70.2 ps flat in ``u_port1`` and at -98.6 ps in the partition alone. The partition's shift SDC now gives ``core_clk`` a source latency (115 ps at TT) for the later arrival of its pin at the top, and P7 was repaired without it. Func hold at TT is met at both levels. The IR sums fail because T4's own drop (3.06% and 3.46%) is over the top's 2.5% budget.
+TT hold in shift fails at both levels on the FIFO pointer synchronizers (``u_ret_fifo.wr_gray[2]`` to ``u_ret_fifo.u_wr_ptr_sync.stage1[2]``), at -70.2 ps flat in ``u_port1`` and at -98.6 ps in the partition alone. A source latency on the partition's ``core_clk`` in shift, for the later arrival of its pin at the top, was tried and not adopted because its hold repair broke func setup (Timing constraints, section Shift-mode clock offset at the partition pins). Func hold at TT is met at both levels. The IR sums fail because T4's own drop (3.06% and 3.46%) is over the top's 2.5% budget.
 
 Placed databases
 ----------------

@@ -20,7 +20,7 @@ The engine is built in ASAP7 at 1.125 GHz as two levels. The top level ``txe_top
    * - ``u_port0`` to ``u_port3``
      - ``txe_port``
      - port input registers, dispatch and return async FIFOs (8 x 128 bits each), 8-flit staging buffer and header parse, slot request and grant merge, crossbar output stages, done tracking, combine unit (one lane of BF16 multiply and three-stage FP32 add), accumulator bank scheduler, boundary registers
-     - 36,680 each (planned 24,000)
+     - 36,599 each at RTL freeze (planned 24,000)
    * - ``u_slot``
      - ``txe_top``
      - request input register and 4-entry request queue per port, round-robin arbiter, slot table (fakeregfile_128x64), grant pipeline with two forward registers
@@ -44,9 +44,9 @@ The engine is built in ASAP7 at 1.125 GHz as two levels. The top level ``txe_top
    * - top glue
      - ``txe_top``
      - reset synchronizers and distribution registers, south-edge port buffers
-     - 14,180 for the top's logic in all (planned 18,000)
+     - 14,180 for the top's logic in all at the first synthesis (planned 18,000)
 
-LANES is a package constant (``txe_pkg::LANES``), and a constant is used rather than a parameter because a hardened partition cannot take an override. The plan put it at 2 and allowed 1 to 3, to be set from the trial counts to the value that brings a partition nearest its 24,000-cell estimate. It is set to 1. The placement trials gave 47,840 cells at LANES = 2 and 37,539 at LANES = 1 (Runs, Combine lanes from the trial counts), and the current partition synthesizes to 36,680 cells. A partition holds about 7,150 flops against the 4,200 of the estimate, which is most of the difference. The combine unit and its bank schedule still work at 2 and 3, and its unit bench runs at all three values.
+LANES is a package constant (``txe_pkg::LANES``), and a constant is used rather than a parameter because a hardened partition cannot take an override. The plan put it at 2 and allowed 1 to 3, to be set from the trial counts to the value that brings a partition nearest its 24,000-cell estimate. It is set to 1. The placement trials gave 47,840 cells at LANES = 2 and 37,539 at LANES = 1 (Runs, Combine lanes from the trial counts). The frozen partition's count is given under RTL freeze below. A partition holds about 7,150 flops against the 4,200 of the estimate, which is most of the difference. The combine unit and its bank schedule still work at 2 and 3, and its unit bench runs at all three values.
 
 Data flow
 ~~~~~~~~~
@@ -229,11 +229,11 @@ The second is the allocator itself, which grants once per core cycle over all fo
      - 0.444
      - all ports at the full rate, with the allocator 44% busy
 
-Two-flit messages on one port need 0.444 grants per cycle. The credit loop gives 0.67, and the allocator's one grant per cycle covers it, so one port runs at the full rate with about 50% to spare. On four ports at once, 2-flit and 3-flit messages are bound by the allocator. For 8-flit messages on all four ports each port needs 0.111 grants per cycle, far below both limits, so the dispatch rate is set by the port clock alone. The sign-off goal is at least 0.98 flits per port clock on all four ports with 8-flit messages (``bench_dispatch_flits_per_port_cycle``). The bench measures 1.000 there, and 0.9992 for 2-flit messages on one port.
+Two-flit messages on one port need 0.444 grants per cycle. The credit loop gives 0.67, and the allocator's one grant per cycle covers it, so one port runs at the full rate with about 50% to spare. On four ports at once, 2-flit and 3-flit messages are bound by the allocator. For 8-flit messages on all four ports each port needs 0.111 grants per cycle, far below both limits, so the dispatch rate is set by the port clock alone. The sign-off goal is at least 0.98 flits per port clock on all four ports with 8-flit messages (``bench_dispatch_flits_per_port_cycle``). The measured rates are in the Verification document, section Results.
 
 The FIFO depth covers the pointer round trip. The read of an entry is at most 3.55 ns after its write, and the read pointer reaches the port side at most three port edges later. The write side therefore sees at most seven of its eight entries in use when the core side reads at full rate, and it never holds back the port.
 
-Outstanding flags add a third limit that depends on the crossbar. Only 64 tags may be in use, and a tag is in use from its arbitration until its flag has been taken from ``u_flag``. For 8-flit messages on four ports (0.444 grants per cycle) a tag lives about 17 core cycles plus the crossbar's done latency, so that latency must stay below about 125 core cycles to sustain the full rate. For 2-flit messages at one grant per cycle the bound is about 55 core cycles.
+Outstanding flags add a third limit that depends on the crossbar. Only 64 tags may be in use, and a tag is in use from its arbitration until its flag has left on ``xf_*``. For 8-flit messages on four ports (0.444 grants per cycle) a tag lives about 17 core cycles plus the crossbar's done latency, so that latency must stay below about 125 core cycles to sustain the full rate. For 2-flit messages at one grant per cycle the bound is about 55 core cycles.
 
 Slot allocator
 --------------
@@ -280,7 +280,7 @@ A partition tracks the messages that the crossbar has accepted, in acceptance or
 
 ``u_flag`` keeps the 64-bit flag message of each outstanding tag in the order table (written at grant time) and the done, error and port bits in flops. A read pointer walks the tags in grant order. When the entry under it is done, the entry is read into a three-entry output queue. The field layout is in the Interface specification, section Flag bus.
 
-The queue does not drive the pins. ``u_flag`` sits in the north strip and ``xf_*`` enters under the centre channel on the south edge, about 140 um away, and ``xf_ready`` arrives 445 ps into the cycle. A two-entry register slice (``u_flag_slice``, ``rtl/top/txe_flag_slice.sv``) is therefore placed next to the pins, with registered ready on both sides. ``xf_ready`` reaches only the slice's flops, and every flag leaves one core cycle later than ``u_flag`` releases it.
+The queue does not drive the pins. ``u_flag`` sits in the north strip and ``xf_*`` enters under the centre channel on the south edge, about 140 um away, and ``xf_ready`` arrives 445 ps into the cycle. A two-entry register slice (``u_flag_slice``, ``rtl/top/txe_flag_slice.sv``) is therefore placed next to the pins, with registered ready on both sides. ``xf_ready`` reaches only the slice's flops, and every flag leaves one core cycle later than ``u_flag`` releases it. The slice returns a registered pulse for each flag that leaves on ``xf_*``, and only that pulse frees the flag's tag, so flags held in the slice behind a low ``xf_ready`` still count against the 64.
 
 Releasing in one global grant order is what keeps flags in sequence order for a key whose messages come from several ports. The price is a coupling between ports. Suppose port 1's crossbar output stalls while tag 17 still has data flits to send. Flags for tags 18 onward wait, whichever port sent them. Grants go on until 64 tags are outstanding, at which point no port is granted, the staging buffers fill and the port readies fall. Traffic resumes by itself when port 1's crossbar output moves again. We accept this coupling for the decode-phase small-message class, because keeping per-key order across ports any other way would take per-key or per-port order tables for a case that does not arise without a crossbar stall.
 
@@ -317,7 +317,7 @@ The partition drives each bank separately through ``acc_ce``, ``acc_we``, ``acc_
 
 Two hazards are handled in the partition. Each cycle the bank of each read is compared with the banks written in that cycle, and on a match the write goes first and the read waits a cycle, because gaps in the return flits and message boundaries shift D. A read of a word whose write is still in flight waits for the adder output and takes the sum from there. So back-to-back contributions to one window (the top-k outputs of one token, for example) stall for the adder's latency, not for D.
 
-The adder has three stages, and with the issue step two dependent elements must be 4 cycles apart. A window of *L* flits puts 8 *L* elements between them, so the stall shows only when *L* is below LANES / 2, and at LANES = 1 it never shows. The derivation is in the combine unit description. The sign-off goal is a rate of at least 0.95 LANES elements per cycle on the workload (``combine_rate_per_lane``). The bench measures 0.9992 elements per cycle there, and 0.9996 for eight back-to-back contributions to windows of 1 to 8 flits.
+The adder has three stages, and with the issue step two dependent elements must be 4 cycles apart. A window of *L* flits puts 8 *L* elements between them, so the stall shows only when *L* is below LANES / 2, and at LANES = 1 it never shows. The derivation is in the combine unit description. The sign-off goal is a rate of at least 0.95 LANES elements per cycle on the workload (``combine_rate_per_lane``). The measured rates are in the Verification document, section Results.
 
 Timing across the boundary
 --------------------------
@@ -360,7 +360,7 @@ Clock insertion
      - 252
      - 350 per level
 
-Skew is held to 80 ps within a partition and 100 ps across the hierarchy (all ``core_clk`` sinks at both levels). The top balances its flops to the partitions' flops at about 290 ps, which leaves 45 ps under the per-level limit once derated.
+The skew limits, and how insertion and skew are measured, are given under Measuring insertion and skew below. The top balances its flops to the partitions' flops at about 290 ps, which leaves 45 ps under the per-level limit once derated.
 
 Early SRAM clock
 ~~~~~~~~~~~~~~~~

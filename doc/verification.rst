@@ -147,8 +147,8 @@ Runs
      - reset values and every RW register with four patterns, with ``cfg_req`` held after the acknowledge, the RING clamp for 0 to 15, read-only and unmapped addresses, counters after traffic with stalls, CTRL enables, TCMD read and write, INIT busy, all twelve STATUS event bits set at once, then all ones written to every read-only register and to every unmapped address one address bit away from a mapped one, W1C of each STATUS bit
      - register map
    * - port_reset
-     - ``+test=port_reset``
-     - each port reset alone in mid-traffic, the directed port-reset cases below, a port reset at each of 24 cycles of a message with the crossbar stalled
+     - ``+test=port_reset +flags_held``
+     - each port reset alone in mid-traffic, the directed port-reset cases below, the held flag bus case, a port reset at each of 24 cycles of a message with the crossbar stalled
      - DR-8
    * - core_reset
      - ``+test=core_reset``
@@ -172,7 +172,7 @@ For a run by hand, the bench is built from the RTL file list and the three bench
      rtl/port/*.sv rtl/top/*.sv rtl/macros/*.sv tb/txe_tb_pkg.sv tb/txe_xbar_model.sv tb/txe_tb.sv
    build/tb/txe_tb +test=port_reset +seed=1 +period_ns=0.888
 
-Adding ``+trace_cfg`` prints the register port at every ``cfg_clk`` edge. Adding ``+flags_held`` to the port_reset run also runs the flag-bus case under known deviations below, which fails on the current RTL and so is not in the run list.
+Adding ``+trace_cfg`` prints the register port at every ``cfg_clk`` edge. Without ``+flags_held`` the port_reset run leaves out the held flag bus case (section Held flag bus below).
 
 Directed cases
 ~~~~~~~~~~~~~~
@@ -255,7 +255,7 @@ Figures
 Results
 -------
 
-The twelve runs pass on the current RTL with LANES = 1 (``signoff run signoff/txe_top.toml --only bench`` and the same for ``txe_port``). They take 21 to 28 s of simulation wall time together, depending on the load of the machine (28.2 s in the last run).
+The twelve runs pass with LANES = 1 on the RTL of commit dc3c40d and the bench of commit 25ee776 (``signoff run signoff/txe_top.toml --only bench`` and the same for ``txe_port``). They take 21 to 28 s of simulation wall time together, depending on the load of the machine (28.2 s in the last run).
 
 .. list-table::
    :header-rows: 1
@@ -430,17 +430,17 @@ Four survivors change nothing that the interface specification lets a legal inpu
 - Mutant 28. The accumulator operand of the adder is either -0 (first and only messages), a sum forwarded from the adder, or a word read from a bank. Every word written to a bank is an adder result, which never has a denormal encoding because denormal results are flushed to zero. The mutant differs only for a denormal operand, which only uninitialized bank contents could hold. The specification leaves those undefined, so no check can depend on them.
 - Mutant 101. A done pulse while the tracker is empty would be a pulse for a flit that was never accepted, which the crossbar must not send. The tracker entry of every message is written when its header enters the output stage, before any of its flits can be accepted.
 
-Known deviations
-----------------
+Held flag bus
+-------------
 
-The flag bus has a two-entry register slice at the pins, and the flag sequencer frees a tag when a flag enters the slice, not when it leaves on ``xf``. With ``xf_ready`` held low and done flags waiting, up to two more messages are granted, so 66 headers leave with 64 flags outstanding and two tags are reused while their flags are still outstanding. OUTSTANDING reads up to two low in that state. The interface specification allows neither. The case runs with ``+flags_held`` (70 one-flit messages on ports 2 and 3 with ``xf_ready`` low) and fails with
+The flag bus has a two-entry register slice at the pins. Before commit 28b2342 the flag sequencer freed a tag when a flag entered the slice, not when it left on ``xf``. With ``xf_ready`` held low and done flags waiting, up to two more messages were granted, so 66 headers left with 64 flags outstanding, two tags were reused while their flags were still outstanding, and OUTSTANDING read up to two low. The interface specification allows neither. The case (70 one-flit messages on ports 2 and 3 with ``xf_ready`` low) failed on that RTL with
 
 .. code-block:: text
 
    ERROR 18465000 ps [port_reset] x2_disp tag 54 of message 3026 is still held by message 2963
    ERROR 18922000 ps [port_reset] 66 headers left with the flag bus held, expected 64
 
-None of the twelve runs reaches this state, since it needs a full order table while done flags wait behind a low ``xf_ready``.
+The slice now returns a pulse for each flag that leaves, and that pulse frees the tag. The case is part of the port_reset run (``+flags_held``), since no other run fills the order table while done flags wait behind a low ``xf_ready``.
 
 Not covered
 -----------

@@ -54,7 +54,7 @@ The control inputs ``ctl_disp_enable``, ``ctl_comb_enable`` and ``ctl_run`` are 
 Boundary registers
 ~~~~~~~~~~~~~~~~~~
 
-The top keeps 75% of the period for a path that crosses the partition boundary, so only about 195 ps are left inside for the slot, flag, accumulator, control and event ports, and about 340 ps for the crossbar ports. We therefore hold every port to a few rules:
+The top keeps 75% of the period for a path that crosses the partition boundary, and the crossbar ports keep little more inside (Timing constraints, section Port budgets in the partition). We therefore hold every port to a few rules:
 
 - An input on one of the inner ports goes straight into one flop. The grant fields (``slot_gnt_index``, ``slot_gnt_seq``, ``slot_gnt_tag``) load every cycle and are read only while the registered ``slot_gnt_valid`` is high, so ``slot_gnt_valid`` drives a single flop.
 - ``p_disp_valid`` and ``p_ret_valid`` drive only the valid bit of the input register and the ready decision, because the data half of the input register loads every cycle.
@@ -173,14 +173,14 @@ Each row ends at a register. The slot allocator rows are the top's pipeline, and
      - ``u_wr_ptr_sync``
    * - FIFO read, core framing, staging write, request decision
      - staging entry and ``slot_req_valid`` in ``u_stage``
-   * - arbitration, table read, key compare and increment (three core cycles)
+   * - request input register, arbitration, table read, key compare and increment (four core cycles)
      - slot allocator in the top
    * - grant arrives
      - grant input register in ``u_grant``
    * - header with slot, seq and tag filled in
      - output register in ``u_out``, on ``x_disp``
 
-The grant is taken straight from the input register when the grant queue is empty, so the header reaches ``x_disp`` in the cycle after its grant. The bench measures at most 9.10 core cycles from the accepting port edge to the register that drives ``x_disp_valid``, over 40 headers at different clock phases. In simulation the synchronizer never loses an edge to its setup window, and with that edge the worst case is 10.13 cycles, as derived in the Design specification, section Latency. Both are within the limit of 14.
+The grant is taken straight from the input register when the grant queue is empty, so the header reaches ``x_disp`` in the cycle after its grant. The unit bench measures at most 9.10 core cycles from the accepting port edge to the register that drives ``x_disp_valid``, over 40 headers at different clock phases. Its slot allocator model grants after a fixed delay and leaves out the top's request input register, and in simulation the synchronizer never loses an edge to its setup window. The latency of the whole engine, with both, is derived in the Design specification, section Latency.
 
 Data flits follow their header one per core cycle when they are in staging. The output register drives ``x_disp`` and a skid register behind it takes the next flit when the output is stalled. A flit is pushed into the output stage only when the skid register is empty, so the push does not depend on ``x_disp_ready`` and the ready input only steers the last register muxes. An empty skid register follows the next flit every cycle. The push reads its own copy of the skid-valid flop (``skid_full``), because ``skid_valid`` also selects the 258 register muxes and so has a slow edge. Since staging is in order and a header waits for nothing but its grant and a tracking entry, no flit of another message can come between a header and its data.
 
@@ -296,7 +296,7 @@ We checked the partition with a quick synthesis run: Yosys (``read_slang``, ABC 
 Placed boundary timing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The partition flow through detailed placement (SS, ideal clock, placement parasitics, LANES = 1, core 106.7 x 86.9 um) gives the figures below for the boundary rules above.
+The partition flow through detailed placement (the database that run P5 started from, SS, ideal clock, placement parasitics, LANES = 1, core 106.7 x 86.9 um) gave the figures below for the boundary rules above.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +316,7 @@ The partition flow through detailed placement (SS, ideal clock, placement parasi
    * - worst internal path (FP32 adder alignment, ``al_sticky``)
      - -47
 
-The remaining output paths are one flop, the wire to the pin and the port buffer. The flop is an SDFHx1, which the flow may not resize, and it is placed near the logic that feeds it, so about 15 fF of wire and scan link sit on its QN output (140 ps). These paths close only once the flow places the port flops at their pins or lets them be sized.
+The remaining output paths were one flop, the wire to the pin and the port buffer. The flop was an SDFHx1, which the flow could not yet resize, and it was placed near the logic that feeds it, so about 15 fF of wire and scan link sat on its QN output (140 ps). The flow now moves these registers to their pins and lets placement repair size the scan flops (Floorplan, section Boundary registers), which brought the partition to -9.1 ps at placement in run P4.
 
 Verification
 ------------

@@ -132,7 +132,7 @@ Each grant writes its flag message (sequence number, index and key, in the flag 
 
 A read pointer walks the tags in grant order. When the done bit of the tag under the pointer is set and the output queue has room, the entry is read, the done and error bits are cleared and the pointer moves on. The read data arrives one cycle later and enters a three-entry queue together with the port and error bits. The head of the queue drives the flag bus slice ``u_flag_slice`` from flops. Room is counted with the read in flight and without the current cycle's pop, so the slice's ready only reaches the queue and never the table, and three entries are what one flag per cycle needs with that rule. Every next value of the queue, its count and OUTSTANDING is formed both with and without a pop, and the ready only selects between them at the flops.
 
-``u_flag_slice`` is a two-entry register slice with registered ready on both sides, placed at the ``xf`` pins on the south edge, 140 um from the flag sequencer in the north strip. It drives ``xf_valid`` and ``xf_data`` and is the only logic that ``xf_ready`` reaches, so a flag leaves one cycle after the queue releases it, and one flag per cycle still passes while ``xf_ready`` is high.
+``u_flag_slice`` is a two-entry register slice with registered ready on both sides, placed at the ``xf`` pins on the south edge, 140 um from the flag sequencer in the north strip. It drives ``xf_valid`` and ``xf_data`` and is the only logic that ``xf_ready`` reaches, so a flag leaves one cycle after the queue releases it, and one flag per cycle still passes while ``xf_ready`` is high. The slice returns a registered pulse for each flag sent, and that pulse is the release that ``u_slot`` and OUTSTANDING count.
 
 OUTSTANDING counts grants written minus flags taken on ``xf``. A tag is reused only after its flag has left, so a new grant never overwrites an entry that is still to be read.
 
