@@ -106,7 +106,9 @@ $(eval $(call stage,$(PORT_BUILD),11_abstract,$(SCRIPTS)/abstract.tcl,9_dpl,txe_
 $(eval $(call stage,$(PORT_BUILD),12_cts,$(SCRIPTS)/cts.tcl,9_dpl,txe_port,$(PORT_SDC),))
 $(eval $(call stage,$(PORT_BUILD),13_shift,$(SCRIPTS)/shift_hold.tcl,12_cts,txe_port,$(PORT_SHIFT_SDC),))
 $(eval $(call stage,$(PORT_BUILD),14_hold,$(SCRIPTS)/hold.tcl,13_shift,txe_port,$(PORT_SDC),,$(SCRIPTS)/mend_hold.tcl))
-$(eval $(call stage,$(PORT_BUILD),15_grt,$(SCRIPTS)/global_route.tcl,14_hold,txe_port,$(PORT_SDC),,$(SCRIPTS)/mend_hold.tcl))
+# Global route and one repair round, twice, each in a session of its own
+$(eval $(call stage,$(PORT_BUILD),15_grt1,$(SCRIPTS)/global_route.tcl,14_hold,txe_port,$(PORT_SDC),,$(SCRIPTS)/mend_hold.tcl))
+$(eval $(call stage,$(PORT_BUILD),15_grt,$(SCRIPTS)/global_route.tcl,15_grt1,txe_port,$(PORT_SDC),,$(SCRIPTS)/mend_hold.tcl))
 $(eval $(call stage,$(PORT_BUILD),16_drt,$(SCRIPTS)/detail_route.tcl,15_grt,txe_port,$(PORT_SDC),))
 $(eval $(call stage,$(PORT_BUILD),17_final,$(SCRIPTS)/final.tcl,16_drt,txe_port,$(PORT_SDC),))
 $(eval $(call stage,$(PORT_BUILD),18_eco_edit,$(SCRIPTS)/eco.tcl,17_final,txe_port,$(PORT_SDC),,$(SCRIPTS)/mend_hold.tcl))
