@@ -42,14 +42,15 @@ $(1): FORCE $(4)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp $$(notdir $$@) changed"; fi
 endef
 
-# ORFS synthesis, run afresh whenever the stamp changes
+# ORFS synthesis, run afresh whenever the stamp changes. Its own steps run one at a time (-j1), because under a
+# parallel make two of them raced on 1_synth.sdc.
 # $(1) build folder, $(2) design, $(3) config, $(4) RTL, $(5) SDC, $(6) extra make variables, $(7) extra inputs
 define synthesis
 $(call stamp,$(1)/1_synth.hash,$(3) $(4) $(5) $(7),$(SYNTH_DONT_USE) $(6),$(7))
 $(1)/1_synth.odb: $(1)/1_synth.hash
 	rm -rf $(1)/orfs
 	mkdir -p $(1)/logs
-	$$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(3) WORK_HOME=$(1)/orfs FLOW_ROOT=$(FLOW_ROOT) \
+	$$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(3) WORK_HOME=$(1)/orfs FLOW_ROOT=$(FLOW_ROOT) \
 	  RTL_FILES="$(abspath $(4))" FLOW_SDC="$(abspath $(5))" NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(6) \
 	  synth > $(1)/logs/1_synth.log 2>&1 || { tail -40 $(1)/logs/1_synth.log; exit 1; }
 	cp $(1)/orfs/results/asap7/$(2)/base/1_synth.odb $(1)/1_synth.odb
