@@ -302,9 +302,9 @@ After placement the partition goes through its own stages to a routed, filled an
    * - ``14_hold``
      - ``hold.tcl``
      - setup and hold repair in func mode, at SS and FF
-   * - ``15_grt``
+   * - ``15_grt1``, ``15_grt``
      - ``global_route.tcl``
-     - global route, timing and repair with its parasitics
+     - global route, timing and one repair round with its parasitics, run twice
    * - ``16_drt``
      - ``detail_route.tcl``
      - detailed route
@@ -359,7 +359,7 @@ Hold buffers are the cells named ``hold*``. Their share of the standard-cell are
 Routing
 ~~~~~~~
 
-Signals route on M2 to M6, so nothing lies above the partition's M6 supply pins. Global routing holds back 25% of every layer's capacity. Note that the global route runs before the SDC is read, so the router sees no clocks and routes the clock nets with the signals on M2 to M6. The M4 to M6 clock layers of the table above hold only for the estimates before routing. With global-route parasitics, setup reads much worse than at placement, mostly because short nets now carry their vias and the M2 and M3 resistance. ``global_route.tcl`` repairs setup and hold there in up to two rounds, each followed by legalization and an incremental route of the nets it moved. The detailed router then runs to at most 64 iterations. ASAP7 has no antenna rules, so there is no antenna repair. Fill is the stock set of FILLER and DECAP cells, which fills every free site.
+Signals route on M2 to M6, so nothing lies above the partition's M6 supply pins. Global routing holds back 25% of every layer's capacity. Note that the global route runs before the SDC is read, so the router sees no clocks and routes the clock nets with the signals on M2 to M6. The M4 to M6 clock layers of the table above hold only for the estimates before routing. With global-route parasitics, setup reads much worse than at placement, mostly because short nets now carry their vias and the M2 and M3 resistance. ``global_route.tcl`` repairs setup and hold there in one round, followed by legalization and an incremental route of the nets it moved, and the flow runs it twice, each time in a session of its own, because a second round in the same session stopped with an internal error of the parasitics estimator (run P8). The layer capacitance of the estimate is fitted to the extraction of run P7 (``runs/port_grt_correlation.rst``). The detailed router then runs to at most 64 iterations. ASAP7 has no antenna rules, so there is no antenna repair. Fill is the stock set of FILLER and DECAP cells, which fills every free site.
 
 Hand-off views
 ~~~~~~~~~~~~~~
