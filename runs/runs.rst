@@ -171,6 +171,17 @@ Each row is one run of the flow. Timing is at SS (0.63 V, 100 C) with placement 
      - 0
      - 18,252
      - 2,858.1
+   * - P8
+     - 6002821 (RTL of dc3c40d), clean checkout on an empty build
+     - txe_port
+     - global route, first repair round; the second round stopped with EST-0104, so the run ended there
+     - -42.4
+     -
+     - -0.8
+     - 0
+     -
+     -
+     -
 
 Records of the runs that decided something are in this folder, one file a decision.
 
@@ -183,3 +194,5 @@ Records of the runs that decided something are in this folder, one file a decisi
    port_route2
    top_route
    top_route2
+   port_grt_correlation
+   shift_clock_mux
