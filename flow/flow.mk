@@ -34,6 +34,7 @@ FLOW_COMMON := $(SCRIPTS)/common.tcl $(FLOW_ROOT)/flow/pins/south_edge.csv
   flow-clean-port flow-clean-top
 
 # A stamp is rewritten only when the hash of its inputs changes, so every stage follows content, not dates.
+# Inputs that the flow itself writes, such as the partition's views, are built before the stamp that hashes them.
 # $(1) stamp, $(2) files, $(3) settings text, $(4) stamps to bring up to date first
 define stamp
 $(1): FORCE $(4)
@@ -62,7 +63,7 @@ endef
 # $(1) build folder, $(2) stage, $(3) script, $(4) previous stage, $(5) design, $(6) SDC, $(7) macro libraries,
 # $(8) scripts that the stage sources beyond the common one
 define stage
-$(call stamp,$(1)/$(2).hash,$(3) $(FLOW_COMMON) $(FLOW_ROOT)/flow/floorplan/$(5).tcl $(1)/$(4).hash $(6) $(7) $(8),$(FLOW_THREADS),$(1)/$(4).hash)
+$(call stamp,$(1)/$(2).hash,$(3) $(FLOW_COMMON) $(FLOW_ROOT)/flow/floorplan/$(5).tcl $(1)/$(4).hash $(6) $(7) $(8),$(FLOW_THREADS),$(1)/$(4).hash $(7))
 $(1)/$(2).odb: $(1)/$(2).hash $(1)/$(4).odb
 	@mkdir -p $(1)/logs $(1)/reports
 	cd $(FLOW_ROOT) && FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_DESIGN=$(5) FLOW_BUILD=$(1) \

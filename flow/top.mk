@@ -13,7 +13,7 @@ TOP_ROUTED_LEFS ?= $(filter-out %/txe_port.lef,$(TOP_MACRO_LEFS)) $(PORT_BUILD)/
 # One stage of the top, as flow.mk's stage but with the shared corner set-up in its stamp
 # $(1) stage, $(2) script, $(3) previous stage, $(4) SDC
 define top_stage
-$(call stamp,$(TOP_BUILD)/$(1).hash,$(2) $(TOP_STAGE_COMMON) $(FLOW_COMMON) $(FLOW_ROOT)/flow/floorplan/txe_top.tcl $(TOP_BUILD)/$(3).hash $(4) $(TOP_ROUTED_LIBS) $(TOP_ROUTED_FAST),$(TOP_THREADS),$(TOP_BUILD)/$(3).hash)
+$(call stamp,$(TOP_BUILD)/$(1).hash,$(2) $(TOP_STAGE_COMMON) $(FLOW_COMMON) $(FLOW_ROOT)/flow/floorplan/txe_top.tcl $(TOP_BUILD)/$(3).hash $(4) $(TOP_ROUTED_LIBS) $(TOP_ROUTED_FAST),$(TOP_THREADS),$(TOP_BUILD)/$(3).hash $(TOP_ROUTED_LIBS) $(TOP_ROUTED_FAST))
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).hash $(TOP_BUILD)/$(3).odb $(TOP_ROUTED_LIBS) $(TOP_ROUTED_FAST)
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	cd $(FLOW_ROOT) && FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_DESIGN=txe_top FLOW_BUILD=$(TOP_BUILD) \
