@@ -182,6 +182,17 @@ Each row is one run of the flow. Timing is at SS (0.63 V, 100 C) with placement 
      -
      -
      -
+   * - P9
+     - faf9312 (RTL of dc3c40d), clean checkout on an empty build
+     - txe_port
+     - routed, extracted, one ECO round, routed again, whole signoff run (FAIL: electrical, record; setup open)
+     - -7.1
+     - -0.014
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 40,111 with clock and hold buffers
+     - 5,855.0
 
 Records of the runs that decided something are in this folder, one file a decision.
 
@@ -196,3 +207,4 @@ Records of the runs that decided something are in this folder, one file a decisi
    top_route2
    port_grt_correlation
    shift_clock_mux
+   port_route3
