@@ -52,7 +52,8 @@ signoff:
 	  else echo "$$level: FAIL"; fi >> $(SIGNOFF_SUMMARY); \
 	done
 	@for part in views own-signoff; do \
-	  if $(MAKE) -k $$part; then echo "$$part: pass"; else echo "$$part: FAIL"; fi >> $(SIGNOFF_SUMMARY); \
+	  if $(MAKE) -k $$part; then echo "$$part: pass" >> $(SIGNOFF_SUMMARY); \
+	  else echo "$$part: FAIL" >> $(SIGNOFF_SUMMARY); fi; \
 	done
 	@cat $(SIGNOFF_SUMMARY)
 	@! grep -q FAIL $(SIGNOFF_SUMMARY)
