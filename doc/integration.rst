@@ -6,7 +6,7 @@ Dezful-TXE is delivered as one hard block, ``txe_top``, which the switch places 
 Status
 ------
 
-Neither level is signed off. The partition's sign-off run on run P7 passes every check but setup at SS (-13.7 ps on 12 endpoints inside the combine unit, -5.4 ps on two ``acc_wdata`` outputs), so the top's check of its levels stays open. The views below were built from partition run P7 and top run T6, and every figure in these notes names the run that gave it.
+Neither level is signed off. In the ``make signoff`` of release 1.0 (runs P9 and T7, ``runs/release_1_0.rst``) the partition misses setup at SS by 7.1 ps and its slew limit on two high-fanout nets, and the top misses hold in shift at FF by 2.0 ps on one register-port endpoint. Flat timing in shift misses hold on the FIFO crossings inside each partition (section Test clock). The views were first built from runs P7 and T6, and the figures in these notes name the run that gave them. The same rules built every view of P9 and T7 in that run.
 
 Hand-off views
 --------------

@@ -193,6 +193,17 @@ Each row is one run of the flow. Timing is at SS (0.63 V, 100 C) with placement 
      - 0
      - 40,111 with clock and hold buffers
      - 5,855.0
+   * - T7
+     - faf9312 (RTL of dc3c40d), partition views of P9
+     - txe_top
+     - routed, filled, streamed, whole signoff run (FAIL: slack in shift at FF, record; levels open)
+     - +14.2
+     - 0
+     - -2.0 (FF, shift)
+     - 0
+     - 0
+     - 18,723
+     - 2,896.7
 
 Records of the runs that decided something are in this folder, one file a decision.
 
@@ -208,3 +219,4 @@ Records of the runs that decided something are in this folder, one file a decisi
    port_grt_correlation
    shift_clock_mux
    port_route3
+   release_1_0
