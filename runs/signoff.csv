@@ -5,19 +5,19 @@ txe_port,bench_dispatch_flits_per_port_cycle,1
 txe_port,bench_dispatch_latency_cycles,12
 txe_port,bench_dispatch_two_flit_flits_per_port_cycle,0.9992
 txe_port,bench_top8_elements_per_cycle,0.9996
-txe_port,cell_area_um2,5786.15
+txe_port,cell_area_um2,5855.07
 txe_port,core_area_um2,9276.85
 txe_port,die_area_um2,9392.09
 txe_port,excepted_endpoints,2694
 txe_port,exceptions,10
-txe_port,hold_slack_ns,0.001834
+txe_port,hold_slack_ns,0.005467
 txe_port,max_delays_ns,0.888
 txe_port,period_ns,0.888
-txe_port,power_mw,25.2617
-txe_port,setup_slack_ns,-0.013716
-txe_port,synth_cells,36599
-txe_port,timed_endpoints,29700
-txe_port,wire_length_um,357700
+txe_port,power_mw,25.6457
+txe_port,setup_slack_ns,-0.007112
+txe_port,synth_cells,36820
+txe_port,timed_endpoints,29764
+txe_port,wire_length_um,374354
 txe_top,bench_combine_elements_per_cycle,0.9992
 txe_top,bench_combine_lanes,1
 txe_top,bench_dispatch_flits_per_port_cycle,1
