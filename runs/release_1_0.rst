@@ -104,4 +104,4 @@ and of the partition, in func at TT:
 Open items
 ----------
 
-Every miss above stands in ``signoff/pending`` with its figure and cause. The shift-mode crossings have had two trials (``runs/shift_clock_mux.rst``); the port-tree clock multiplexer met them at every corner through hold repair and is the next change. The partition's setup miss and slew misses need a register stage or more ECO rounds, and a fanout bound on the placement buffers. New ``--record`` rows for P9 and T7 were not written.
+Every miss above stands in ``signoff/pending`` with its figure and cause. The shift-mode crossings have had two trials (``runs/shift_clock_mux.rst``); the port-tree clock multiplexer met them at every corner through hold repair and is the next change. The partition's setup miss and slew misses need a register stage or more ECO rounds, and a fanout bound on the placement buffers. After the run, ``signoff run --record`` on the same databases wrote the rows of P9 and T7 into ``runs/signoff.csv``. Those runs read SIGNOFF OPEN at both levels (``txe_port``: slack and electrical open; ``txe_top``: slack and levels open), since the other misses are listed and the record check only writes.

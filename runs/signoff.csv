@@ -24,17 +24,17 @@ txe_top,bench_dispatch_flits_per_port_cycle,1
 txe_top,bench_dispatch_latency_cycles,12
 txe_top,bench_dispatch_two_flit_flits_per_port_cycle,0.9992
 txe_top,bench_top8_elements_per_cycle,0.9996
-txe_top,cell_area_um2,2799.16
+txe_top,cell_area_um2,2896.7
 txe_top,combine_rate_per_lane,0.9992
 txe_top,core_area_um2,98610.3
 txe_top,die_area_um2,99090.8
 txe_top,excepted_endpoints,186
 txe_top,exceptions,18
-txe_top,hold_slack_ns,0.002719
+txe_top,hold_slack_ns,-0.001991
 txe_top,max_delays_ns,0.888
 txe_top,period_ns,0.888
-txe_top,power_mw,202.358
-txe_top,setup_slack_ns,0.004083
+txe_top,power_mw,205.351
+txe_top,setup_slack_ns,0.01423
 txe_top,synth_cells,14529
 txe_top,timed_endpoints,25990
-txe_top,wire_length_um,199213
+txe_top,wire_length_um,199980

@@ -12,8 +12,8 @@ The design is **not signed off**. Both levels are routed, streamed and judged by
 
 All figures below come from one `make signoff` of commit faf9312, started on a clean checkout with an empty `build/` (runs P9 and T7; `runs/port_route3.rst` and `runs/release_1_0.rst`). Note that a make left over from an aborted start shared that `build/` folder for part of the run and rebuilt some of the top's stages beside it, as `runs/port_route3.rst` describes. The RTL is that of commit dc3c40d, which registers the combine unit's follow match one stage earlier than the frozen RTL of 28b2342 (doc/spec.rst, section RTL freeze).
 
-- `txe_port` (P9): 24 checks pass, among them bench, coverage, mutants, gate-level simulation, equivalence, RTL matching, crossings, clocks, hold at every corner in both modes, IR, power, DRC and LVS. Setup at SS misses by 7.1 ps on 4 endpoints (bank read return into the adder input of the combine unit), 41 pins exceed the slew limit by up to 24 ps on two high-fanout nets, and the recorded layout figures no longer match.
-- `txe_top` (T7): 26 checks pass, among them DRC, LVS, IR (1.70% VDD, 2.04% VSS), electrical, setup at every corner, hold in func at every corner, gate-level simulation and equivalence. Hold in shift at FF misses by 2.0 ps on one endpoint of the register port's handshake, the recorded layout figures no longer match, and `levels` stays open while the partition fails.
+- `txe_port` (P9): 24 checks pass, among them bench, coverage, mutants, gate-level simulation, equivalence, RTL matching, crossings, clocks, hold at every corner in both modes, IR, power, DRC and LVS. Setup at SS misses by 7.1 ps on 4 endpoints (bank read return into the adder input of the combine unit), and 41 pins exceed the slew limit by up to 24 ps on two high-fanout nets. The record check failed in the run because no row for this layout had been recorded yet.
+- `txe_top` (T7): 26 checks pass, among them DRC, LVS, IR (1.70% VDD, 2.04% VSS), electrical, setup at every corner, hold in func at every corner, gate-level simulation and equivalence. Hold in shift at FF misses by 2.0 ps on one endpoint of the register port's handshake, the record check failed for the same reason as the partition's, and `levels` stays open while the partition fails.
 - Own scripts: the scan shift simulation, the four-state simulation, clock tree, floorplan utilization, SLVT, hold-buffer share and the IR sum over both levels pass. Flat timing fails on the partition's setup paths (-7.1 ps) and on port-clock setup at SS (-4.8 to -5.8 ps, not traced), and on hold in shift (-66.8 ps at SS, -58.0 ps at TT), because in shift the top delivers `core_clk` to a partition 100 to 130 ps after `port_clk`, so the FIFO crossings inside each partition miss. `runs/shift_clock_mux.rst` records two trials; a clock multiplexer that runs the port tree from the core clock pin in shift met these crossings at every corner through hold repair and is the next change.
 
 Every miss stands in `signoff/pending` with its figure and cause.
@@ -41,7 +41,7 @@ The SRAMs have only a typical timing view, so every top-level timing, power and 
 
 ## Release 1.0
 
-Release 1.0 is commit faf9312 with the records after it (`runs/release_1_0.rst`). Its `make signoff` from a clean checkout gave SIGNOFF FAIL at `txe_port` (electrical, record; setup open) and at `txe_top` (shift hold at FF, record; levels open), built every hand-off view, and the own scripts failed on flat timing and TT hold in shift as above. It is handed over as the best routed database, not signed off, with every open item in `signoff/pending`.
+Release 1.0 is commit faf9312 with the records after it (`runs/release_1_0.rst`). Its `make signoff` from a clean checkout gave SIGNOFF FAIL at `txe_port` (electrical, record; setup open) and at `txe_top` (shift hold at FF, record; levels open), built every hand-off view, and the own scripts failed on flat timing and TT hold in shift as above. `signoff run --record` on the same databases then wrote their rows to `runs/signoff.csv` and read SIGNOFF OPEN at both levels. It is handed over as the best routed database, not signed off, with every open item in `signoff/pending`.
 
 ## Using it
 
