@@ -6,6 +6,7 @@
     "rtl/common/txe_sync.sv",
     "rtl/port/txe_afifo.sv",
     "rtl/port/txe_bf16_mul.sv",
+    "rtl/port/txe_clk_mux.sv",
     "rtl/port/txe_comb_out.sv",
     "rtl/port/txe_combine.sv",
     "rtl/port/txe_disp_grant.sv",

@@ -37,13 +37,6 @@ input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 against = "pin"
 
-[[timing.port]]
-name = ["p_disp_valid", "p_disp_ready", "p_disp_data", "p_ret_valid", "p_ret_ready", "p_ret_data"]
-modes = ["shift"]
-input_ns = [0.0, 3.75]
-output_ns = [0.0, 3.75]
-against = "pin"
-
 # Crossbar buses, the top's 445 ps and 50 ps of top buffer and wire
 [[timing.port]]
 name = ["x_disp_valid", "x_disp_ready", "x_disp_data", "x_disp_done", "x_ret_valid", "x_ret_ready", "x_ret_data"]
@@ -75,9 +68,11 @@ modes = ["func"]
 input_ns = [0.0, 0.089]
 output_ns = [0.0, 0.089]
 
-# Every other port in shift but the clocks and the port reset, 75% of the test period outside
+# Every other port in shift but the clocks and the port reset, 75% of the test period outside. The link-layer
+# registers run on core_clk through the clock mux in shift, so those ports count from the mean core_clk arrival too.
 [[timing.port]]
-name = ["x_disp_valid", "x_disp_ready", "x_disp_data", "x_disp_done", "x_ret_valid", "x_ret_ready", "x_ret_data",
+name = ["p_disp_valid", "p_disp_ready", "p_disp_data", "p_ret_valid", "p_ret_ready", "p_ret_data",
+        "x_disp_valid", "x_disp_ready", "x_disp_data", "x_disp_done", "x_ret_valid", "x_ret_ready", "x_ret_data",
         "slot_req_valid", "slot_req_key", "slot_gnt_valid", "slot_gnt_index", "slot_gnt_seq", "slot_gnt_tag",
         "flag_done_valid", "flag_done_tag", "flag_done_error",
         "acc_ce", "acc_we", "acc_addr", "acc_wdata", "acc_rdata",
@@ -118,18 +113,13 @@ reason = "asynchronous port reset, sampled only by its two-flop reset synchroniz
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement; scan_mode is held too, so that the port tree's clock mux is compared in its functional position"
 
 # Structure
 [[allow]]
 what = "constant_output"
 names = ["evt_elem[1]"]
 reason = "the event counts elements a cycle on two bits for every lane count, and with one lane at most one element is counted"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_mode"]
-reason = "the partition has no clock gate or test mux, and the pin stays so that every partition and the top share one scan port list"
 
 # Coverage
 [[coverage.exclude]]

@@ -190,6 +190,15 @@ proc trace_to_port {net} {
     foreach input [[$driver getInst] getITerms] {
       if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} { set next [$input getNet] }
     }
+    # The port tree's clock mux is mapped to plain gates. Its path is the clock input that the case analysis
+    # leaves live, so the SDC must be read before a trace through it.
+    if {$next eq "NULL"} {
+      foreach input [[$driver getInst] getITerms] {
+        if {![$input isInputSignal]} { continue }
+        set pin [get_pins "[[$input getInst] getName]/[[$input getMTerm] getName]"]
+        if {[sta::is_clock $pin] && [sta::pin_sim_logic_value $pin] eq "X"} { set next [$input getNet] }
+      }
+    }
     set net $next
   }
   return ""

@@ -1,4 +1,4 @@
-# Clock trees, port tree balanced to the core tree, setup repair
+# Clock trees and setup repair
 
 source $::env(FLOW_ROOT)/flow/scripts/common.tcl
 read_corners
@@ -13,34 +13,40 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 repair_design
 
+# Clock mux test leg
+# The tree builder takes the mux's core_clk input for a sink and delays it to the registers' insertion, which in
+# shift would put the whole port tree one register insertion behind the core tree. The input is taken off the net
+# for the build and joined to the core_clk pin again after it.
+set mux_net [$block findNet port_tree_clk]
+if {$mux_net eq "NULL"} { fail "no net port_tree_clk at the port tree's clock mux" }
+set mux_insts {}
+foreach iterm [$mux_net getITerms] {
+  if {![$iterm isOutputSignal]} { continue }
+  lappend mux_insts [$iterm getInst]
+  foreach input [[$iterm getInst] getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} { continue }
+    foreach source [[$input getNet] getITerms] {
+      if {[$source isOutputSignal]} { lappend mux_insts [$source getInst] }
+    }
+  }
+}
+set core_net [[$block findBTerm core_clk] getNet]
+set mux_taps {}
+foreach iterm [$core_net getITerms] {
+  if {[$iterm getInst] in $mux_insts} { lappend mux_taps $iterm }
+}
+if {[llength $mux_taps] != 1} { fail "[llength $mux_taps] clock mux inputs on core_clk, 1 expected" }
+foreach iterm $mux_taps { $iterm disconnect }
+
 # Trees
 # LVT buffers, the flops' own Vt. Clock wires are estimated on M5, where the trunks run.
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+foreach iterm $mux_taps { $iterm connect $core_net }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach line [report_clock_tree] { puts "FLOW: built $line" }
-
-# Balance the shorter tree
-# In shift one test clock drives both pins, so any difference in insertion is skew on the crossings and chain links.
-# Delay buffers go between the pin and the root of whichever tree is shorter, one at a time until they agree.
-set balance_step [dbu 0.54]
-for {set added 0} {$added < 16} {incr added} {
-  set core [mean_clock_arrival core_clk slow]
-  set port [mean_clock_arrival port_clk slow]
-  if {abs($core - $port) < 12} { break }
-  set short [expr {$core < $port ? "core_clk" : "port_clk"}]
-  set bterm [$block findBTerm $short]
-  set pin [$bterm getBBox]
-  set x [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
-  set y [microns [expr {[[$block getCoreArea] yMin] + ($added + 1) * $balance_step}]]
-  insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
-    -buffer_name ${short}_balance$added -net_name ${short}_balance_net$added
-  estimate_parasitics -placement
-}
-puts [format "FLOW: %d balance buffers, core_clk %.1f ps, port_clk %.1f ps" $added \
-  [mean_clock_arrival core_clk slow] [mean_clock_arrival port_clk slow]]
 
 # Constraints against the built tree
 set ::clock_tree_built 1

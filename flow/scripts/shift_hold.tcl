@@ -11,6 +11,92 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 
+# Balance the trees
+# Both trees start at the core_clk pin in this mode, the port tree behind the clock mux's gates, so any difference
+# between them is skew on the crossings and on chain 2. Delay buffers go below the split on the earlier side, one
+# at a time until the means of the two register groups agree: on the mux output, or between the core_clk pin and
+# the core tree's root.
+set block [ord::get_db_block]
+proc tree_registers {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { continue }
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+          lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $pins
+}
+proc mean_arrival {pins} {
+  set times [lmap pin $pins { get_property $pin arrival_max_rise }]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set mux_net [$block findNet port_tree_clk]
+if {$mux_net eq "NULL"} { fail "no net port_tree_clk at the port tree's clock mux" }
+set mux_insts {}
+foreach iterm [$mux_net getITerms] {
+  if {![$iterm isOutputSignal]} { continue }
+  lappend mux_insts [$iterm getInst]
+  foreach input [[$iterm getInst] getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} { continue }
+    foreach source [[$input getNet] getITerms] {
+      if {[$source isOutputSignal]} { lappend mux_insts [$source getInst] }
+    }
+  }
+}
+set port_pins [tree_registers $mux_net]
+set port_names {}
+foreach pin $port_pins { dict set port_names [get_full_name $pin] 1 }
+set core_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {![dict exists $port_names [get_full_name $pin]]} { lappend core_pins $pin }
+}
+set balance_step [dbu 0.54]
+for {set added 0} {$added < 16} {incr added} {
+  set core [mean_arrival $core_pins]
+  set port [mean_arrival $port_pins]
+  if {abs($core - $port) < 12} { break }
+  if {$port < $core} {
+    set short port_tree
+    set net $mux_net
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
+    lassign [[lindex $mux_insts 0] getLocation] x y
+    set location [list [microns $x] [microns [expr {$y + ($added + 1) * $balance_step}]]]
+  } else {
+    set short core_clk
+    set bterm [$block findBTerm core_clk]
+    set net [$bterm getNet]
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm getInst] in $mux_insts} { continue }
+      get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
+    set pin [$bterm getBBox]
+    set location [list [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]] \
+      [microns [expr {[[$block getCoreArea] yMin] + ($added + 1) * $balance_step}]]]
+  }
+  insert_buffer -net [$net getName] -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L -location $location \
+    -buffer_name ${short}_balance$added -net_name ${short}_balance_net$added
+  if {$short eq "port_tree"} { set mux_net [$block findNet ${short}_balance_net$added] }
+  estimate_parasitics -placement
+}
+puts [format "FLOW: %d balance buffers, core tree %.1f ps, port tree %.1f ps" $added \
+  [mean_arrival $core_pins] [mean_arrival $port_pins]]
+
 # Crossings between the two trees are timed only in this mode. Its setup is loose, so nothing here stops
 # a hold buffer that costs func setup. The func stage after this one repairs setup around these buffers.
 estimate_parasitics -placement

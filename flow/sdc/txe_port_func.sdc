@@ -12,13 +12,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Scan controls
+# scan_mode selects the port tree's clock, so it is held at port_clk in the flow as well, and core_clk never
+# reaches the port-side registers in this mode.
+set_case_analysis 0 [get_ports scan_mode]
+# OpenSTA's clock network runs through constants, so check_setup would still see core_clk on every port-side
+# register through the mux. The mux's core_clk leg is cut here, where scan_mode already holds it at 0.
+set_disable_timing [get_pins -of_objects [get_nets u_port_clk_mux.test_leg] -filter "direction==input"]
 # Sign-off sets SCAN_HELD in this mode, and the scan muxes are then held in their functional position.
-# The flow leaves both pins free instead, so that the chain links get hold repair at the functional clocks.
+# The flow leaves scan_en free instead, so that the chain links get hold repair at the functional clocks.
 if {[info exists ::env(SCAN_HELD)]} {
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  set_case_analysis 0 [get_ports scan_en]
 } else {
-  # Both pins are static through each test phase, so no path from them needs timing in the flow.
-  set_false_path -from [get_ports {scan_en scan_mode}]
+  # scan_en is static through each test phase, so no path from it needs timing in the flow.
+  set_false_path -from [get_ports scan_en]
 }
 
 # Drivers and loads

@@ -1,10 +1,9 @@
 # txe_port constraints, scan shift mode (ps, fF)
 
 # Test clock
-# Every clock pin carries the 5 ns test clock in shift. Both clocks keep their names and are timed together,
-# so the paths that cross between the two trees are checked for setup and hold.
+# Every clock pin carries the 5 ns test clock in shift, and the clock mux runs the port tree from core_clk.
+# port_clk then drives only the mux's unselected input, so it gets no clock here.
 create_clock -name core_clk -period 5000 [get_ports core_clk]
-create_clock -name port_clk -period 5000 [get_ports port_clk]
 set_clock_uncertainty -setup 150 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -13,7 +12,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Scan controls
-# Shift holds scan_en and scan_mode high, which selects the scan input of every scan flop.
+# Shift holds scan_en and scan_mode high, which selects the scan input of every scan flop and core_clk at the port tree's mux.
 set_case_analysis 1 [get_ports {scan_en scan_mode}]
 
 # Drivers and loads
@@ -26,22 +25,8 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 
 source /opt/signoff/sdc.tcl
 
-# Link-layer buses, port_clk, from the pin as in func
-set link_inputs [get_ports {p_disp_valid p_disp_data* p_ret_valid p_ret_data*}]
-set link_outputs [get_ports {p_disp_ready p_ret_ready}]
-set_input_delay -clock port_clk -max 3750 $link_inputs
-set_input_delay -clock port_clk -min 0 $link_inputs
-set_output_delay -clock port_clk -max 3750 $link_outputs
-set_output_delay -clock port_clk -min 0 $link_outputs
-
-# Scan chain 2, port_clk
-set outside [at_mean_arrival port_clk]
-set_input_delay {*}$outside -max 3750 [get_ports {scan_in[2]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[2]}]
-set_output_delay {*}$outside -max 3750 [get_ports {scan_out[2]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[2]}]
-
-# Port reset, port_clk
+# Port reset
+set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -min 0 [get_ports port_rst_n]
 set_input_delay {*}$outside -max 0 [get_ports port_rst_n]
 # port_rst_n stays asynchronous in shift and feeds only its synchronizer, so it keeps the functional bound.
@@ -49,10 +34,13 @@ set_max_delay -ignore_clock_latency 888 -from [get_ports port_rst_n]
 # The synchronizer takes the edge at any time, so hold is not checked on the raw reset.
 set_false_path -hold -from [get_ports port_rst_n]
 
-# Crossbar, slot, flag, accumulator, control and event ports, and scan chains 0 and 1, core_clk
-set outside [at_mean_arrival core_clk]
-set core_inputs [get_ports {x_disp_ready x_disp_done x_ret_ready slot_gnt_* acc_rdata* ctl_* core_rst_n scan_in[0] scan_in[1]}]
-set core_outputs [get_ports {x_disp_valid x_disp_data* x_ret_valid x_ret_data* slot_req_* flag_done_* acc_ce* acc_we* acc_addr* acc_wdata* evt_* scan_out[0] scan_out[1]}]
+# Every other port, core_clk
+# The link-layer registers and scan chain 2 are clocked through the mux in this mode, so their ports count
+# from the mean core_clk arrival like the rest.
+set core_inputs [get_ports {p_disp_valid p_disp_data* p_ret_valid p_ret_data* x_disp_ready x_disp_done x_ret_ready
+  slot_gnt_* acc_rdata* ctl_* core_rst_n scan_in*}]
+set core_outputs [get_ports {p_disp_ready p_ret_ready x_disp_valid x_disp_data* x_ret_valid x_ret_data* slot_req_*
+  flag_done_* acc_ce* acc_we* acc_addr* acc_wdata* evt_* scan_out*}]
 set_input_delay {*}$outside -max 3750 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 3750 $core_outputs

@@ -34,9 +34,12 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 source /opt/signoff/sdc.tcl
 
-# Link-layer buses and scan chains 2, 5, 8 and 11, port_clk0 to port_clk3
+# Link-layer buses, scan chains 2, 5, 8 and 11, and port resets
+# Each partition's clock mux runs its port-side tree from core_clk in this mode, so these ports count from the
+# mean core_clk arrival like the crossbar buses. The port clocks stay defined because every partition's timing
+# view takes its port_clk pin for the clock of these pins.
+set outside [at_mean_arrival core_clk]
 foreach i {0 1 2 3} {
-  set outside [at_mean_arrival port_clk$i]
   set chain [expr {3 * $i + 2}]
   set link_inputs [get_ports "p${i}_disp_valid p${i}_disp_data* p${i}_ret_valid p${i}_ret_data* scan_in\[$chain\]"]
   set link_outputs [get_ports "p${i}_disp_ready p${i}_ret_ready scan_out\[$chain\]"]
@@ -45,7 +48,6 @@ foreach i {0 1 2 3} {
   set_output_delay {*}$outside -max 2000 $link_outputs
   set_output_delay {*}$outside -min 0 $link_outputs
 
-  # Port reset
   set_input_delay {*}$outside -min 0 [get_ports port_rst_n$i]
   set_input_delay {*}$outside -max 0 [get_ports port_rst_n$i]
 }
@@ -55,7 +57,6 @@ set_max_delay -ignore_clock_latency 888 -from [get_ports port_rst_n*]
 set_false_path -hold -from [get_ports port_rst_n*]
 
 # Crossbar and flag buses, and the core scan chains, core_clk
-set outside [at_mean_arrival core_clk]
 set core_inputs [get_ports {x*_disp_ready x*_disp_done x*_ret_ready xf_ready
   scan_in[0] scan_in[1] scan_in[3] scan_in[4] scan_in[6] scan_in[7] scan_in[9] scan_in[10]
   scan_in[12] scan_in[13] scan_in[14]}]

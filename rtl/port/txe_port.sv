@@ -75,6 +75,7 @@ module txe_port (
   localparam int LEN_W = DH_LEN_HI - DH_LEN_LO + 1;
 
   // port clock domain
+  logic               port_tree_clk;
   logic               port_sync_rst_n;
   logic               port_live;
   logic               port_wr_clear;
@@ -137,6 +138,16 @@ module txe_port (
   logic               comb_evt_range;
   logic               comb_evt_abort;
 
+  // port clock tree root
+  // In scan shift the port-side tree runs from core_clk, so that both trees start at one pin
+  // and the FIFO and flush crossings become paths of one clock at every level.
+  txe_clk_mux u_port_clk_mux (
+    .func_clk  (port_clk),
+    .test_clk  (core_clk),
+    .test_mode (scan_mode),
+    .clk_out   (port_tree_clk)
+  );
+
   // control inputs
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -152,7 +163,7 @@ module txe_port (
 
   // open and flush handshake
   txe_flush_port u_flush_port (
-    .port_clk   (port_clk),
+    .port_clk   (port_tree_clk),
     .port_rst_n (port_rst_n),
     .core_open  (core_open),
     .core_run   (core_run),
@@ -182,7 +193,7 @@ module txe_port (
     .LEN_LO (DH_LEN_LO),
     .LEN_HI (DH_LEN_HI)
   ) u_disp_frame (
-    .clk        (port_clk),
+    .clk        (port_tree_clk),
     .rst_n      (port_sync_rst_n),
     .open       (port_open),
     .run        (port_run),
@@ -198,7 +209,7 @@ module txe_port (
     .LEN_LO (RH_LEN_LO),
     .LEN_HI (RH_LEN_HI)
   ) u_ret_frame (
-    .clk        (port_clk),
+    .clk        (port_tree_clk),
     .rst_n      (port_sync_rst_n),
     .open       (port_open),
     .run        (port_run),
@@ -215,7 +226,7 @@ module txe_port (
     .WIDTH (FLIT_W),
     .DEPTH (FIFO_DEPTH)
   ) u_disp_fifo (
-    .wr_clk       (port_clk),
+    .wr_clk       (port_tree_clk),
     .wr_rst_n     (port_sync_rst_n),
     .wr_clear     (port_wr_clear),
     .wr_en        (disp_wr_en),
@@ -235,7 +246,7 @@ module txe_port (
     .WIDTH (FLIT_W),
     .DEPTH (FIFO_DEPTH)
   ) u_ret_fifo (
-    .wr_clk       (port_clk),
+    .wr_clk       (port_tree_clk),
     .wr_rst_n     (port_sync_rst_n),
     .wr_clear     (port_wr_clear),
     .wr_en        (ret_wr_en),
@@ -406,7 +417,7 @@ module txe_port (
   assign evt_range = !range_port_n;
   assign evt_abort = !abort_port_n;
 
-  // Scan chains are stitched in the layout, so the scan inputs drive nothing
+  // Scan chains are stitched in the layout, so scan_en and scan_in drive nothing
   // here and the outputs are tied low.
   assign scan_out = '0;
 

@@ -73,8 +73,6 @@ proc read_level {level mode corner} {
   read_corner_libraries $corner
   set ::clock_tree_built [env_or SIGNOFF_TREE 1]
   if {$mode eq "func"} { set ::env(SCAN_HELD) 1 }
-  # The partition's shift SDC picks its core pin offset by the corner that sign-off names
-  set ::env(SIGNOFF_CORNER) $corner
 
   read_verilog [need_file $::env(SIGNOFF_PORT_NETLIST)]
   if {$level eq "txe_port"} {
@@ -90,8 +88,8 @@ proc read_level {level mode corner} {
   }
 
   read_sdc $::root/flow/sdc/${level}_$mode.sdc
-  if {$level eq "txe_top" && $mode eq "func"} {
-    read_sdc $::root/scripts/signoff/flat_func.sdc
+  if {$level eq "txe_top"} {
+    read_sdc $::root/scripts/signoff/flat_$mode.sdc
   }
   if {!$::clock_tree_built} {
     puts "note: ideal clocks, the layout has no clock tree"

@@ -12,3 +12,10 @@ foreach i {0 1 2 3} {
   # Same reason in the other direction.
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks port_clk$i]
 }
+
+# Port trees
+# Each partition's clock mux is held at port_clk by scan_mode, but OpenSTA's clock network runs through the constant,
+# so core_clk would reach every port-side register too. The mux's core_clk leg is cut, as in the partition's own SDC.
+foreach i {0 1 2 3} {
+  set_disable_timing [get_pins -of_objects [get_nets u_port$i/u_port_clk_mux.test_leg] -filter "direction == input"]
+}
