@@ -8,7 +8,7 @@ The flow reads the functional SDC before the clock tree is built and reads it ag
 Clocks
 ------
 
-All clocks are asynchronous to each other in ``func``. In ``shift`` every clock pin carries the 5 ns test clock. We keep one clock per pin with its functional name in both modes, and in ``shift`` all of them have the same waveform and are timed together.
+All clocks are asynchronous to each other in ``func``. In ``shift`` every clock pin carries the 5 ns test clock. We keep one clock per pin with its functional name in both modes, and in ``shift`` all of them have the same waveform and are timed together. The one exception is the partition's ``port_clk``, which has no clock in ``shift`` because the port tree then runs from ``core_clk`` (section Shift-mode clock of the port tree).
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +197,7 @@ Asynchronous inputs and crossings
 
 The raw resets are asynchronous inputs. Each is sampled only by a two-flop ``txe_reset_sync`` in its own domain: ``core_rst_n`` and ``cfg_rst_n`` at the top, ``port_rst_n`` in each partition (``port_rst_n0`` to ``port_rst_n3`` at the top run straight to the partitions). A reset input gets a zero input delay on the clock that synchronizes it, so the timer has a clocked start point, and then a bound in place of a budget. Resets keep the same bound in ``shift``, where they are still asynchronous.
 
-In ``func`` every path between two clocks is a crossing, and every crossing ends on a ``txe_sync`` or on a word whose read is qualified by a synchronized signal. So the exceptions are given from clock to clock, with a maximum delay and no hold check, and never as clock groups or full false paths. In ``shift`` there are no crossing exceptions. The crossings run on one test clock there and are timed as ordinary paths, hold included, which is why the port and cfg trees are built to the core tree's insertion (Design specification, section Port and register clocks). A trial tree from the stock ``clock_tree_synthesis`` on the first placed partition shows why. It reached the port-side flops at 145 to 185 ps and the core-side flops at 200 to 244 ps (SS), and in ``shift`` at FF the dispatch FIFO's Gray write pointer then missed hold into its synchronizer by 18 ps.
+In ``func`` every path between two clocks is a crossing, and every crossing ends on a ``txe_sync`` or on a word whose read is qualified by a synchronized signal. So the exceptions are given from clock to clock, with a maximum delay and no hold check, and never as clock groups or full false paths. In ``shift`` there are no crossing exceptions. The crossings run on one test clock there and are timed as ordinary paths, hold included. Inside a partition the port tree then runs from the ``core_clk`` pin (section Shift-mode clock of the port tree below), and at the top the cfg tree is built to the core tree's insertion (Design specification, section Port and register clocks). A trial tree from the stock ``clock_tree_synthesis`` on the first placed partition shows why the trees must agree. It reached the port-side flops at 145 to 185 ps and the core-side flops at 200 to 244 ps (SS), and in ``shift`` at FF the dispatch FIFO's Gray write pointer then missed hold into its synchronizer by 18 ps.
 
 Every bound is 888 ps with ``-ignore_clock_latency``, one period of ``core_clk``, the faster clock of every crossing. A Gray pointer changes one bit per edge of its own clock, and with every bit's path under one period of either clock the receiver never sees two bits in change at once. A held word (a FIFO entry, or the register port's held address and data) is read at least two edges after it was written, when its qualifying pointer or toggle has passed the synchronizer, so one period is more than enough for it to settle.
 
@@ -305,84 +305,20 @@ Crossing list
 
 The sign-off configurations list the same crossings under their register names.
 
-Shift-mode clock offset at the partition pins
----------------------------------------------
+Shift-mode clock of the port tree
+---------------------------------
 
-In ``shift`` the test clock enters the top at every clock pin. Each partition's ``core_clk`` pin hangs on the top's core tree, while its ``port_clk`` pin is joined to the top's pin by wire alone. The partition times both clocks from its own pins, so on its own it sees the ``port_clk`` to ``core_clk`` crossings (FIFO pointers and words, flush levels) as if both edges arrived together, while at the top the ``core_clk`` edge comes about 100 to 130 ps later. We tried giving ``core_clk`` a source latency for that offset in the partition's shift SDC, so that the flow's shift hold stage would put delay on those paths. The trial is described below. The SDC does not carry the latency, because the repair broke func setup, as the end of this section shows.
+In ``shift`` the test clock enters the top at every clock pin. Each partition's ``core_clk`` pin hangs on the top's core tree, 97 to 133 ps after the top's pin at SS (run T6), while its ``port_clk`` pin is joined to the top's pin by wire alone. If the port-side tree started at ``port_clk`` in ``shift`` too, the ``port_clk`` to ``core_clk`` crossings inside the partition (FIFO pointers and words, flush levels) would see that offset as skew, and flat timing of T4 missed hold on them by 82.2 ps at SS and 70.2 ps at TT.
 
-We measured the arrivals on run T6 in OpenROAD, from its ``final.odb`` and extracted SPEF with the partition view of the same corner, in ``shift`` with the top's SDC and propagated clocks. The arrivals include the 5% derates and are the earliest and latest over the four partitions. The largest offset is the latest ``core_clk`` pin against the earliest ``port_clk`` pin, which is what a crossing's hold sees.
+So each partition has a clock multiplexer at the root of its port-side tree (``txe_clk_mux``, instance ``u_port_clk_mux``). It passes ``port_clk`` when ``scan_mode`` is low and the partition's ``core_clk`` pin when it is high. In ``shift`` and in capture both trees then start at one pin, the crossings become paths of one clock, and the top's offset moves both trees together. In ``func`` the port tree is as short as before, so the link-layer inputs keep their hold margin. The constraints follow from that:
 
-.. list-table::
-   :header-rows: 1
+- The partition's func SDC holds ``scan_mode`` at 0 and disables the multiplexer's ``core_clk`` leg (net ``u_port_clk_mux.test_leg``), since OpenSTA's clock network runs through the constant and would otherwise put ``core_clk`` on every port-side register. Flat timing does the same for the four partitions (``scripts/signoff/flat_func.sdc``).
+- The partition's shift SDC has no ``port_clk`` clock. The link-layer buses, chain 2 and ``port_rst_n`` count from the mean ``core_clk`` arrival, like every other port.
+- The top's shift SDC times ``p``\ *i*\ ``_*``, chains 3\ *i* + 2 and ``port_rst_n``\ *i* from the mean ``core_clk`` arrival. It still defines ``port_clk0`` to ``port_clk3``, because the partition's timing view is written in ``func`` and takes its ``port_clk`` pin for the clock of the link-layer pins. Flat timing reads the partitions' netlists, where those clocks reach only the multiplexers' unselected inputs, so it removes them (``scripts/signoff/flat_shift.sdc``).
 
-   * - Corner
-     - ``core_clk`` pin
-     - ``port_clk`` pin
-     - Offset, smallest to largest
-     - Source latency
-   * - SS
-     - 99.5 to 134.6
-     - 2.1 to 2.5
-     - 97.0 to 132.5
-     - 150
-   * - TT
-     - 78.7 to 101.0
-     - 1.4 to 1.6
-     - 77.1 to 99.6
-     - 115
-   * - FF
-     - 68.1 to 83.5
-     - 1.1 to 1.2
-     - 66.9 to 82.4
-     - 100
+The clock tree stage takes the multiplexer's ``core_clk`` input off the net while the trees are built, because the tree builder would otherwise treat it as a sink and delay it to the registers' insertion. The shift hold stage then balances the two register groups of the shift tree, one delay buffer at a time on the earlier side, until their mean arrivals agree within 12 ps.
 
-The latest pins are those of ``u_port1`` and ``u_port2``. The latency is the largest offset plus 15 ps, rounded up to 5 ps. The pins moved by about 4 ps between runs T4 and T6 (111.7 to 130.8 ps at SS in T4's flow report), and 15 ps is about one buffer of the top's tree at FF, so a later top run may move a partition branch by a stage without breaking the crossings. Flat timing still checks the real offsets in every run.
-
-Early and late latency are kept equal. A spread between them counts in full against every ``core_clk`` port, because an input delay starts from the early arrival of its reference register and is captured on the late one. On P7 at FF, 60 ps early and 140 ps late took the hold slack of ``acc_rdata[41]`` from +1.8 to -78.2 ps. Register-to-register paths get the spread back as reconvergence pessimism. The single figure overstates the hold slack of the ``core_clk`` to ``port_clk`` crossings, whose core edge comes at least 66.9 ps after the port edge at the top. Those paths meet hold even with no offset at all (+30.7 ps at FF after the repair below).
-
-The latency leaves the port budgets where they were. ``port_clk`` gets none, so the link-layer budgets still count from its pin. The ``core_clk`` budgets count from a reference register whose arrival includes the latency, so they move with it. Sign-off took the same reference registers as before and judged the same 1,140 port registers in its port-skew check, with the mean arrival at SS 150 ps later (322.6 ps against 172.6 ps).
-
-Sign-off reads the SDC once for each corner and names it in ``SIGNOFF_CORNER``, which picks that corner's figure. The flow's shift hold stage times slow and fast in one session and takes the FF figure for both, because hold binds at FF on these paths. We ran the stage on a copy of P7's clock-tree database both ways, and read each result alone at each corner with that corner's figure (placement parasitics).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Shift hold stage on P7
-     - Hold buffers
-     - Crossing hold at SS, TT, FF
-   * - as run for P7, no offset
-     - 1,090, 111.2 um2, 1.96%
-     -
-   * - SS figure at both corners
-     - 3,245, 331.2 um2, 5.61%
-     - +174.8, not read, +55.1
-   * - FF figure at both corners, as the SDC has it
-     - 2,174, 221.9 um2, 3.83%
-     - +66.6, +31.3, +4.5
-
-Sign-off timing of the P7 database, which was repaired without the offset, reads these misses with the new SDC.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Shift hold WNS
-     - SS
-     - TT
-     - FF
-   * - P7 sign-off
-     - +25.0
-     - +10.5
-     - +1.8
-   * - P7 with the offset
-     - -120.2 (29 endpoints)
-     - -98.6 (209 endpoints)
-     - -94.3 (1,070 endpoints)
-
-The worst path at every corner is ``u_ret_fifo.wr_gray[2]`` into ``u_ret_fifo.u_wr_ptr_sync.stage1[2]``. The sdc, constrained, exceptions and clocks checks passed as before.
-
-The repair costs func setup. Most of the added delay cells sit in the FIFO read multiplexers, which the ``core_clk`` read-pointer paths into the staging buffer share. At SS with placement parasitics the repaired copy read -216.4 ps of func setup on 1,384 endpoints (``u_disp_fifo.rd_bin[1]`` into ``u_stage.u_stage.storage``), against -47.3 ps after P7's own shift stage. The func stage after it repairs setup without removing buffers. The later stages have not been run on this copy.
-
-The delay cannot go anywhere cheaper. The only part of a crossing path that no ``core_clk`` path shares is the wire from a FIFO storage flop to its read multiplexer, and there are 2,048 of them in a partition, each needing about 100 ps at FF. So the shift SDC keeps both clocks at their pins, the partition meets shift hold on its own, and flat timing in shift still misses on these crossings (see the pending list). The fix we intend next is at the clock: a clock multiplexer behind a wrapper in the partition that, in shift, runs the ``port_clk`` tree from the ``core_clk`` pin, so that both trees start at one pin and the crossings become paths of one clock, while in func the port tree stays short and the link-layer budgets keep their hold margin. The trial SDC's figures are kept above for that work.
+Two other fixes were tried first, and runs/shift_clock_mux.rst has the figures. Leaving the crossings to the ATPG set-up was dropped, because these are timed hold paths. Giving ``core_clk`` a source latency for the offset in the partition's shift SDC made the flow's shift hold stage add 2,174 delay cells on a copy of P7, most of them in the FIFO read multiplexers that the ``core_clk`` read-pointer paths share, and func setup at SS fell to -216.4 ps. The multiplexer, on a copy of P8 through hold repair, met the crossings at SS, TT and FF (+42.5, +22.9 and +9.0 ps) for 73 more hold cells and 1.4 ps of func setup.
 
 Power feed in sign-off
 ----------------------

@@ -276,7 +276,7 @@ Test clock
 
 In ``shift`` all six clock pins (``core_clk``, ``port_clk0`` to ``port_clk3`` and ``cfg_clk``) must carry the same 5 ns test clock, at the same time. The block's shift timing counts from equal pin arrivals, and any skew between the pins adds to the hold paths between domains inside the block.
 
-Inside the block the two trees of a partition do not start together. Each partition's ``core_clk`` pin is reached through the top's core tree, while its ``port_clk`` pin sits right behind the block pin, because the link-layer budgets count from that pin. On T6 that puts a partition's core flops about 86 ps at SS on the mean of its flops (72 ps at TT, 64 ps at FF) after its port flops. The offset is measured in Timing constraints, section Shift-mode clock offset at the partition pins. The partition's shift constraints do not carry it, so flat timing in shift misses hold on these crossings, and the block is not signed off in shift until the partition's port tree is run from its core clock pin in shift (the same section gives the reason). In a capture cycle the FIFO and flush crossings see the same offset, so an ATPG setup must pulse the port clocks and the core clock in separate capture cycles, or mask the crossing registers.
+Each partition's port-side tree runs from the partition's ``core_clk`` pin while ``scan_mode`` is high, through a clock multiplexer at its root (Timing constraints, section Shift-mode clock of the port tree). In shift and in capture the FIFO and flush crossings are then paths of one clock, and ``port_clk0`` to ``port_clk3`` drive nothing inside the block. So the four port clocks need not pulse in capture at all, and an ATPG set-up can treat the whole of each partition as one ``core_clk`` domain. ``scan_mode`` must be low in functional operation and must not change while any clock runs.
 
 Scan
 ----

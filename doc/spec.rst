@@ -390,9 +390,9 @@ We therefore take the SRAM clock pins off the macro tree and hang them on the re
 Port and register clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A port clock reaches only its partition, and ``cfg_clk`` only the front end of ``u_regs``. Both trees are still built to the core tree's insertion (about 290 ps at the flops), because in shift mode one test clock drives every root and any difference in insertion appears as skew on the crossing and chain paths. Shorter trees would give 130 to 250 ps of skew there, which would cost hold buffers in shift mode.
+A port clock reaches only its partition, and ``cfg_clk`` only the front end of ``u_regs``. In shift mode one test clock drives every root, so any difference in insertion between two trees appears as skew on the crossing and chain paths. Inside a partition the port tree and the core tree are built to one insertion, and in shift a clock multiplexer at the port tree's root runs it from the partition's ``core_clk`` pin (Timing constraints, section Shift-mode clock of the port tree), so the partition's crossings see only the difference between its two trees. At the top the ``cfg_clk`` tree is delayed to the core tree's insertion. The ``port_clk`` pins of the partitions are not, because each link-layer input would then need about as much hold delay at the top (-204 ps in the first trial).
 
-The long port tree makes the port-edge inputs need hold delay in ``func`` too, since their minimum input delay is zero. At FF the insertion is roughly 175 ps, and each of the 258 port inputs of a partition needs about that much delay, some four or five HB4xp67 cells. That is roughly 120 um2, about 4% of a partition's cell area against its 8% limit.
+The port tree still makes the port-edge inputs need hold delay in ``func``, since their minimum input delay is zero. At FF the insertion is roughly 175 ps, and each of the 258 port inputs of a partition needs about that much delay, some four or five HB4xp67 cells. That is roughly 120 um2, about 4% of a partition's cell area against its 8% limit.
 
 Measuring insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
