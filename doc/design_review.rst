@@ -5,7 +5,7 @@ The plan was reviewed before design work began. Each row below is a fault that w
 
 A review of the revised plan found four more faults (R2-1 to R2-4), all in the reset behaviour of the dispatch path. Their fixes are in the Interface specification, sections Resets and Crossbar dispatch output.
 
-Row S-1 is a fault that the partition's sign-off found after RTL freeze, and its fix is a change to the combine unit's RTL.
+Rows S-1 and S-2 are faults that the partition's sign-off found after RTL freeze, and their fixes are changes to the combine unit's RTL.
 
 The twelve bench runs pass on the current RTL with LANES = 1, built with Verilator and assertions enabled, and the sign-off mutation check catches 27 of 30 random mutants and 19 of 20 control mutants (bars 26 and 14). The layout rows were checked on the routed partition of run P7 and the routed top of runs T4 and T6, and neither level has passed its whole sign-off yet. The scripts named in those rows, and their last figures, are in the Own sign-off scripts document.
 
@@ -144,4 +144,10 @@ The twelve bench runs pass on the current RTL with LANES = 1, built with Verilat
      - In the partition's sign-off run P7, setup at SS failed by 13.7 ps after one ECO round (-23.6 ps before it). The worst nine endpoints are ``ent_old`` bits of one word-buffer slot, reached in one cycle through the compare of the slot's address with adder stage 3 and the select of the sum into the slot, which the worst path reaches through a buffer with 54 loads.
      - The compare is made one cycle earlier, against the address and follow bit that the slot holds after the edge, and its result is registered with one flop for each 16-bit group of the select. The unit behaves exactly as before, cycle for cycle.
      - the twelve bench runs, with an assertion in ``txe_combine`` that the registered match equals the direct compare in every cycle, and the combine unit bench at LANES = 1, 2 and 3. Timing is covered by ``signoff`` check slack on the next routed partition.
+     - bench yes, passes. Timing in P9 moved the worst path to row S-2.
+   * - S-2
+     - serious
+     - In the partition's sign-off run P9, setup at SS failed by 7.1 ps after one ECO round (-11.7 ps before it) on four endpoints, ``ret_slot[4]`` and ``ret_valid[4]`` into ``add_old``. A bank read that returns is compared with every word-buffer slot, and the match selects the 64-bit returned word into the slot and on into the adder operand in the same cycle.
+     - The match is made one cycle earlier, from the tag stage before the last, and registered with one flop for each half of the slot's word (32 flops at LANES = 1). The unit behaves exactly as before, cycle for cycle.
+     - the twelve bench runs and the combine unit bench at LANES = 1, 2 and 3, with an assertion in ``txe_combine`` that the registered match equals the tag compare in every cycle. The assertion fires in the unit bench on a copy whose match ignores the flush. Timing is covered by ``signoff`` check slack on the next routed partition.
      - bench yes, passes. Timing not run yet
