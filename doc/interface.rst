@@ -517,3 +517,5 @@ Scan
 ----
 
 ``scan_mode`` and ``scan_en`` are 0 in functional operation. In scan shift every clock input carries the 5 ns test clock, and ``scan_in[k]`` shifts to ``scan_out[k]``. Chains 0 to 11 run through the partitions (three each, partition *i* holding chains 3 *i* to 3 *i* + 2), chains 12 to 14 through the top's core logic and chain 15 through the register port front end.
+
+While ``scan_mode`` is high, the port side of every partition runs on ``core_clk`` instead of its ``port_clk``\ *i*, which is then ignored. With ``scan_en`` low the block otherwise works as in functional operation, so a capture cycle and any traffic see the ``p``\ *i*\ ``_*`` buses and ``port_rst_n``\ *i* sampled and driven on ``core_clk`` edges. ``scan_mode`` may change only while every clock is stopped, and the block needs a core reset and each port reset after it changes.
