@@ -310,7 +310,7 @@ Shift-mode clock of the port tree
 
 In ``shift`` the test clock enters the top at every clock pin. Each partition's ``core_clk`` pin hangs on the top's core tree, 97 to 133 ps after the top's pin at SS (run T6), while its ``port_clk`` pin is joined to the top's pin by wire alone. If the port-side tree started at ``port_clk`` in ``shift`` too, the ``port_clk`` to ``core_clk`` crossings inside the partition (FIFO pointers and words, flush levels) would see that offset as skew, and flat timing of T4 missed hold on them by 82.2 ps at SS and 70.2 ps at TT.
 
-So each partition has a clock multiplexer at the root of its port-side tree (``txe_clk_mux``, instance ``u_port_clk_mux``). It passes ``port_clk`` when ``scan_mode`` is low and the partition's ``core_clk`` pin when it is high. In ``shift`` and in capture both trees then start at one pin, the crossings become paths of one clock, and the top's offset moves both trees together. In ``func`` the port tree is as short as before, so the link-layer inputs keep their hold margin. The constraints follow from that:
+So each partition has a clock multiplexer at the root of its port-side tree (``txe_clk_mux``, instance ``u_port_clk_mux``). It passes ``port_clk`` when ``scan_mode`` is low and the partition's ``core_clk`` pin when it is high. In ``shift`` and in capture both trees then start at one pin, the crossings become paths of one clock, and the top's offset moves both trees together. In ``func`` the port tree is longer only by the multiplexer's two gates (184.3 against 174.2 ps on the trial in runs/shift_clock_mux.rst), so the link-layer inputs keep most of their hold margin (+9.9 against +17.6 ps at FF on that trial). The constraints follow from that:
 
 - The partition's func SDC holds ``scan_mode`` at 0 and disables the multiplexer's ``core_clk`` leg (net ``u_port_clk_mux.test_leg``), since OpenSTA's clock network runs through the constant and would otherwise put ``core_clk`` on every port-side register. Flat timing does the same for the four partitions (``scripts/signoff/flat_func.sdc``).
 - The partition's shift SDC has no ``port_clk`` clock. The link-layer buses, chain 2 and ``port_rst_n`` count from the mean ``core_clk`` arrival, like every other port.

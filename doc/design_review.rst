@@ -5,7 +5,7 @@ The plan was reviewed before design work began. Each row below is a fault that w
 
 A review of the revised plan found four more faults (R2-1 to R2-4), all in the reset behaviour of the dispatch path. Their fixes are in the Interface specification, sections Resets and Crossbar dispatch output.
 
-Rows S-1 and S-2 are faults that the partition's sign-off found after RTL freeze, and their fixes are changes to the combine unit's RTL.
+Rows S-1 and S-2 are faults that the partition's sign-off found after RTL freeze, and their fixes are changes to the combine unit's RTL. Row M-1 is a fault that flat timing found after RTL freeze. Its fix, a clock multiplexer at the root of each partition's port tree, changes the clock architecture, so it was reviewed like the plan, and rows M-2 to M-6 are that review's findings.
 
 The twelve bench runs pass on the current RTL with LANES = 1, built with Verilator and assertions enabled, and the sign-off mutation check catches 27 of 30 random mutants and 19 of 20 control mutants (bars 26 and 14). The layout rows were checked on the routed partition of run P7 and the routed top of runs T4 and T6, and neither level has passed its whole sign-off yet. The scripts named in those rows, and their last figures, are in the Own sign-off scripts document.
 
@@ -96,7 +96,7 @@ The twelve bench runs pass on the current RTL with LANES = 1, built with Verilat
      - In shift mode one test clock drives every root, and port and cfg trees much shorter than the core tree give 130 to 250 ps of skew on crossing and chain paths, which costs hold buffers.
      - The ``port_clk`` and ``cfg_clk`` trees are built to the core tree's insertion.
      - hold in ``shift`` at FF in ``signoff`` (check slack), ``hold_buffers.tcl`` per level, and the shift-mode skew figure of ``clock_tree.tcl``
-     - partly. Inside the partition both trees are built to one insertion. At the top the ``port_clk`` pins are not delayed to the core tree, because the link-layer inputs would then need a hold buffer each at the top (-204 ps in the first trial). Crossings inside a partition see the root skew in capture, which the integration notes (section Test clock) hand to the ATPG set-up.
+     - partly. Inside the partition both trees are built to one insertion. At the top the ``port_clk`` pins are not delayed to the core tree, because the link-layer inputs would then need a hold buffer each at the top (-204 ps in the first trial). The crossings inside a partition are covered by row M-1.
    * - DR-14
      - minor
      - A BF16 product can leave the FP32 range. An exponent sum without a range check wraps, so 2^-130 reads as 2^126.
@@ -151,3 +151,39 @@ The twelve bench runs pass on the current RTL with LANES = 1, built with Verilat
      - The match is made one cycle earlier, from the tag stage before the last, and registered with one flop for each half of the slot's word (32 flops at LANES = 1). The unit behaves exactly as before, cycle for cycle.
      - the twelve bench runs and the combine unit bench at LANES = 1, 2 and 3, with an assertion in ``txe_combine`` that the registered match equals the tag compare in every cycle. The assertion fires in the unit bench on a copy whose match ignores the flush. Timing is covered by ``signoff`` check slack on the next routed partition.
      - bench yes, passes. Timing not run yet
+   * - M-1
+     - serious
+     - In shift a partition's ``core_clk`` pin hangs on the top's core tree, 97 to 133 ps after its ``port_clk`` pin at SS (run T6). The ``port_clk`` to ``core_clk`` FIFO and flush crossings inside the partition then missed hold in flat timing by 66.8 ps at SS and 58.0 ps at TT (run T7 with P9).
+     - A clock multiplexer (``txe_clk_mux``) at the root of the port tree passes ``core_clk`` while ``scan_mode`` is high, so both trees start at one pin in shift and capture. A source latency in the partition's shift SDC and an ATPG restriction were tried first and dropped (runs/shift_clock_mux.rst).
+     - flat timing in shift at SS, TT and FF, the partition's sign-off hold in shift, and the scan shift simulation with the port clock pins held low
+     - not run on a routed layout yet
+   * - M-2
+     - minor
+     - The top's sign-off reads the partition's func view, whose link-layer arcs hang on the ``port_clk`` pin, while in shift those registers run from ``core_clk`` 67 to 82 ps later at FF. Hold on ``p*_ready`` at the top reads that much low (``p1_ret_ready`` +16.0 ps against +178.1 ps before), and input hold that much high.
+     - None in the views, because sign-off takes one view per corner for both modes. Flat timing reads the netlists and times these paths as the silicon has them, so it is the check of record for them.
+     - flat timing in shift
+     - not run on a routed layout yet
+   * - M-3
+     - minor
+     - The shift hold stage read its SDC, which picks the port budgets' reference registers, before the balance buffers moved the trees by up to 45 ps.
+     - The stage reads the SDC again after the balance.
+     - the partition's sign-off port checks in shift
+     - fixed in ``shift_hold.tcl``, not run yet
+   * - M-4
+     - minor
+     - The scan benches drove every clock pin with the test clock, so a port tree still on ``port_clk`` in shift would have passed them, and the RTL bench held ``scan_mode`` low (a mutant of the multiplexer survived).
+     - The scan benches hold the port clock pins low. The RTL bench runs traffic with ``scan_mode`` high and the port clocks stopped.
+     - scan shift simulation, and the bench case named in the Verification document
+     - scan benches changed, not run yet
+   * - M-5
+     - minor
+     - The multiplexer's functional leg is never exercised with ``scan_mode`` high, so a stuck-at fault there escapes scan test and leaves the port side without a clock in operation.
+     - Written in the integration notes (section Test clock) for the ATPG set-up, with the capture procedure that would cover it. No procedure is written here.
+     - none in this repository
+     - open, listed for integration
+   * - M-6
+     - minor
+     - The integration notes, floorplan and constraints documents still described the port tree as balanced to the core tree in ``cts.tcl`` and chain 2 as a ``port_clk`` chain, and left out the cut of the test leg from the exceptions.
+     - The documents were corrected.
+     - none
+     - done

@@ -295,7 +295,7 @@ After placement the partition goes through its own stages to a routed, filled an
      - port buffers, boundary registers at their pins, ``repair_design``, setup repair
    * - ``12_cts``
      - ``cts.tcl``
-     - both clock trees, the port tree balanced to the core tree, setup repair
+     - both clock trees, with the clock multiplexer's test leg off the net during the build, setup repair
    * - ``13_shift``
      - ``shift_hold.tcl``
      - hold repair in shift mode
@@ -324,7 +324,7 @@ Placement repair may size the scan flops. Only synthesis bars ``SDF*``, and from
 Clock trees
 ~~~~~~~~~~~
 
-``clock_tree_synthesis`` builds both trees in one call, from LVT buffers (the flops' own Vt), with BUFx12f at the root and clock wires estimated on M5. The two trees come out about 20 ps apart, because ``port_clk`` has half as many sinks. In shift mode one test clock drives both pins, so that difference would be skew on every crossing and chain link. ``cts.tcl`` therefore puts BUFx4 delay buffers between the pin and the root of the shorter tree, one at a time, until the mean insertions agree within 12 ps. One buffer is enough here.
+``clock_tree_synthesis`` builds both trees in one call, from LVT buffers (the flops' own Vt), with BUFx12f at the root and clock wires estimated on M5. The two trees come out about 20 ps apart, because ``port_clk`` has half as many sinks. In shift mode the port tree runs from the ``core_clk`` pin through the clock multiplexer, so that difference, and the multiplexer's two gates, would be skew on every crossing. The shift hold stage (``shift_hold.tcl``) therefore puts BUFx4 delay buffers below the split on the earlier side, one at a time, until the mean arrivals of the two register groups agree within 12 ps. The core tree is the earlier one, and two buffers between the ``core_clk`` pin and its root were enough in the trial run of the multiplexer.
 
 .. list-table:: Clock trees of run P5 at SS, placement parasitics, after hold repair
    :header-rows: 1

@@ -274,9 +274,11 @@ We read every pin of T6's final database in OpenROAD and compared the 2,160 sout
 Test clock
 ----------
 
-In ``shift`` all six clock pins (``core_clk``, ``port_clk0`` to ``port_clk3`` and ``cfg_clk``) must carry the same 5 ns test clock, at the same time. The block's shift timing counts from equal pin arrivals, and any skew between the pins adds to the hold paths between domains inside the block.
+In ``shift`` the ``core_clk`` and ``cfg_clk`` pins must carry the same 5 ns test clock, at the same time. The block's shift timing counts from equal pin arrivals, and any skew between the two pins adds to the hold paths of the register port's handshake.
 
 Each partition's port-side tree runs from the partition's ``core_clk`` pin while ``scan_mode`` is high, through a clock multiplexer at its root (Timing constraints, section Shift-mode clock of the port tree). In shift and in capture the FIFO and flush crossings are then paths of one clock, and ``port_clk0`` to ``port_clk3`` drive nothing inside the block. So the four port clocks need not pulse in capture at all, and an ATPG set-up can treat the whole of each partition as one ``core_clk`` domain. ``scan_mode`` must be low in functional operation and must not change while any clock runs.
+
+The multiplexer's functional leg (the gate that passes ``port_clk`` while ``scan_mode`` is low) is never exercised by scan patterns, because every test mode holds ``scan_mode`` high. A stuck-at fault there, or an open on the ``port_clk`` pin net, leaves the port side without a clock in operation and escapes scan test. A capture procedure with ``scan_mode`` low that pulses only ``port_clk``\ *i* would cover it. We have not written one, and the ATPG set-up must either add it or accept those few faults as untested.
 
 Scan
 ----
@@ -297,7 +299,7 @@ Scan
      - 16 each
      - one chain per bit, assigned as in the Interface specification, section Scan
 
-Chains 3\ *i* and 3\ *i* + 1 of partition *i* run on ``core_clk`` and chain 3\ *i* + 2 on ``port_clk{i}``. Chains 12 to 14 run on ``core_clk`` and chain 15 on ``cfg_clk``. No chain mixes clock domains. The chains are stitched after placement, so ``scan_out`` is tied low in the RTL and driven by its chain only in the netlist. Every SDFH flop shifts through its inverted output, so a chain inverts when its length plus the inverters on it is odd.
+Chains 3\ *i* and 3\ *i* + 1 of partition *i* run on ``core_clk``. Chain 3\ *i* + 2 holds the port-side flops, which run on ``core_clk`` too while ``scan_mode`` is high (section Test clock). Chains 12 to 14 run on ``core_clk`` and chain 15 on ``cfg_clk``. No chain mixes clock domains. The chains are stitched after placement, so ``scan_out`` is tied low in the RTL and driven by its chain only in the netlist. Every SDFH flop shifts through its inverted output, so a chain inverts when its length plus the inverters on it is odd.
 
 Power
 -----
@@ -354,6 +356,9 @@ The block has no multicycle path and no clock group. Every exception is either t
      - both pins are static through each test phase, and the chain links keep hold repair at the functional clocks
    * - ``set_case_analysis 1`` on ``scan_en`` and ``scan_mode``
      - both levels, ``shift``
-     - selects the scan input of every scan flop
+     - selects the scan input of every scan flop, and ``core_clk`` at each partition's port clock multiplexer
+   * - ``set_disable_timing`` on the loads of ``u_port_clk_mux.test_leg``
+     - ``txe_port``, ``func``, and ``scripts/signoff/flat_func.sdc`` for the four partitions
+     - cuts the multiplexer's ``core_clk`` leg, which ``scan_mode`` already holds at 0, because OpenSTA's clock network runs through the constant and would put ``core_clk`` on every port-side register
 
-In ``shift`` the crossings have no exception, because one test clock drives every domain and they are timed as ordinary paths with hold. A chip that times the block flat, from its netlist and SPEF, must give these exceptions under its own clock names.
+In ``shift`` the crossings have no exception, because one test clock drives every domain and they are timed as ordinary paths with hold. A chip that times the block flat, from its netlist and SPEF, must give these exceptions under its own clock names, the cut of the multiplexers' test legs in ``func`` included. In ``shift`` such a chip must not let ``port_clk0`` to ``port_clk3`` reach the partitions' registers through the multiplexers' unselected legs (``scripts/signoff/flat_shift.sdc`` removes those clocks).

@@ -182,7 +182,7 @@ Every partition port other than the clocks, the resets and the south-edge buses 
      - in, out
      - 3
      - test clock
-     - chain 0 and 1 on ``core_clk``, chain 2 on ``port_clk``; outputs tied low until the chains are stitched
+     - chain 0 and 1 on ``core_clk``, chain 2 on the port-side tree, which runs from ``core_clk`` while ``scan_mode`` is high; outputs tied low until the chains are stitched
 
 Accumulator timing
 ------------------

@@ -97,6 +97,9 @@ for {set added 0} {$added < 16} {incr added} {
 puts [format "FLOW: %d balance buffers, core tree %.1f ps, port tree %.1f ps" $added \
   [mean_arrival $core_pins] [mean_arrival $port_pins]]
 
+# The port budgets take their reference registers from the trees as they are now
+read_constraints
+
 # Crossings between the two trees are timed only in this mode. Its setup is loose, so nothing here stops
 # a hold buffer that costs func setup. The func stage after this one repairs setup around these buffers.
 estimate_parasitics -placement

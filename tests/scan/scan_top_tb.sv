@@ -5,15 +5,17 @@ module scan_top_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  // 200 MHz test clock on every clock pin
+  // 200 MHz test clock on core_clk and cfg_clk
+  // The partitions' port trees run from core_clk in shift, so the port clock pins are held low and the
+  // chains 3i + 2 shift only through the clock muxes' test legs.
   always #2500 clk = ~clk;
 
   txe_top dut (
     .core_clk    (clk),
-    .port_clk0   (clk),
-    .port_clk1   (clk),
-    .port_clk2   (clk),
-    .port_clk3   (clk),
+    .port_clk0   (1'b0),
+    .port_clk1   (1'b0),
+    .port_clk2   (1'b0),
+    .port_clk3   (1'b0),
     .cfg_clk     (clk),
     .core_rst_n  (1'b1),
     .port_rst_n0 (1'b1),
