@@ -20,7 +20,7 @@ proc single_input {inst} {
   return [expr {$inputs == 1 && ![[$inst getMaster] isSequential]}]
 }
 
-proc output_chain {bterm} {
+proc output_chain {bterm {other_loads 0}} {
   set cells {}
   set net [$bterm getNet]
   while {$net ne "NULL"} {
@@ -31,6 +31,7 @@ proc output_chain {bterm} {
     if {$driver eq ""} { return {} }
     set inst [$driver getInst]
     if {[[$inst getMaster] isSequential]} {
+      if {$other_loads} { return [concat $cells [list $inst]] }
       # The register may also feed the scan chain, but nothing else.
       foreach iterm [$net getITerms] {
         set load [[$iterm getMTerm] getName]
@@ -100,11 +101,13 @@ if {[info exists pin_registers] && $pin_registers} {
   # Scan links of the output registers
   # The chains were stitched before the move, so an output register can still feed the SI pin of a flop tens of
   # microns away, and that wire loads the port path (12.9 fF of 14.0 fF on acc_wdata[152] in run P7). A buffer
-  # beside the register takes over every link longer than 10 um, so the register drives only its port buffer.
+  # beside the register takes over every link longer than 10 um, so the register drives only its port path.
+  # Registers that also feed their own enable logic stay where placement put them, but their links are
+  # buffered too (a 62 um link left x_disp_data[33] at -136 ps after global route in a trial of the clock mux).
   set isolated 0
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "OUTPUT"} { continue }
-    set register [lindex [output_chain $bterm] end]
+    set register [lindex [output_chain $bterm 1] end]
     if {$register eq ""} { continue }
     lassign [$register getLocation] x y
     set net "NULL"
