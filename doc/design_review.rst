@@ -5,7 +5,7 @@ The plan was reviewed before design work began. Each row below is a fault that w
 
 A review of the revised plan found four more faults (R2-1 to R2-4), all in the reset behaviour of the dispatch path. Their fixes are in the Interface specification, sections Resets and Crossbar dispatch output.
 
-Rows S-1 and S-2 are faults that the partition's sign-off found after RTL freeze, and their fixes are changes to the combine unit's RTL. Row M-1 is a fault that flat timing found after RTL freeze. Its fix, a clock multiplexer at the root of each partition's port tree, changes the clock architecture, so it was reviewed like the plan, and rows M-2 to M-6 are that review's findings.
+Rows S-1 and S-2 are faults that the partition's sign-off found after RTL freeze. The fix of S-1 is a change to the combine unit's RTL. Row M-1 is a fault that flat timing found after RTL freeze. Its fix, a clock multiplexer at the root of each partition's port tree, changes the clock architecture, so it was reviewed like the plan, and rows M-2 to M-6 are that review's findings.
 
 The twelve bench runs pass on the current RTL with LANES = 1, built with Verilator and assertions enabled, and the sign-off mutation check catches 27 of 30 random mutants and 19 of 20 control mutants (bars 26 and 14). The layout rows were checked on the routed partition of run P7 and the routed top of runs T4 and T6, and neither level has passed its whole sign-off yet. The scripts named in those rows, and their last figures, are in the Own sign-off scripts document.
 
@@ -148,9 +148,9 @@ The twelve bench runs pass on the current RTL with LANES = 1, built with Verilat
    * - S-2
      - serious
      - In the partition's sign-off run P9, setup at SS failed by 7.1 ps after one ECO round (-11.7 ps before it) on four endpoints, ``ret_slot[4]`` and ``ret_valid[4]`` into ``add_old``. A bank read that returns is compared with every word-buffer slot, and the match selects the 64-bit returned word into the slot and on into the adder operand in the same cycle.
-     - The match is made one cycle earlier, from the tag stage before the last, and registered with one flop for each half of the slot's word (32 flops at LANES = 1). The unit behaves exactly as before, cycle for cycle.
-     - the twelve bench runs and the combine unit bench at LANES = 1, 2 and 3, with an assertion in ``txe_combine`` that the registered match equals the tag compare in every cycle. The assertion fires in the unit bench on a copy whose match ignores the flush. Timing is covered by ``signoff`` check slack on the next routed partition.
-     - bench yes, passes. Timing not run yet
+     - None in the RTL. A match made one cycle earlier and registered with one flop for each half of the slot's word was tried and taken back. At LANES = 1 every message holds whole flits of four words, so a word's slot always equals its bank, and 24 of the 32 match flops could never be set. The path is left to the ECO stage, whose setup margin now allows for the loss that P9 showed after rerouting.
+     - ``signoff`` check slack on the next routed partition
+     - open
    * - M-1
      - serious
      - In shift a partition's ``core_clk`` pin hangs on the top's core tree, 97 to 133 ps after its ``port_clk`` pin at SS (run T6). The ``port_clk`` to ``core_clk`` FIFO and flush crossings inside the partition then missed hold in flat timing by 66.8 ps at SS and 58.0 ps at TT (run T7 with P9).

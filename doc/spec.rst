@@ -540,7 +540,7 @@ The targets of 58% and 53% are floorplan utilization. They are measured on the f
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit 28b2342, the release of a tag once its flag has left at the pins. From then on an RTL change needs a reason from a report, a review or a failing test, and the commit that makes it gives that reason. Commit dc3c40d moves the combine unit's address compare of a following word one register stage earlier, because the partition's sign-off setup report of run P7 at SS shows that compare and the sum select behind it missing setup by 13.7 ps. The next change matches the combine unit's returned read data to its word-buffer slot one stage earlier, from the tag stage before the last, and registers the match with one flop for each half of the word, because the partition's sign-off setup report of run P9 at SS shows the tag compare and the select of the returned word into the adder operand (``ret_slot[4]`` and ``ret_valid[4]`` into ``add_old``) missing setup by 7.1 ps. The unit behaves exactly as before, cycle for cycle, and an assertion compares the registered match with the tag compare in every cycle.
+The RTL of both levels is frozen at commit 28b2342, the release of a tag once its flag has left at the pins. From then on an RTL change needs a reason from a report, a review or a failing test, and the commit that makes it gives that reason. Commit dc3c40d moves the combine unit's address compare of a following word one register stage earlier, because the partition's sign-off setup report of run P7 at SS shows that compare and the sum select behind it missing setup by 13.7 ps.
 
 The outline is fixed from the frozen design. The partition synthesizes to 36,599 cells and 4,731.0 um2 with 7,134 flops, and the scan swap adds 7,134 x 0.0729 = 520.1 um2. The 5,251 um2 of cells fill the 106.704 x 86.94 um core to 56.6% before repair. Placed with repair, the same core measured 57.4% (run P6), within the floorplan check's band around the 58% target, so the partition keeps its 106.704 x 88.020 um die (9,392.1 um2). The top keeps its 444.852 x 222.750 um die (99,090.8 um2), which its four partitions and three channels along the south edge fix in width, and at which the placed top measured 52.7% against the target of 53% (run T2). Both die areas stand as goals on ``die_area_um2`` in the sign-off configurations.
 

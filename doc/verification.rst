@@ -152,8 +152,8 @@ Runs
      - DR-8
    * - core_reset
      - ``+test=core_reset``
-     - core reset in mid-traffic and mid-message on every port, a core reset with completions owed by the crossbar, a core reset at each of 10 cycles of a FIFO crossing
-     - DR-7
+     - core reset in mid-traffic and mid-message on every port, a core reset with completions owed by the crossbar, a core reset at each of 10 cycles of a FIFO crossing, then dispatch and combine traffic on every port in scan mode (directed case 9)
+     - DR-7, scan mode
    * - cfg_reset
      - ``+test=cfg_reset``
      - ``cfg_rst_n`` at each of 10 cycles of a write and 8 cycles of a read handshake under traffic, with ``cfg_req`` held after the acknowledge, a core reset at 14 points of a register handshake, an access in the first cycle after each reset
@@ -187,6 +187,7 @@ The port_reset and core_reset runs hold these directed cases.
 6. On ports 0 and 2, a message of three data flits has its header and two data flits accepted, and the crossbar holds ready low with the last flit waiting and one done pulse back. After a port reset, both readies must stay low for 300 port cycles of stall and 150 more with the flit accepted but its done pulses held. The message must then leave a clean flag, and the message sent after the flush must complete.
 7. On every port, a second 8-cycle port reset follows the first at each of 16 port-cycle offsets, from 12 cycles before to 3 cycles after the point where ready rose after a single reset. Messages and return windows are queued before, between and after the two resets, and the scoreboard checks them exactly.
 8. Port 1's crossbar holds the oldest message, and ports 2 and 3 fill the order table behind it. Port 0 has a 2-flit message fully accepted with its done pulses held, and three more messages waiting for grants, when ``port_rst_n0`` is pulsed. Port 1 is then released, which frees one tag and brings one grant into port 0's flush, and port 0's done pulses follow 0 to 15 cycles later, one offset per round. In some round the flush takes that grant in the cycle in which the sent message completes. The sent message must leave a clean flag and the waiting ones error flags or none, and the engine must drain.
+9. Every clock is stopped low, ``scan_mode`` rises with ``scan_en`` low, and the four port clock pins are then held high. The clocks restart, with the bench's link-layer drivers and monitors on ``core_clk`` edges, and a core reset and all four port resets of minimum length follow. Each port then carries six dispatch messages of 1 to 15 data flits, a first, middle and last message on one window and a one-flit only message, with link gaps and crossbar stalls. The scoreboard checks every flit and flag, each port must have six flags and 56 combined elements, and the counters and STATUS are read exactly. The clocks are stopped again, ``scan_mode`` returns to 0 and the resets are repeated before one more message of each kind per port. A port side that still follows its clock pin in scan mode stops at the held-high pin, so its readies stay high through the port reset and its messages never arrive.
 
 Combine hazard cases
 ~~~~~~~~~~~~~~~~~~~~
@@ -381,7 +382,7 @@ No test at the ports of ``txe_top`` can catch the other five.
 Top-level survivors
 ~~~~~~~~~~~~~~~~~~~
 
-The draw follows the text of each expression, so RTL edits between runs renumber some mutants. The four survivors of the current top-level draw are mutants 13, 21, 29 and 101, the same changes as mutants 11, 20, 28 and 101 of the first draw. The table lists every survivor of that first draw and what the bench does about it.
+The draw follows the text of each expression, so RTL edits between runs renumber some mutants. On the RTL with the port clock mux (commit dbb1650), ``signoff run signoff/txe_top.toml --only mutants`` leaves mutants 13, 22 and 101, the same changes as mutants 11, 20 and 101 of the first draw. Its mutant 21 changes the port clock mux and shows only in scan mode, so it survived while the bench held ``scan_mode`` at 0. The table lists every survivor of the first draw and mutant 21 of the current one, with what the bench does about each.
 
 .. list-table::
    :header-rows: 1
@@ -422,6 +423,10 @@ The draw follows the text of each expression, so RTL edits between runs renumber
      - the error bit of one order tag is cleared every cycle unless that tag is being read
      - an error flag that waits behind an earlier tag leaves with the error bit clear
      - port_reset, directed case 5
+   * - 21 (current draw)
+     - ``test_mode`` stuck at 0 in the inverted select of port 1's port clock mux, so that in scan mode the port side is clocked by ``core_clk`` OR ``port_clk1``
+     - with ``port_clk1`` held high in scan mode, port 1's port side has no clock edge, and its readies stay high through the port reset
+     - core_reset, directed case 9
 
 Four survivors change nothing that the interface specification lets a legal input reach, so we give the reason here and add no test for them.
 
@@ -445,4 +450,4 @@ The slice now returns a pulse for each flag that leaves, and that pulse frees th
 Not covered
 -----------
 
-The bench does not exercise scan, which has its own shift simulation, and it cannot reach a counter wrap at 2\ :sup:`32`. It checks only the LANES of the build. The start of a port flush is bounded by the margins in the table above rather than to the cycle, because the specification gives no cycle for it. Unmapped addresses are covered by the 182 addresses one address bit away from a mapped register, not by all 1,000 or so unmapped word addresses, to keep the regs run short. The bench does not check that ready is high whenever the FIFOs have room, because the specification only states the dispatch rate.
+The bench does not exercise scan shift (``scan_en`` high), which has its own shift simulation, and it cannot reach a counter wrap at 2\ :sup:`32`. It checks only the LANES of the build. The start of a port flush is bounded by the margins in the table above rather than to the cycle, because the specification gives no cycle for it. Unmapped addresses are covered by the 182 addresses one address bit away from a mapped register, not by all 1,000 or so unmapped word addresses, to keep the regs run short. The bench does not check that ready is high whenever the FIFOs have room, because the specification only states the dispatch rate.

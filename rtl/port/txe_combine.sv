@@ -481,37 +481,6 @@ module txe_combine (
     end
   end
 
-  // Read data returns are matched to their slot a cycle early, from the tag stage before the
-  // last, and the match is registered with one flop for each half of the slot's word. The
-  // compare then stays off the path from the returned data into the adder operand.
-  logic ret_set [DEPTH][BANKS];
-  logic ret_hit [DEPTH][BANKS][2];
-
-  always_comb begin
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        ret_set[slot][bank] = rst_n && !flush && ret_valid[RET_STAGES - 2][bank]
-          && (ret_slot[RET_STAGES - 2][bank] == SLOT_W'(slot));
-      end
-    end
-  end
-
-  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_return
-    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-      for (genvar half = 0; half < 2; half++) begin : g_half
-        logic hit;
-
-        // keep on the block stops synthesis from merging the two copies.
-        (* keep *)
-        always_ff @(posedge clk) begin
-          hit <= ret_set[slot][bank];
-        end
-
-        assign ret_hit[slot][bank][half] = hit;
-      end
-    end
-  end
-
   // Word buffer contents with this cycle's products, read data and sums applied
 
   logic [23:0] now_prod [DEPTH][2];
@@ -536,11 +505,10 @@ module txe_combine (
         end
       end
       for (int bank = 0; bank < BANKS; bank++) begin
-        for (int half = 0; half < 2; half++) begin
-          if (ret_hit[slot][bank][half]) begin
-            now_old[slot][half] = rdata_q[64 * bank + 32 * half +: 32];
-            now_old_ok[slot][half] = 1'b1;
-          end
+        if (ret_valid[RET_STAGES - 1][bank] && (ret_slot[RET_STAGES - 1][bank] == SLOT_W'(slot))) begin
+          now_old[slot][0] = rdata_q[64 * bank +: 32];
+          now_old[slot][1] = rdata_q[64 * bank + 32 +: 32];
+          now_old_ok[slot] = 2'b11;
         end
       end
       // A following word takes every sum for its address. Sums leave the adder in stream
@@ -846,14 +814,6 @@ module txe_combine (
                 && (add_addr[3][lane] == ent_addr[slot]) && (add_half[3][lane] == 1'(group / 2))))
               else $error("follow match of slot %0d lane %0d group %0d differs from the address compare",
                 slot, lane, group);
-          end
-        end
-        for (int bank = 0; bank < BANKS; bank++) begin
-          for (int half = 0; half < 2; half++) begin
-            assert (ret_hit[slot][bank][half] === (ret_valid[RET_STAGES - 1][bank]
-                && (ret_slot[RET_STAGES - 1][bank] == SLOT_W'(slot))))
-              else $error("return match of slot %0d bank %0d half %0d differs from the tag compare",
-                slot, bank, half);
           end
         end
       end
