@@ -122,6 +122,10 @@ Nothing samples the chains in ``func``, so there the scan pins leave 90% of the 
 
 At the top a port clock reaches no register of the top's own, only its partition. ``at_mean_arrival`` then has no register to average and the ``p{i}`` budgets count from the clock pin. The partition's link-layer budgets therefore count from its ``port_clk`` pin too (``against = "pin"`` in its sign-off configuration), so that the partition's own clock insertion falls inside its budget. An earlier partition counted them from the mean arrival at its registers. Its timing views then asked about 106 ps of hold after the ``port_clk`` pin on every ``p_*`` input, and the top missed hold by 77 ps on each of them with no room to buffer under the partitions. Now the hold buffers for those inputs are placed inside the partition, where the partition's hold repair sees them.
 
+The top's SDC therefore gives the link-layer budgets with ``-clock port_clk{i}`` alone and does not call ``at_mean_arrival`` for them. Both give the same constraint while the partition is a timing view, but flat timing reads the partitions' netlists, and there ``at_mean_arrival`` finds the partition's ``port_clk`` flops and counts the 350 ps from one of them (185.0 ps after the pin at SS in T7 with P9). Flat timing of that build read -4.8 to -5.8 ps at SS on ``p{i}_disp_valid`` into ``u_disp_frame.link_ready``, a path that both levels meet on their own (+171.1 ps in the partition and +213.4 ps at the top). Counted from the pin, flat setup on ``port_clk0`` to ``port_clk3`` reads +46.4 ps at SS, the partition's own FIFO write path, and flat hold is unchanged.
+
+The top's figure on that path is 33.7 ps better than the flat one, because a view's setup and hold arcs are constraints, which the top's 5% derates do not touch. The arc of ``p_disp_valid`` is 361.9 ps in the SS view of P9, and the same path read flat, with the derates, asks 395.6 ps after the ``port_clk`` pin.
+
 Port budgets in the partition
 -----------------------------
 

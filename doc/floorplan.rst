@@ -480,6 +480,8 @@ Hold and routing
 
 Hold is repaired four times, and the p* link-layer nets into the partitions are left do-not-touch throughout. The clock-tree stage repairs func hold at SS and FF with a 5 ps margin, the shift stage repairs shift hold with 5 ps, global route repairs func hold with 10 ps, and the detailed route stage repairs what is still missing on the extracted layout at SS, TT and FF with 5 ps. Extraction reads long wires much faster than the global-route estimate, which is why the last step is needed. In the first routed build the scan input into ``u_port0`` lost 40 ps that way and missed by 15.1 ps at SS, and a margin of 5 ps at global route left the outer partitions' ``acc_wdata`` missing their bank stages by up to 6 ps at FF. A margin of 25 ps at global route would have put buffers on 3,624 endpoints, against 296 for 10 ps. In the last repair only the new and resized cells may move, the wires of their nets are removed, and an incremental global route and a second detailed route take only those nets again. The second route also restores the router's patches, which extraction drops.
 
+Shift is timed only in the shift stage, on placement parasitics, because every later stage reads the func SDC, in which the crossings between clocks carry no hold check. In T7 the shift stage left ``u_regs.u_front.held_wdata[4]`` into ``u_regs.op_wdata[4]`` at +4.6 ps, and the routed layout read -2.0 ps at FF, in sign-off and in the flow's own extraction alike. No later stage had changed a cell of that path. Routed, its data path was 5.0 ps faster than the estimate (the NAND2 output net has 1.84 fF extracted against 3.12 fF estimated), the launch clock 2.7 ps earlier and the capture clock 1.7 ps earlier. Over the cfg_clk and core_clk crossings the loss from the shift stage to the routed layout was up to 9.8 ps (``op_addr[4]``, +18.3 to +8.5 ps). The shift stage therefore repairs every crossing between clocks with 18 ps of hold uncertainty, 10 ps above the SDC's. A rebuild of T7 stages 13 to 16 from its clock-tree database with that change put 96 buffers in the shift stage instead of 77, and its routed layout read +5.0 ps of shift hold at FF in the flow's extraction, +10.2 ps or more on every crossing and +47.3 ps on ``op_wdata[4]``. Func setup at SS read +13.2 ps against +13.5 ps, and hold buffers took 5.55% of the standard-cell area against 5.47%.
+
 Global routing runs on M2 to M7 with the stock 0.25 adjustment and up to 100 congestion passes. Over the partitions only M7 is free and it runs north to south, so every east-west run of the top lies in the strip, the channels or the rows above the partitions. Detailed routing runs to at most 64 iterations. Fill is plain FILLER and FILLERxp5 of each Vt, since decap cells placed after routing can break spacing to the wires.
 
 The stages name every net that they create apart from its driver (``sram_clock_west`` drives ``sram_clock_west_net``). A SPEF names a net's inner nodes as net:index, and where an instance has the net's name the reader takes those nodes for the instance's pins and drops the net's parasitics. The final stage stops if any net shares a name with an instance.

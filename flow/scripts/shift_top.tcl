@@ -12,6 +12,17 @@ set block [ord::get_db_block]
 
 # The crossings and the chain links across partition ports are timed only in this mode.
 estimate_parasitics -placement
+
+# Crossings between clocks are repaired with 10 ps more hold uncertainty than the SDC's 8 ps. No later stage
+# times this mode, and on placement parasitics the cfg_clk to core_clk crossings of run T7 read up to 9.8 ps
+# more hold slack than on its routed layout.
+foreach from [all_clocks] {
+  foreach to [all_clocks] {
+    if {[get_name $from] ne [get_name $to]} {
+      set_clock_uncertainty -hold -from $from -to $to 18
+    }
+  }
+}
 report_worst_slack -min
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }

@@ -46,10 +46,12 @@ foreach i {0 1 2 3} {
   set chain [expr {3 * $i + 2}]
   set link_inputs [get_ports "p${i}_disp_valid p${i}_disp_data* p${i}_ret_valid p${i}_ret_data*"]
   set link_outputs [get_ports "p${i}_disp_ready p${i}_ret_ready"]
-  set_input_delay {*}$outside -max 350 $link_inputs
-  set_input_delay {*}$outside -min 0 $link_inputs
-  set_output_delay {*}$outside -max 350 $link_outputs
-  set_output_delay {*}$outside -min 0 $link_outputs
+  # These budgets count from the port_clk pin, as the partition's do. at_mean_arrival gives the same while the
+  # partition is a timing view, but in a flat netlist it picks a partition flop, 185 ps after the pin at SS.
+  set_input_delay -clock port_clk$i -max 350 $link_inputs
+  set_input_delay -clock port_clk$i -min 0 $link_inputs
+  set_output_delay -clock port_clk$i -max 350 $link_outputs
+  set_output_delay -clock port_clk$i -min 0 $link_outputs
 
   # Scan chain 3i + 2
   # Nothing samples the chains in this mode, and a chain may end on a flop anywhere in its partition.
