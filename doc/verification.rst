@@ -339,6 +339,8 @@ With all twelve runs and before the near-cancellation case was added, the partit
 Partition survivors
 ~~~~~~~~~~~~~~~~~~~
 
+The draw of the RTL with the port clock mux (commit 0075df1, ``signoff run signoff/txe_port.toml --only mutants``) leaves the same five changes as before, renumbered. The mux's two mutants in that draw are caught by directed case 9 of core_reset.
+
 .. list-table::
    :header-rows: 1
 
@@ -350,15 +352,15 @@ Partition survivors
      - the feed count of the combine unit reads 2 or more in the lane-enable compare
      - ``acc_addr`` carries a stale row for a bank with ``acc_ce`` low
      - not caught, see below
-   * - 19
+   * - 20
      - a following word allocated in word-buffer slot 0 keeps the ready bits of the slot's previous word
      - none reachable, see below
      - not caught
-   * - 21
+   * - 22
      - bit 3 of bank 0's row on ``acc_addr`` inverted
      - bank 0 uses another row at every read and write alike
      - not caught, see below
-   * - 25
+   * - 24
      - bank 1's read data is taken for word-buffer slot 3 whenever the return pipeline names slot 3
      - none reachable, see below
      - not caught
@@ -374,9 +376,9 @@ Partition survivors
 No test at the ports of ``txe_top`` can catch the other five.
 
 - Mutant 0. With LANES = 1 the feed count is 0 or 1, and the mutant changes the lane enable only when it is 0, that is when the flit buffer is empty. Nothing is fed in such a cycle, so no word, product or bank access changes. The only effect is on the read row that the partition drives for a bank it does not access, because the address register loads every cycle. The top's bank stage and the macro ignore the address while the enable is low.
-- Mutant 19. With one lane the adder takes one element a cycle in stream order. Two contributions to one accumulator word are at least eight elements apart in that stream, because every message covers whole flits of four words. A following word therefore issues at least eight cycles after the older contribution to the same half, when the older sum has already passed the last adder stage and been copied into the following word. Its ready bits only repeat what in-order issue already ensures. We ran the twelve runs with this change made in every slot of every port, with an assertion on the adder-stage check, and all of them passed without the check ever firing.
-- Mutant 21. Reads and writes of bank 0 both go to the other row, so the accumulators keep their values under another row number. They are reached only through the partition, so no output changes.
-- Mutant 25. A word's slot in the word buffer always equals its bank. A flit is four words in banks 0 to 3 in order, every message covers whole flits, and the four-slot buffer starts at slot 0 after every reset and flush. The read pipeline of bank 1 therefore names slot 1, or slot 0 when no read is made, and never slot 3. The same assertion run checked this in every cycle of the twelve runs.
+- Mutant 20. With one lane the adder takes one element a cycle in stream order. Two contributions to one accumulator word are at least eight elements apart in that stream, because every message covers whole flits of four words. A following word therefore issues at least eight cycles after the older contribution to the same half, when the older sum has already passed the last adder stage and been copied into the following word. Its ready bits only repeat what in-order issue already ensures. We ran the twelve runs with this change made in every slot of every port, with an assertion on the adder-stage check, and all of them passed without the check ever firing.
+- Mutant 22. Reads and writes of bank 0 both go to the other row, so the accumulators keep their values under another row number. They are reached only through the partition, so no output changes.
+- Mutant 24. A word's slot in the word buffer always equals its bank. A flit is four words in banks 0 to 3 in order, every message covers whole flits, and the four-slot buffer starts at slot 0 after every reset and flush. The read pipeline of bank 1 therefore names slot 1, or slot 0 when no read is made, and never slot 3. The same assertion run checked this in every cycle of the twelve runs.
 - Mutant 103. The real design drops a header that reaches the combine unit in the first cycle of a flush, while the mutant decodes it, which changes an output only for a range-dropped header. The specification lets the flush start anywhere within 5 port cycles plus 24 ``core_clk`` cycles of the reset, and a header that arrives one cycle before the start sets the bit in both designs. The bench therefore leaves the bit open in this case, as the table of open orders says.
 
 Top-level survivors
