@@ -9,9 +9,14 @@ set_flow_dont_use
 set reports $build/reports
 set block [ord::get_db_block]
 
-# Parasitics of the routed layout
+# Parasitics of the routed layout, extracted here rather than read from final.spef, which holds the ECO's own
+# result whenever this stage runs again after the final stage
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/$::env(FLOW_PREVIOUS).spef
+file delete txe_port.totCap
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/final.spef
+  read_spef -corner $corner $build/$::env(FLOW_PREVIOUS).spef
 }
 set ::clock_tree_built 1
 read_constraints
@@ -19,6 +24,11 @@ foreach corner {slow fast} {
   puts [format "FLOW: before, %s setup WNS %.1f ps, hold WNS %.1f ps" $corner \
     [expr {[sta::worst_slack_scene $corner max] * 1e12}] [expr {[sta::worst_slack_scene $corner min] * 1e12}]]
 }
+
+# A net that an edit changes loses its extracted parasitics. Without a source the resizer then falls back to wire-load
+# models (EST-0027), which give such a net almost no wire, so it is estimated from placement with the fitted layer RC.
+# Every other net keeps its extracted parasitics.
+est::set_parasitics_src placement
 
 # Place and size of every cell before the edits
 remove_fillers
@@ -28,11 +38,75 @@ foreach inst [$block getInsts] {
 }
 
 # Edits
+# The registers keep their cells. In a trial of this stage repair_design made 39 flops SDFHx2_R for slew, whose setup
+# time is 15 ps longer, and u_combine.rdata_q[228] went from +25.7 to -2.3 ps behind its hold delay cell once routed.
+# With the registers set dont_touch, repair_design stopped with RSZ-3006 on a net that one of them drives.
+set_dont_use [get_lib_cells SDF*]
+
 # Slew first, with some margin, since the routed scan links and long nets read slower than their estimates.
-# Then setup, and hold with delay cells at its pins.
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
+
+# repair_design buffers a net from its Steiner estimate, so a wide net whose routed tree is longer than that estimate
+# keeps its slew miss. Each net that is still over on its extracted wiring has its loads split by location into
+# groups of at most 24, and each group gets a buffer of its own at its centre. repair_design then sizes them.
+proc load_groups {loads size} {
+  if {[llength $loads] <= $size} { return [list $loads] }
+  set xs [lmap load $loads { lindex $load 0 }]
+  set ys [lmap load $loads { lindex $load 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [load_groups [lrange $sorted $half end] $size]]
+}
+
+sta::redirect_string_begin
+report_check_types -max_slew
+set worst [sta::redirect_string_end]
+if {![regexp -line {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+} $worst -> slew_limit]} {
+  fail "no slew limit in report_check_types"
+}
+set_max_transition [expr {0.85 * $slew_limit}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set violators [sta::redirect_string_end]
+set_max_transition $slew_limit [current_design]
+set wide {}
+foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violators] {
+  set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
+  if {$iterm eq "NULL"} { continue }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} { continue }
+  dict set wide [$net getName] $net
+}
+set split 0
+dict for {name net} $wide {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set box [[$iterm getInst] getBBox]
+    lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      [$iterm getName]]
+  }
+  if {[llength $loads] < 2} { continue }
+  foreach group [load_groups $loads 24] {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [lmap load $group { sta::find_pin [lindex $load 2] }] \
+      -location [list [microns $x] [microns $y]] -buffer_name split_buffer_ -net_name split_net_
+    incr split
+  }
+}
+puts "FLOW: [dict size $wide] nets over [expr {0.85 * $slew_limit}] ps on their extracted wiring, $split split buffers"
+if {$split > 0} {
+  repair_design -slew_margin 15 -cap_margin 10
+}
+
+# Setup, then hold with delay cells at its pins. The setup margin covers what P9 lost between the ECO's estimate
+# and its extracted result (+4.1 to -7.1 ps).
+repair_timing -setup -setup_margin 12 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 3 -max_buffer_percent 10
 set_flow_dont_use
@@ -83,8 +157,9 @@ puts "FLOW: [dict size $touched] nets touched"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 
 # Every signal wire is taken up and the router starts again from the guides. With only the touched nets
-# taken up, it stopped in its second pass with DRT-1231 on a scan-enable pin that no edit had touched.
-# Without a single edit the routed wires stay, and the route stage then finds nothing to do.
+# taken up, it stopped in its second pass with DRT-1231 on a scan-enable pin that no edit had touched, and in
+# another run it routed every net again over the wires that were kept (795,794 violations a third of the way
+# through its first pass). Without a single edit the routed wires stay, and the route stage then finds nothing to do.
 if {$changed == 0 && $removed == 0} {
   puts "FLOW: no cell added, moved, resized or removed, routed wires kept"
 } else {
