@@ -9,7 +9,7 @@ txe_port,cell_area_um2,5855.07
 txe_port,core_area_um2,9276.85
 txe_port,die_area_um2,9392.09
 txe_port,excepted_endpoints,2694
-txe_port,exceptions,10
+txe_port,exceptions,12
 txe_port,hold_slack_ns,0.005467
 txe_port,max_delays_ns,0.888
 txe_port,period_ns,0.888
