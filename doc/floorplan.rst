@@ -361,6 +361,11 @@ Routing
 
 Signals route on M2 to M6, so nothing lies above the partition's M6 supply pins. Global routing holds back 25% of every layer's capacity. Note that the global route runs before the SDC is read, so the router sees no clocks and routes the clock nets with the signals on M2 to M6. The M4 to M6 clock layers of the table above hold only for the estimates before routing. With global-route parasitics, setup reads much worse than at placement, mostly because short nets now carry their vias and the M2 and M3 resistance. ``global_route.tcl`` repairs setup and hold there in one round, followed by legalization and an incremental route of the nets it moved, and the flow runs it twice, each time in a session of its own, because a second round in the same session stopped with an internal error of the parasitics estimator (run P8). The layer capacitance of the estimate is fitted to the extraction of run P7 (``runs/port_grt_correlation.rst``). The detailed router then runs to at most 64 iterations. ASAP7 has no antenna rules, so there is no antenna repair. Fill is the stock set of FILLER and DECAP cells, which fills every free site.
 
+Timing ECO
+~~~~~~~~~~
+
+After the final stage, ``eco.tcl`` repairs the routed partition against its own extraction, and ``eco_route.tcl`` routes it again in a session of its own. The stage extracts the incoming layout itself, so that a rerun never reads the SPEF of its own earlier result, and nets that an edit changes are estimated from placement with the fitted layer RC while every other net keeps its extracted parasitics. Slew is repaired first. ``repair_design`` decides from its own length estimate, so a wide net whose routed tree is longer than that estimate keeps its miss, and the stage then splits every net that is still over 85% of the slew limit on its extracted wiring into groups of at most 24 loads by location, with a BUFx6f at each group's centre. Setup is repaired with a 12 ps margin, because run P9 lost 11.2 ps between the ECO's estimate and its routed result, and hold after it. The scan flops keep their cells throughout. Every signal wire is then taken up, because the router could not route only the touched nets over the kept wiring (``runs/port_eco.rst``).
+
 Hand-off views
 ~~~~~~~~~~~~~~
 
