@@ -30,6 +30,8 @@ foreach corner {slow fast} {
 # Every other net keeps its extracted parasitics.
 est::set_parasitics_src placement
 
+set came_routed [design_is_routed]
+
 # Place and size of every cell before the edits
 remove_fillers
 set before {}
@@ -160,7 +162,8 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 # taken up, it stopped in its second pass with DRT-1231 on a scan-enable pin that no edit had touched, and in
 # another run it routed every net again over the wires that were kept (795,794 violations a third of the way
 # through its first pass). Without a single edit the routed wires stay, and the route stage then finds nothing to do.
-if {$changed == 0 && $removed == 0} {
+# A layout that came in partly unrouted (the shift stage's delay cells) is taken up in the same way.
+if {$changed == 0 && $removed == 0 && $came_routed} {
   puts "FLOW: no cell added, moved, resized or removed, routed wires kept"
 } else {
   puts "FLOW: $changed cells added, moved or resized, $removed removed, every signal wire taken up"
