@@ -204,6 +204,17 @@ Each row is one run of the flow. Timing is at SS (0.63 V, 100 C) with placement 
      - 0
      - 18,723
      - 2,896.7
+   * - P10
+     - partition inputs of 0f18633 (clock mux, ECO stage), 6 threads, clean build
+     - txe_port
+     - routed, ECO, routed again, whole signoff run (FAIL: slack, shift hold at FF)
+     - +4.1
+     - 0
+     - -6.5 (FF, shift)
+     - 0
+     - 0
+     - 40,341 with clock and hold buffers
+     - 5,872.9
 
 Records of the runs that decided something are in this folder, one file a decision.
 
@@ -220,3 +231,5 @@ Records of the runs that decided something are in this folder, one file a decisi
    shift_clock_mux
    port_route3
    release_1_0
+   port_eco
+   port_clock_mux_run
