@@ -52,6 +52,7 @@ puts "FLOW: [dict size $port_flops] registers on the port tree"
 # Delay cells on the crossings that read under the margin, a round at a time. The margin
 # covers the route that follows, which the func ECO stage redoes for the whole partition.
 est::set_parasitics_src placement
+global_route -start_incremental -allow_congestion
 set margin 10
 set added 0
 for {set round 0} {$round < 4} {incr round} {
@@ -92,6 +93,8 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# The new nets need routing guides, or the detailed router leaves them open
+global_route -end_incremental -allow_congestion
 global_connect
 check_supplies
 
