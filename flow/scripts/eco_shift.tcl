@@ -66,7 +66,16 @@ for {set round 0} {$round < 4} {incr round} {
     if {$from == $to} { continue }
     # The delay goes on the first pin after the launching register, so that it slows only paths from the other
     # tree. At the capture pin it also sat on a func path from core_clk through the synchronizer's clear gate.
-    set first [get_property [lindex [get_property $path points] 2] pin]
+    set launch [get_full_name [get_cells -of_objects $start]]
+    set first ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "input" && [get_full_name [get_cells -of_objects $pin]] ne $launch} {
+        set first $pin
+        break
+      }
+    }
+    if {$first eq ""} { fail "no input pin after [get_full_name $start] on a crossing path" }
     dict set pins [get_full_name $first] $first
   }
   if {![dict size $pins]} { break }
