@@ -150,31 +150,31 @@ The twelve bench runs pass on the current RTL with LANES = 1, built with Verilat
      - In the partition's sign-off run P9, setup at SS failed by 7.1 ps after one ECO round (-11.7 ps before it) on four endpoints, ``ret_slot[4]`` and ``ret_valid[4]`` into ``add_old``. A bank read that returns is compared with every word-buffer slot, and the match selects the 64-bit returned word into the slot and on into the adder operand in the same cycle.
      - None in the RTL. A match made one cycle earlier and registered with one flop for each half of the slot's word was tried and taken back. At LANES = 1 every message holds whole flits of four words, so a word's slot always equals its bank, and 24 of the 32 match flops could never be set. The path is left to the ECO stage, whose setup margin now allows for the loss that P9 showed after rerouting.
      - ``signoff`` check slack on the next routed partition
-     - open
+     - yes. The partition's sign-off of run P11 reads +4.1 ps of setup at SS after the ECO stage. Run P12 later read -3.6 ps on another path behind a placement buffer.
    * - M-1
      - serious
      - In shift a partition's ``core_clk`` pin hangs on the top's core tree, 97 to 133 ps after its ``port_clk`` pin at SS (run T6). The ``port_clk`` to ``core_clk`` FIFO and flush crossings inside the partition then missed hold in flat timing by 66.8 ps at SS and 58.0 ps at TT (run T7 with P9).
      - A clock multiplexer (``txe_clk_mux``) at the root of the port tree passes ``core_clk`` while ``scan_mode`` is high, so both trees start at one pin in shift and capture. A source latency in the partition's shift SDC and an ATPG restriction were tried first and dropped (runs/shift_clock_mux.rst).
      - flat timing in shift at SS, TT and FF, the partition's sign-off hold in shift, and the scan shift simulation with the port clock pins held low
-     - not run on a routed layout yet
+     - partly. In run T9 with P11 flat shift hold reads +27.2 ps at SS and +7.8 ps at TT, and the scan shift simulation passes. At FF the routed trees drifted apart and one crossing misses by 6.9 ps, which the shift ECO stage repairs (not yet in a clean run).
    * - M-2
      - minor
      - The top's sign-off reads the partition's func view, whose link-layer arcs hang on the ``port_clk`` pin, while in shift those registers run from ``core_clk`` 67 to 82 ps later at FF. Hold on ``p*_ready`` at the top reads that much low (``p1_ret_ready`` +16.0 ps against +178.1 ps before), and input hold that much high.
      - None in the views, because sign-off takes one view per corner for both modes. Flat timing reads the netlists and times these paths as the silicon has them, so it is the check of record for them.
      - flat timing in shift
-     - not run on a routed layout yet
+     - yes, T9 with P11: no link-layer path misses in flat shift timing
    * - M-3
      - minor
      - The shift hold stage read its SDC, which picks the port budgets' reference registers, before the balance buffers moved the trees by up to 45 ps.
      - The stage reads the SDC again after the balance.
      - the partition's sign-off port checks in shift
-     - fixed in ``shift_hold.tcl``, not run yet
+     - fixed in ``shift_hold.tcl``, and the partition's port checks pass in run P11
    * - M-4
      - minor
      - The scan benches drove every clock pin with the test clock, so a port tree still on ``port_clk`` in shift would have passed them, and the RTL bench held ``scan_mode`` low (a mutant of the multiplexer survived).
      - The scan benches hold the port clock pins low. The RTL bench runs traffic with ``scan_mode`` high and the port clocks stopped.
      - scan shift simulation, and the bench case named in the Verification document
-     - scan benches changed, not run yet
+     - yes. The scan shift simulation of T9 with P11 passes with the port clock pins held low, and the mux's mutants are caught
    * - M-5
      - minor
      - The multiplexer's functional leg is never exercised with ``scan_mode`` high, so a stuck-at fault there escapes scan test and leaves the port side without a clock in operation.

@@ -215,6 +215,39 @@ Each row is one run of the flow. Timing is at SS (0.63 V, 100 C) with placement 
      - 0
      - 40,341 with clock and hold buffers
      - 5,872.9
+   * - P11
+     - 0f18633, make signoff on a clean checkout and an empty build
+     - txe_port
+     - routed, ECO, routed again, whole signoff run (FAIL: slack, shift hold at FF -6.5 ps); figure for figure the same as P10
+     - +4.1
+     - 0
+     - -6.5 (FF, shift)
+     - 0
+     - 0
+     - 40,341 with clock and hold buffers
+     - 5,872.9
+   * - T9
+     - 0f18633, same make signoff, partition views of P11
+     - txe_top
+     - routed, filled, streamed, whole signoff run (FAIL: electrical, levels)
+     - +6.1
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 18,112
+     - 2,869.3
+   * - P12
+     - 28cbc09, P10's database from ``17_final`` on, with the shift ECO stage
+     - txe_port
+     - routed again, partial signoff run (FAIL: structure and equiv on the 6 shift delay cells, setup -3.6 ps at SS, slew 5 pins by 0.7 ps); stopped
+     - -3.6
+     - -0.004
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 40,347 with clock and hold buffers
+     - 5,873.2
 
 Records of the runs that decided something are in this folder, one file a decision.
 
@@ -233,3 +266,4 @@ Records of the runs that decided something are in this folder, one file a decisi
    release_1_0
    port_eco
    port_clock_mux_run
+   signoff_run_2
