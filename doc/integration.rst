@@ -6,7 +6,7 @@ Dezful-TXE is delivered as one hard block, ``txe_top``, which the switch places 
 Status
 ------
 
-Neither level is signed off. In the ``make signoff`` of release 1.0 (runs P9 and T7, ``runs/release_1_0.rst``) the partition misses setup at SS by 7.1 ps and its slew limit on two high-fanout nets, and the top misses hold in shift at FF by 2.0 ps on one register-port endpoint. Flat timing in shift misses hold on the FIFO crossings inside each partition (section Test clock). The views were first built from runs P7 and T6, and the figures in these notes name the run that gave them. The same rules built every view of P9 and T7 in that run.
+Neither level is signed off. In the ``make signoff`` of commit 0f18633 (runs P11 and T9, ``runs/signoff_run_2.rst``) the partition misses hold in shift at FF by 6.5 ps on two FIFO pointer crossings, and the top misses its slew limit on the loads of one placement buffer. Flat timing misses setup at SS by 3.5 ps and the partition's shift hold at FF. The views were first built from runs P7 and T6, and the figures in these notes name the run that gave them. The same rules built every view of P11 and T9 in that run.
 
 Hand-off views
 --------------

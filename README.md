@@ -4,44 +4,44 @@ Dezful-TXE is the mixture-of-experts token exchange engine of a scale-up acceler
 
 ![txe_top routed](doc/images/txe_top_routed.png)
 
-The picture shows `txe_top` routed (run T7, fill and power grid hidden), 444.9 x 222.8 um: the four `txe_port` partitions along the south edge with the link-layer and crossbar buses below them, each port's four accumulator banks in a row to the north, and the slot and order tables at the centre of the north strip. Partitions and SRAMs are outlined. `doc/images/txe_port_routed.png` shows one partition (run P9). The floorplan is described in doc/floorplan.rst.
+The picture shows `txe_top` routed (run T9, fill and power grid hidden), 444.9 x 222.8 um: the four `txe_port` partitions along the south edge with the link-layer and crossbar buses below them, each port's four accumulator banks in a row to the north, and the slot and order tables at the centre of the north strip. Partitions and SRAMs are outlined. `doc/images/txe_port_routed.png` shows one partition (run P11). The floorplan is described in doc/floorplan.rst.
 
 ## Status
 
 The design is **not signed off**. Both levels are routed, streamed and judged by a whole `signoff run`, and neither reads SIGNOFF PASS.
 
-All figures below come from one `make signoff` of commit faf9312, started on a clean checkout with an empty `build/` (runs P9 and T7; `runs/port_route3.rst` and `runs/release_1_0.rst`). Note that a make left over from an aborted start shared that `build/` folder for part of the run and rebuilt some of the top's stages beside it, as `runs/port_route3.rst` describes. The RTL is that of commit dc3c40d, which registers the combine unit's follow match one stage earlier than the frozen RTL of 28b2342 (doc/spec.rst, section RTL freeze).
+All figures below come from one `make signoff` of commit 0f18633, started on a clean checkout with an empty `build/` (runs P11 and T9, `runs/signoff_run_2.rst`). That commit adds a clock multiplexer that runs each partition's port tree from its `core_clk` pin in scan mode (doc/constraints.rst, section Shift-mode clock of the port tree; review rows M-1 to M-6 in doc/design_review.rst), a new ECO stage for the partition (`runs/port_eco.rst`), and the top's link-layer budgets counted from the pin.
 
-- `txe_port` (P9): 24 checks pass, among them bench, coverage, mutants, gate-level simulation, equivalence, RTL matching, crossings, clocks, hold at every corner in both modes, IR, power, DRC and LVS. Setup at SS misses by 7.1 ps on 4 endpoints (bank read return into the adder input of the combine unit), and 41 pins exceed the slew limit by up to 24 ps on two high-fanout nets. The record check failed in the run because no row for this layout had been recorded yet.
-- `txe_top` (T7): 26 checks pass, among them DRC, LVS, IR (1.70% VDD, 2.04% VSS), electrical, setup at every corner, hold in func at every corner, gate-level simulation and equivalence. Hold in shift at FF misses by 2.0 ps on one endpoint of the register port's handshake, the record check failed for the same reason as the partition's, and `levels` stays open while the partition fails.
-- Own scripts: the scan shift simulation, the four-state simulation, clock tree, floorplan utilization, SLVT, hold-buffer share and the IR sum over both levels pass. Flat timing fails on the partition's setup paths (-7.1 ps) and on port-clock setup at SS (-4.8 to -5.8 ps, not traced), and on hold in shift (-66.8 ps at SS, -58.0 ps at TT), because in shift the top delivers `core_clk` to a partition 100 to 130 ps after `port_clk`, so the FIFO crossings inside each partition miss. `runs/shift_clock_mux.rst` records two trials; a clock multiplexer that runs the port tree from the core clock pin in shift met these crossings at every corner through hold repair and is the next change.
+- `txe_port` (P11): 26 checks pass, among them electrical, setup at every corner (+4.1 ps at SS), hold in func at every corner, bench, coverage, mutants, gate-level simulation, equivalence, crossings, clocks, IR, DRC, LVS and record. Hold in shift at FF misses by 6.5 ps on two FIFO pointer crossings, because the routed port and core trees drift 40 ps apart at FF after the shift stage balanced them on placement parasitics.
+- `txe_top` (T9): 27 checks pass, among them slack in both modes at every corner (setup +6.1 ps, hold +7.0 ps), IR, DRC, LVS and record. 39 to 52 pins exceed the 320 ps slew limit by up to 47 ps, all loads of one placement buffer with 100 loads, and `levels` fails while the partition fails.
+- Own scripts: scan shift simulation, four-state simulation, utilization, SLVT, hold report (TT hold met at both levels in both modes) and the IR sum over both levels pass. Flat timing fails on setup at SS by 3.5 ps (not traced) and on shift hold at FF by 6.9 ps (the partition's miss), and the clock script fails on shift skew across levels (111.0 ps against 100 ps).
 
-Every miss stands in `signoff/pending` with its figure and cause.
+Every miss stands in `signoff/pending` with its figure and cause. After that run, commit 03f20f3 adds a shift ECO stage that repairs the partition's tree crossings on the routed layout. Its first version (run P12) met shift hold but wired its delay cells wrongly, which sign-off caught. The corrected stage has not yet been through a route and sign-off. The top's slew miss needs the partition's wide-net split in a top ECO stage, which is not written yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Dispatch latency, port edge to crossbar edge | at most 14 core cycles | 12 | bench `+test=latency`, faf9312 |
-| Dispatch throughput, four ports, 8-flit messages | at least 0.98 flits per port clock | 1.000 | bench `+test=throughput`, faf9312 |
-| Combine rate per lane (LANES = 1) | at least 0.95 | 0.999 | bench `+test=workload`, faf9312 |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% at both levels | P9, T7 |
-| Mutants caught, all / control, txe_port and txe_top | 26 of 30 / 14 of 20 | 26 / 19 and 27 / 19 | P9, T7 |
-| Setup at SS, txe_port / txe_top | WNS 0 | -7.1 ps (4 endpoints) / +14.2 ps | P9, T7, sign-off |
-| Hold at SS, TT and FF, txe_port / txe_top | 0 | met in both modes / met except shift at FF, -2.0 ps (1 endpoint) | P9, T7, sign-off |
-| Hold buffers, txe_port / txe_top | 8% / 10% of cell area | 2.73% / 5.45% | P9, T7, hold report |
-| TT hold, func / shift (flat at the top) | 0 | +13.8 ps / -58.0 ps | P9, T7, hold report |
-| Clock insertion, top root to top flops / partition pin to flops / root to partition flop | 350 / 350 / 595 ps | 319.3 / 179.3 / 313.5 ps at SS (core_clk; port clocks 197.8 ps in the partition) | T7 with P9, own script |
-| Skew, within a partition / across levels | 80 ps / 100 ps | 24.3 ps / 61.3 ps at SS (core_clk; port clocks 23.0 ps) | T7 with P9, own script |
-| Utilization (floorplan), txe_port / txe_top | 58% / 53% | 56.85% / 52.41% (routed 63.5% / 53.3%) | P9, T7, own script |
-| Channels between partitions | at most 12 um | 6.0 um | T7 |
-| SLVT share, txe_port / txe_top | at most 28% | 5.6% / 5.1% | P9, T7, flow |
-| Static IR drop per rail, partition + top | 3% (0.5% + 2.5%) | VDD 0.39% + 1.70% = 2.09%, VSS 0.33% + 2.04% = 2.38% | P9, T7, sign-off |
-| DRC, LVS | no error beyond a stock block's | pass, pass at both levels | P9, T7, sign-off |
+| Dispatch latency, port edge to crossbar edge | at most 14 core cycles | 12 | bench `+test=latency`, 0f18633 |
+| Dispatch throughput, four ports, 8-flit messages | at least 0.98 flits per port clock | 1.000 | bench `+test=throughput`, 0f18633 |
+| Combine rate per lane (LANES = 1) | at least 0.95 | 0.999 | bench `+test=workload`, 0f18633 |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% at both levels | P11, T9 |
+| Mutants caught, all / control, txe_port and txe_top | 26 of 30 / 14 of 20 | 26 / 19 and 27 / 19 | P11, T9 |
+| Setup at SS, txe_port / txe_top | WNS 0 | +4.1 ps / +6.1 ps | P11, T9, sign-off |
+| Hold at SS, TT and FF, txe_port / txe_top | 0 | met except shift at FF, -6.5 ps (2 endpoints) / met in both modes | P11, T9, sign-off |
+| Hold buffers, txe_port / txe_top | 8% / 10% of cell area | 3.14% / 3.91% | P11, T9, hold report |
+| TT hold, func / shift (flat at the top) | 0 | +14.9 ps / +7.5 ps (partition), +7.8 ps (flat) | P11, T9, hold report |
+| Clock insertion, top root to top flops / partition pin to flops / root to partition flop | 350 / 350 / 595 ps | 320.1 / 232.4 / 344.5 ps at SS in func (core_clk; port clocks 211.9 ps in the partition) | T9 with P11, own script |
+| Skew, within a partition / across levels | 80 ps / 100 ps | func 18.5 / 90.2 ps, shift 39.7 / 111.0 ps at SS (core_clk; port clocks 39.7 ps in func) | T9 with P11, own script |
+| Utilization (floorplan), txe_port / txe_top | 58% / 53% | 56.90% / 52.41% (routed 63.3% / 52.9%) | P11, T9, own script |
+| Channels between partitions | at most 12 um | 6.0 um | T9 |
+| SLVT share, txe_port / txe_top | at most 28% | 6.58% / 7.50% | P11, T9, own script |
+| Static IR drop per rail, partition + top | 3% (0.5% + 2.5%) | VDD 0.466% + 1.786% = 2.252%, VSS 0.322% + 2.034% = 2.356% | P11, T9, sign-off |
+| DRC, LVS | no error beyond a stock block's | pass, pass at both levels | P11, T9, sign-off |
 
-The SRAMs have only a typical timing view, so every top-level timing, power and IR figure that rests on their arcs is an estimate. Cell counts: `txe_port` synthesizes to 36,820 cells with 7,150 flops (40,111 placed with clock and hold buffers), `txe_top` to 14,529 cells of its own (18,723 placed).
+The SRAMs have only a typical timing view, so every top-level timing, power and IR figure that rests on their arcs is an estimate. Cell counts: `txe_port` synthesizes to 36,837 cells with 7,150 flops (40,341 placed with clock and hold buffers), `txe_top` to 14,529 cells of its own (18,112 placed).
 
 ## Release 1.0
 
-Release 1.0 is commit faf9312 with the records after it (`runs/release_1_0.rst`). Its `make signoff` from a clean checkout gave SIGNOFF FAIL at `txe_port` (electrical, record; setup open) and at `txe_top` (shift hold at FF, record; levels open), built every hand-off view, and the own scripts failed on flat timing and TT hold in shift as above. `signoff run --record` on the same databases then wrote their rows to `runs/signoff.csv` and read SIGNOFF OPEN at both levels. It is handed over as the best routed database, not signed off, with every open item in `signoff/pending`.
+Release 1.0 is commit faf9312 with the records after it (`runs/release_1_0.rst`, runs P9 and T7). It is superseded by the run above, which is not a release either: neither level is signed off.
 
 ## Using it
 
