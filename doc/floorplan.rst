@@ -311,6 +311,15 @@ After placement the partition goes through its own stages to a routed, filled an
    * - ``17_final``
      - ``final.tcl``
      - fill, ``final.odb``, ``final.def``, ``final.v``, extraction and timing
+   * - ``18_eco_shift``
+     - ``eco_shift.tcl``
+     - shift hold between the port and core trees, on the extracted layout
+   * - ``18_eco_edit``, ``18_eco``
+     - ``eco.tcl``, ``eco_route.tcl``
+     - slew and timing ECO on the extracted layout, then a new detailed route
+   * - ``19_final``
+     - ``final.tcl``
+     - the final stage again, on the ECO's layout
 
 ``make port-final`` also streams ``build/port/final.gds`` with KLayout from the final DEF, the kit's cell GDS and the platform's layer map, with the cells kept as instances. ``make port-views`` writes the hand-off views, and ``make port-picture`` the picture in ``doc/images``.
 
@@ -364,7 +373,7 @@ Signals route on M2 to M6, so nothing lies above the partition's M6 supply pins.
 Timing ECO
 ~~~~~~~~~~
 
-After the final stage, ``eco.tcl`` repairs the routed partition against its own extraction, and ``eco_route.tcl`` routes it again in a session of its own. The stage extracts the incoming layout itself, so that a rerun never reads the SPEF of its own earlier result, and nets that an edit changes are estimated from placement with the fitted layer RC while every other net keeps its extracted parasitics. Slew is repaired first. ``repair_design`` decides from its own length estimate, so a wide net whose routed tree is longer than that estimate keeps its miss, and the stage then splits every net that is still over 85% of the slew limit on its extracted wiring into groups of at most 24 loads by location, with a BUFx6f at each group's centre. Setup is repaired with a 12 ps margin, because run P9 lost 11.2 ps between the ECO's estimate and its routed result, and hold after it. The scan flops keep their cells throughout. Every signal wire is then taken up, because the router could not route only the touched nets over the kept wiring (``runs/port_eco.rst``).
+After the final stage, ``eco.tcl`` repairs the routed partition against its own extraction, and ``eco_route.tcl`` routes it again in a session of its own. The stage extracts the incoming layout itself, so that a rerun never reads the SPEF of its own earlier result, and nets that an edit changes are estimated from placement with the fitted layer RC while every other net keeps its extracted parasitics. Slew is repaired first. ``repair_design`` decides from its own length estimate, so a wide net whose routed tree is longer than that estimate keeps its miss, and the stage then splits every net that is still over 85% of the slew limit on its extracted wiring into groups of at most 24 loads by location, with a BUFx6f at each group's centre. Setup is repaired with a 12 ps margin, because run P9 lost 11.2 ps between the ECO's estimate and its routed result, and hold after it. The scan flops keep their cells throughout. Every signal wire is then taken up, because the router could not route only the touched nets over the kept wiring (``runs/port_eco.rst``). Before it, ``eco_shift.tcl`` extracts the routed layout with the shift SDC and puts a delay cell on the first input pin after the launching register of every path between the port tree and the core tree that reads under 10 ps of hold, because the two trees are balanced only on placement parasitics and drift apart once routed (``runs/port_clock_mux_run.rst``).
 
 Hand-off views
 ~~~~~~~~~~~~~~
