@@ -248,6 +248,17 @@ Each row is one run of the flow. Timing is at SS (0.63 V, 100 C) with placement 
      - 0
      - 40,347 with clock and hold buffers
      - 5,873.2
+   * - P13
+     - 03f20f3, P10's database from ``17_final`` on, with the corrected shift ECO stage
+     - txe_port
+     - shift ECO, ECO, routed again, whole signoff run: SIGNOFF PASS (after the stale pending row was removed)
+     - +9.9
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 40,348 with clock and hold buffers
+     - 5,873.3
 
 Records of the runs that decided something are in this folder, one file a decision.
 

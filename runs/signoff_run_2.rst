@@ -71,6 +71,20 @@ Each own script was seen failing on its spoiled input in the same run.
 After the run
 -------------
 
-Run P12 repeated the partition from P10's ``17_final`` with the shift ECO stage. Its first attempt left the 6 new delay nets without routing guides, and the ECO route stopped with ``FLOW-ERROR: unrouted nets remain after the ECO``. The second attempt routed, but the stage had taken a gate's output for the first pin after the launching register, so the 6 delay cells drove against the gates. The partial sign-off run caught it (structure: 6 undriven pins and 6 nets with fighting drivers, equiv: 6 synchronizer registers differ). Shift hold met there, but setup at SS read -3.6 ps on ``u_combine.buf_data[1][116]`` behind placement buffer ``place944``, and 5 pins read up to 0.7 ps over the slew limit, both from a route that differed from P10's. The stage now finds the pin by direction (commit 03f20f3). That version was not run through the route and sign-off before this record was written.
+Run P12 repeated the partition from P10's ``17_final`` with the shift ECO stage. Its first attempt left the 6 new delay nets without routing guides, and the ECO route stopped with ``FLOW-ERROR: unrouted nets remain after the ECO``. The second attempt routed, but the stage had taken a gate's output for the first pin after the launching register, so the 6 delay cells drove against the gates. The partial sign-off run caught it (structure: 6 undriven pins and 6 nets with fighting drivers, equiv: 6 synchronizer registers differ). Shift hold met there, but setup at SS read -3.6 ps on ``u_combine.buf_data[1][116]`` behind placement buffer ``place944``, and 5 pins read up to 0.7 ps over the slew limit, both from a route that differed from P10's. The stage now finds the pin by direction (commit 03f20f3). Run P13 took that stage on P10's database from ``17_final`` on, at 6 threads. The stage added 7 delay cells between the Gray pointer registers and their synchronizer gates (shift hold at FF -6.9 to +5.1 ps estimated), the func ECO changed no flop, and the route after it read +9.8 ps of setup at SS in the flow. The partition's whole sign-off run on P13 passed every check. Its one failing item was the pending row for the shift hold, under which nothing failed any more:
 
-Open after this run, as listed in ``signoff/pending``: the partition's shift hold at FF (fix written, not in a clean run), the top's slew on ``net1350``, the top's levels, flat setup at SS of -3.5 ps, and shift skew across levels. Setup at SS in both the partition and flat timing is within a few picoseconds of zero, and the route after each ECO moves it by up to 8 ps, so a partition run of the present flow can still land on either side.
+::
+
+   FAIL  slack        30 of 31 items passed, 112 s
+           fail pending/hold/shift/FF: nothing fails under the pending row txe_port:slack:hold/shift/FF: remove the row
+   figures: ... setup_slack_ns=0.009908 hold_slack_ns=0.00558 ... exceptions=12 ...
+
+With that row removed (commit 233fec8), the same sign-off run on P13 read:
+
+::
+
+   SIGNOFF PASS txe_port: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+P13 is not a clean run. It starts from P10's ``17_final``, whose stages have the same inputs in commit 03f20f3 and repeated figure for figure in P11, but a clean run of 03f20f3 has not been made, and the top was not rebuilt on P13's views.
+
+Open after this run, as listed in ``signoff/pending``: a clean run with the shift ECO stage, the top's slew on ``net1350``, the top's levels, flat setup at SS of -3.5 ps, and shift skew across levels. Setup at SS in both the partition and flat timing is within a few picoseconds of zero, and the route after each ECO moves it by up to 8 ps, so a partition run of the present flow can still land on either side.

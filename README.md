@@ -16,7 +16,7 @@ All figures below come from one `make signoff` of commit 0f18633, started on a c
 - `txe_top` (T9): 27 checks pass, among them slack in both modes at every corner (setup +6.1 ps, hold +7.0 ps), IR, DRC, LVS and record. 39 to 52 pins exceed the 320 ps slew limit by up to 47 ps, all loads of one placement buffer with 100 loads, and `levels` fails while the partition fails.
 - Own scripts: scan shift simulation, four-state simulation, utilization, SLVT, hold report (TT hold met at both levels in both modes) and the IR sum over both levels pass. Flat timing fails on setup at SS by 3.5 ps (not traced) and on shift hold at FF by 6.9 ps (the partition's miss), and the clock script fails on shift skew across levels (111.0 ps against 100 ps).
 
-Every miss stands in `signoff/pending` with its figure and cause. After that run, commit 03f20f3 adds a shift ECO stage that repairs the partition's tree crossings on the routed layout. Its first version (run P12) met shift hold but wired its delay cells wrongly, which sign-off caught. The corrected stage has not yet been through a route and sign-off. The top's slew miss needs the partition's wide-net split in a top ECO stage, which is not written yet.
+Every miss stands in `signoff/pending` with its figure and cause. After that run, commit 03f20f3 adds a shift ECO stage that repairs the partition's tree crossings on the routed layout. Its first version (run P12) met shift hold but wired its delay cells wrongly, which sign-off caught. The corrected stage, run on P10's routed database from `17_final` on (run P13, not a clean run), gave **SIGNOFF PASS at `txe_port`** (setup +9.9 ps at SS, hold +5.6 ps at FF in both modes, no slew miss; `runs/signoff_run_2.rst`). A clean `make signoff` of that commit has not been run, and the top has not been rebuilt on P13's views. The top's slew miss needs the partition's wide-net split in a top ECO stage, which is not written yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
