@@ -114,7 +114,7 @@ $(eval $(call stage,$(PORT_BUILD),15_grt,$(SCRIPTS)/global_route.tcl,15_grt1,txe
 $(eval $(call stage,$(PORT_BUILD),16_drt,$(SCRIPTS)/detail_route.tcl,15_grt,txe_port,$(PORT_SDC),))
 $(eval $(call stage,$(PORT_BUILD),17_final,$(SCRIPTS)/final.tcl,16_drt,txe_port,$(PORT_SDC),))
 $(eval $(call stage,$(PORT_BUILD),18_eco_shift,$(SCRIPTS)/eco_shift.tcl,17_final,txe_port,$(PORT_SHIFT_SDC),))
-$(eval $(call stage,$(PORT_BUILD),18_eco_edit,$(SCRIPTS)/eco.tcl,18_eco_shift,txe_port,$(PORT_SDC),,$(SCRIPTS)/mend_hold.tcl))
+$(eval $(call stage,$(PORT_BUILD),18_eco_edit,$(SCRIPTS)/eco.tcl,18_eco_shift,txe_port,$(PORT_SDC),,$(SCRIPTS)/mend_hold.tcl $(SCRIPTS)/wide_nets.tcl))
 $(eval $(call stage,$(PORT_BUILD),18_eco,$(SCRIPTS)/eco_route.tcl,18_eco_edit,txe_port,$(PORT_SDC),))
 $(eval $(call stage,$(PORT_BUILD),19_final,$(SCRIPTS)/final.tcl,18_eco,txe_port,$(PORT_SDC),))
 $(eval $(call view,SS,ss))

@@ -11,9 +11,9 @@ TOP_ROUTED_LEFS ?= $(filter-out %/txe_port.lef,$(TOP_MACRO_LEFS)) $(PORT_BUILD)/
 .PHONY: top-timing top-cts top-grt top-route top-final top-picture
 
 # One stage of the top, as flow.mk's stage but with the shared corner set-up in its stamp
-# $(1) stage, $(2) script, $(3) previous stage, $(4) SDC
+# $(1) stage, $(2) script, $(3) previous stage, $(4) SDC, $(5) scripts that the stage sources beyond the common ones
 define top_stage
-$(call stamp,$(TOP_BUILD)/$(1).hash,$(2) $(TOP_STAGE_COMMON) $(FLOW_COMMON) $(FLOW_ROOT)/flow/floorplan/txe_top.tcl $(TOP_BUILD)/$(3).hash $(4) $(TOP_ROUTED_LIBS) $(TOP_ROUTED_FAST),$(TOP_THREADS),$(TOP_BUILD)/$(3).hash $(TOP_ROUTED_LIBS) $(TOP_ROUTED_FAST))
+$(call stamp,$(TOP_BUILD)/$(1).hash,$(2) $(5) $(TOP_STAGE_COMMON) $(FLOW_COMMON) $(FLOW_ROOT)/flow/floorplan/txe_top.tcl $(TOP_BUILD)/$(3).hash $(4) $(TOP_ROUTED_LIBS) $(TOP_ROUTED_FAST),$(TOP_THREADS),$(TOP_BUILD)/$(3).hash $(TOP_ROUTED_LIBS) $(TOP_ROUTED_FAST))
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).hash $(TOP_BUILD)/$(3).odb $(TOP_ROUTED_LIBS) $(TOP_ROUTED_FAST)
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	cd $(FLOW_ROOT) && FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_DESIGN=txe_top FLOW_BUILD=$(TOP_BUILD) \
@@ -28,7 +28,7 @@ $(eval $(call top_stage,11_timing,$(SCRIPTS)/timing_top.tcl,10_report,$(TOP_SDC)
 $(eval $(call top_stage,12_cts,$(SCRIPTS)/cts_top.tcl,11_timing,$(TOP_SDC)))
 $(eval $(call top_stage,13_shift,$(SCRIPTS)/shift_top.tcl,12_cts,$(TOP_SHIFT_SDC)))
 $(eval $(call top_stage,14_grt,$(SCRIPTS)/grt_top.tcl,13_shift,$(TOP_SDC)))
-$(eval $(call top_stage,15_drt,$(SCRIPTS)/drt_top.tcl,14_grt,$(TOP_SDC)))
+$(eval $(call top_stage,15_drt,$(SCRIPTS)/drt_top.tcl,14_grt,$(TOP_SDC),$(SCRIPTS)/wide_nets.tcl))
 $(eval $(call top_stage,16_final,$(SCRIPTS)/final_top.tcl,15_drt,$(TOP_SDC)))
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/16_final.odb

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_ROOT)/flow/scripts/common.tcl
 source $::env(FLOW_ROOT)/flow/scripts/corners_top.tcl
+source $::env(FLOW_ROOT)/flow/scripts/wide_nets.tcl
 set corners {slow typical fast}
 read_corner_libraries $corners
 read_stage $::env(FLOW_PREVIOUS)
@@ -50,6 +51,21 @@ puts [format "FLOW: routed, %d hold misses off the link-layer inputs, worst %.1f
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 global_route -start_incremental
+
+# Nets that an edit changes are estimated from placement, the rest keep their extracted parasitics.
+est::set_parasitics_src placement
+
+# Wide nets over their slew limit once routed
+# In run T9 the 100 loads of placement buffer place1350 read 351 ps at SS and 367 ps at FF against 320 ps, on a
+# routed tree longer than repair_design's estimate. Nets over 85% of the limit are split as in the partition's ECO.
+# The registers keep their cells.
+set_dont_use [get_lib_cells SDF*]
+if {[split_wide_nets split 0.85 24] > 0} {
+  repair_design -slew_margin 15 -cap_margin 10
+}
+unset_dont_use [get_lib_cells SDF*]
+set_flow_dont_use
+
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
   puts "FLOW: hold repair stopped: $message"

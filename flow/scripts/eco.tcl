@@ -2,6 +2,7 @@
 
 source $::env(FLOW_ROOT)/flow/scripts/common.tcl
 source $::env(FLOW_ROOT)/flow/scripts/mend_hold.tcl
+source $::env(FLOW_ROOT)/flow/scripts/wide_nets.tcl
 read_corners
 read_stage $::env(FLOW_PREVIOUS)
 set_flow_layers
@@ -49,59 +50,8 @@ set_dont_use [get_lib_cells SDF*]
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin 15 -cap_margin 10
 
-# repair_design buffers a net from its Steiner estimate, so a wide net whose routed tree is longer than that estimate
-# keeps its slew miss. Each net that is still over on its extracted wiring has its loads split by location into
-# groups of at most 24, and each group gets a buffer of its own at its centre. repair_design then sizes them.
-proc load_groups {loads size} {
-  if {[llength $loads] <= $size} { return [list $loads] }
-  set xs [lmap load $loads { lindex $load 0 }]
-  set ys [lmap load $loads { lindex $load 1 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [load_groups [lrange $sorted $half end] $size]]
-}
-
-sta::redirect_string_begin
-report_check_types -max_slew
-set worst [sta::redirect_string_end]
-if {![regexp -line {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+} $worst -> slew_limit]} {
-  fail "no slew limit in report_check_types"
-}
-set_max_transition [expr {0.85 * $slew_limit}] [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set violators [sta::redirect_string_end]
-set_max_transition $slew_limit [current_design]
-set wide {}
-foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violators] {
-  set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
-  if {$iterm eq "NULL"} { continue }
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} { continue }
-  dict set wide [$net getName] $net
-}
-set split 0
-dict for {name net} $wide {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} { continue }
-    set box [[$iterm getInst] getBBox]
-    lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-      [$iterm getName]]
-  }
-  if {[llength $loads] < 2} { continue }
-  foreach group [load_groups $loads 24] {
-    set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
-    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [lmap load $group { sta::find_pin [lindex $load 2] }] \
-      -location [list [microns $x] [microns $y]] -buffer_name split_buffer_ -net_name split_net_
-    incr split
-  }
-}
-puts "FLOW: [dict size $wide] nets over [expr {0.85 * $slew_limit}] ps on their extracted wiring, $split split buffers"
+# Wide nets still over 85% of the slew limit on their extracted wiring are split, in groups of at most 24 loads
+set split [split_wide_nets split 0.85 24]
 if {$split > 0} {
   repair_design -slew_margin 15 -cap_margin 10
 }
