@@ -202,6 +202,44 @@ proc delay_chain {name sink target} {
   puts [format "FLOW: %s delayed by %d cells, sink at %.1f ps against %.1f ps" $name $count [arrival $sink] $target]
 }
 
+# Register tree delay
+# The partitions' pins come later than their targets, since their trunk cannot be made shorter, and in shift the
+# partitions' port trees hang on core_clk as well. In run T9 at SS their latest flops came 111 ps after the top's
+# earliest flop, over the 100 ps of skew across the hierarchy, while the top's latest flop stood 30 ps under its
+# 350 ps insertion limit. One delay cell ahead of the tree's root moves every top flop about 20 ps later, to the
+# middle of that window. The SRAM, strip and cfg branches below are hung against the delayed tree.
+set root_shift 20.0
+set root_loads [lmap iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+  if {![$iterm isInputSignal]} { continue }
+  set iterm
+}]
+if {[llength $root_loads] != 1} { fail "[llength $root_loads] loads on core_clk after the register tree, 1 expected" }
+set root_input [lindex $root_loads 0]
+set root_net [$root_input getNet]
+lassign [$root_input getAvgXY] found root_x root_y
+set best ""
+foreach cell {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L} {
+  set buffer [new_buffer register_tree_delay $cell $root_x [expr {$root_y - [dbu 2.7]}]]
+  [$buffer findITerm A] connect $root_net
+  $root_input disconnect
+  $root_input connect [[$buffer findITerm Y] getNet]
+  estimate_parasitics -placement
+  set shift [expr {[mean [lmap iterm $core_flops {arrival $iterm}]] - $core_target}]
+  $root_input disconnect
+  $root_input connect $root_net
+  odb::dbNet_destroy [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  if {$best eq "" || abs($shift - $root_shift) < abs([lindex $best 1] - $root_shift)} { set best [list $cell $shift] }
+}
+set buffer [new_buffer register_tree_delay [lindex $best 0] $root_x [expr {$root_y - [dbu 2.7]}]]
+[$buffer findITerm A] connect $root_net
+$root_input disconnect
+$root_input connect [[$buffer findITerm Y] getNet]
+estimate_parasitics -placement
+set core_target [mean [lmap iterm $core_flops {arrival $iterm}]]
+puts [format "FLOW: register tree delayed by %s, %.1f ps against %.1f ps, flops at %.1f ps on average" \
+  [lindex $best 0] [lindex $best 1] $root_shift $core_target]
+
 # Distance from a point to the nearest pin of a net, and that pin's place
 proc nearest_pin {net x y} {
   set best ""
