@@ -87,13 +87,57 @@ proc read_level {level mode corner} {
     }
   }
 
-  read_sdc $::root/flow/sdc/${level}_$mode.sdc
   if {$level eq "txe_top"} {
+    read_sdc [flat_top_sdc $mode]
     read_sdc $::root/scripts/signoff/flat_$mode.sdc
+  } else {
+    read_sdc $::root/flow/sdc/${level}_$mode.sdc
   }
   if {!$::clock_tree_built} {
     puts "note: ideal clocks, the layout has no clock tree"
   }
+}
+
+# The top's SDC for the flat netlist, with the boundary budgets counted from the registers that the top's own
+# sign-off counts them from. at_mean_arrival skips hardened blocks, so with the partitions as timing views the
+# core_clk budgets count from the top's flops nearest their mean, and the port_clk budgets from the pin. Flat, the
+# partitions' flops would join the means, and the crossbar budgets would move about 30 ps later (run T9).
+proc flat_top_sdc {mode} {
+  set file [open [need_file $::root/flow/sdc/txe_top_$mode.sdc]]
+  set text [read $file]
+  close $file
+
+  # The clock pin's driver as the SDC sets it, since the choice of register depends on the tree's slews
+  create_clock -name core_clk -period 888 [get_ports core_clk]
+  set_propagated_clock [get_clocks core_clk]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports core_clk]
+  set pins {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_port* $name] || [string match *u_macro/* $name]} { continue }
+    lappend pins [list [get_property $pin arrival_max_rise] $name]
+  }
+  delete_clock [get_clocks core_clk]
+  if {[llength $pins] == 0} {
+    fault flat_timing "no core_clk register of the top found for the budgets' reference"
+    return $::root/flow/sdc/txe_top_$mode.sdc
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 0}]] / [llength $pins]}]
+  set nearest [lindex [lsort -real -index 0 [lmap pin $pins {list [expr {abs([lindex $pin 0] - $mean)}] [lindex $pin 1]}]] 0 1]
+  puts [format "flat budgets: core_clk from %s, %.1f ps against the top flops' mean of %.1f ps" $nearest \
+    [get_property [get_pins $nearest] arrival_max_rise] $mean]
+
+  set call {[at_mean_arrival core_clk]}
+  set core [regexp -all -- [string map {[ \\[ ] \\]} $call] $text]
+  set text [string map [list $call "\[list -clock core_clk -reference_pin \[get_pins {$nearest}\]\]"] $text]
+  set port [regsub -all {\[at_mean_arrival (port_clk\$i)\]} $text {[list -clock \1]} text]
+  if {$core == 0 || ($mode eq "func" && $port == 0)} {
+    fault flat_timing "the top's $mode SDC no longer sets its budgets by at_mean_arrival as expected"
+  }
+  set file [file tempfile path flat_$mode.sdc]
+  puts -nonewline $file $text
+  close $file
+  return $path
 }
 
 # SPEF of a corner, from a pattern such as build/signoff/txe_port/parasitics/CORNER.spef
