@@ -403,7 +403,7 @@ The top shares the partition's stages up to detailed placement, except for globa
      - setup repair at placement
    * - ``12_cts``
      - ``cts_top.tcl``
-     - register tree, SRAM and strip branches, partition trunks, cfg delay, setup and hold repair
+     - register tree and its root delay, SRAM and strip branches, partition trunks, cfg delay, setup and hold repair
    * - ``13_shift``
      - ``shift_top.tcl``
      - hold repair in shift mode
@@ -412,7 +412,7 @@ The top shares the partition's stages up to detailed placement, except for globa
      - global route, setup and hold repair on its parasitics
    * - ``15_drt``
      - ``drt_top.tcl``
-     - detailed route, hold repair on the extracted layout, second route, fill
+     - detailed route, wide-net split and hold repair on the extracted layout, second route, fill
    * - ``16_final``
      - ``final_top.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.sdc``, extraction and the figures at SS, TT and FF
@@ -430,6 +430,8 @@ Clock trees at the top
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``clock_tree_synthesis`` builds the core tree for the top's registers alone, from SLVT BUFx12 and BUFx16f with a BUFx24 root, in clusters of at most 20 sinks and 60 um. Clusters of 100 um gave the same mean and a latest flop 20 ps later, and leaves of 30 flops along a bank channel broke the 60 ps limit on clock slew at TT (73.6 ps). Every other core_clk sink is taken off the net before the tree is built and gets a branch of its own afterwards. A branch's root joins the tree net whose arrival brings the branch's sinks nearest their target without being late, next to a pin of that net, and delay cells before the root make up the rest. The tree net therefore gains one buffer input and no wire.
+
+Right after the build, one delay cell goes between the ``core_clk`` pin and the tree's root. Each of BUFx2 in SLVT, LVT and RVT and BUFx4 in SLVT and LVT is tried on the placement estimate, and the one that moves the mean of the top's flops nearest 20 ps later is kept (Design specification, section Clock plan). The branches below then take the delayed mean as their target.
 
 .. list-table::
    :header-rows: 1
@@ -492,7 +494,7 @@ Placement and global-route parasitics estimate clock wires on M5 and read the tr
 Hold and routing
 ~~~~~~~~~~~~~~~~
 
-Hold is repaired four times, and the p* link-layer nets into the partitions are left do-not-touch throughout. The clock-tree stage repairs func hold at SS and FF with a 5 ps margin, the shift stage repairs shift hold with 5 ps, global route repairs func hold with 10 ps, and the detailed route stage repairs what is still missing on the extracted layout at SS, TT and FF with 5 ps. Extraction reads long wires much faster than the global-route estimate, which is why the last step is needed. In the first routed build the scan input into ``u_port0`` lost 40 ps that way and missed by 15.1 ps at SS, and a margin of 5 ps at global route left the outer partitions' ``acc_wdata`` missing their bank stages by up to 6 ps at FF. A margin of 25 ps at global route would have put buffers on 3,624 endpoints, against 296 for 10 ps. In the last repair only the new and resized cells may move, the wires of their nets are removed, and an incremental global route and a second detailed route take only those nets again. The second route also restores the router's patches, which extraction drops.
+Hold is repaired four times, and the p* link-layer nets into the partitions are left do-not-touch throughout. The clock-tree stage repairs func hold at SS and FF with a 5 ps margin, the shift stage repairs shift hold with 5 ps, global route repairs func hold with 10 ps, and the detailed route stage repairs what is still missing on the extracted layout at SS, TT and FF with 5 ps. Extraction reads long wires much faster than the global-route estimate, which is why the last step is needed. In the first routed build the scan input into ``u_port0`` lost 40 ps that way and missed by 15.1 ps at SS, and a margin of 5 ps at global route left the outer partitions' ``acc_wdata`` missing their bank stages by up to 6 ps at FF. A margin of 25 ps at global route would have put buffers on 3,624 endpoints, against 296 for 10 ps. Before that last hold repair, every signal net that reads over 85% of the slew limit on the extracted layout is split into groups of at most 24 loads, as in the partition's ECO (``wide_nets.tcl``), because in run T9 the 100 loads of one placement buffer read 351 ps at SS and 367 ps at FF against 320 ps on a routed tree longer than ``repair_design`` had estimated. In the last repair only the new and resized cells may move, the wires of their nets are removed, and an incremental global route and a second detailed route take only those nets again. The second route also restores the router's patches, which extraction drops.
 
 Shift is timed only in the shift stage, on placement parasitics, because every later stage reads the func SDC, in which the crossings between clocks carry no hold check. In T7 the shift stage left ``u_regs.u_front.held_wdata[4]`` into ``u_regs.op_wdata[4]`` at +4.6 ps, and the routed layout read -2.0 ps at FF, in sign-off and in the flow's own extraction alike. No later stage had changed a cell of that path. Routed, its data path was 5.0 ps faster than the estimate (the NAND2 output net has 1.84 fF extracted against 3.12 fF estimated), the launch clock 2.7 ps earlier and the capture clock 1.7 ps earlier. Over the cfg_clk and core_clk crossings the loss from the shift stage to the routed layout was up to 9.8 ps (``op_addr[4]``, +18.3 to +8.5 ps). The shift stage therefore repairs every crossing between clocks with 18 ps of hold uncertainty, 10 ps above the SDC's. A rebuild of T7 stages 13 to 16 from its clock-tree database with that change put 96 buffers in the shift stage instead of 77, and its routed layout read +5.0 ps of shift hold at FF in the flow's extraction, +10.2 ps or more on every crossing and +47.3 ps on ``op_wdata[4]``. Func setup at SS read +13.2 ps against +13.5 ps, and hold buffers took 5.55% of the standard-cell area against 5.47%.
 

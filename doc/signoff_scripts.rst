@@ -55,7 +55,7 @@ Icarus 13 reads the RTL once three constructs that it does not support were writ
 Flat timing
 -----------
 
-``flat_timing.tcl`` runs in ``sta``, one session for each mode and corner. It reads both netlists, links ``txe_top``, reads the top's SPEF and the partition's SPEF once for each copy with ``-path u_port0`` to ``u_port3``, and then the top's SDC of that mode. In func it also reads ``scripts/signoff/flat_func.sdc``, which repeats the partition's crossing exceptions under the top's clock names (``port_clk0`` to ``port_clk3``), because the partition SDC is not read in a flat run. Every loaded net must carry parasitics. The setup and hold slack of every clock group must be 0 or more, and a group without a path fails.
+``flat_timing.tcl`` runs in ``sta``, one session for each mode and corner. It reads both netlists, links ``txe_top``, reads the top's SPEF and the partition's SPEF once for each copy with ``-path u_port0`` to ``u_port3``, and then the top's SDC of that mode. In func it also reads ``scripts/signoff/flat_func.sdc``, which repeats the partition's crossing exceptions under the top's clock names (``port_clk0`` to ``port_clk3``), because the partition SDC is not read in a flat run. The top's SDC sets the crossbar budgets from the top flop nearest the mean clock arrival of the top's flops (``at_mean_arrival``), which skips hardened blocks, and the port-clock scan and reset budgets from the pin. Flat, the partitions' flops would join those means, and in run T9 the crossbar budgets moved about 30 ps later and read -3.5 ps on ``xf_ready``. The flat session therefore reads a copy of the top's SDC in which the budgets name the same references as with the partitions as views: the top flop nearest the top flops' mean for ``core_clk``, found before the SDC is read, and the pin for each port clock. The step fails if the SDC no longer contains those calls. Every loaded net must carry parasitics. The setup and hold slack of every clock group must be 0 or more, and a group without a path fails.
 
 Targets
 -------

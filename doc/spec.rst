@@ -362,6 +362,8 @@ Clock insertion
 
 The skew limits, and how insertion and skew are measured, are given under Measuring insertion and skew below. The top balances its flops to the partitions' flops at about 290 ps, which leaves 45 ps under the per-level limit once derated.
 
+In practice the partitions' pins arrive later than this plan (97 to 112 ps at SS in run T9, against about 75 ps), because the trunk from the ``core_clk`` pin to the outer partitions cannot be made shorter. In shift the partitions' port trees also hang on ``core_clk`` behind their clock multiplexer, and their latest flops came 111 ps after the top's earliest, over the 100 ps limit on skew across the hierarchy, while the top's latest flop stood 30 ps under its 350 ps limit. So the clock tree stage puts one delay cell ahead of the register tree's root, chosen to move the top's flops about 20 ps later, which is the middle of that window (about 91 ps of skew and 340 ps of insertion on T9's figures). The SRAM, strip and ``cfg_clk`` branches are hung against the delayed tree, so their offsets stay as planned.
+
 Early SRAM clock
 ~~~~~~~~~~~~~~~~
 
