@@ -5,7 +5,7 @@ The plan was reviewed before design work began. Each row below is a fault that w
 
 A review of the revised plan found four more faults (R2-1 to R2-4), all in the reset behaviour of the dispatch path. Their fixes are in the Interface specification, sections Resets and Crossbar dispatch output.
 
-Rows S-1 and S-2 are faults that the partition's sign-off found after RTL freeze. The fix of S-1 is a change to the combine unit's RTL. Row M-1 is a fault that flat timing found after RTL freeze. Its fix, a clock multiplexer at the root of each partition's port tree, changes the clock architecture, so it was reviewed like the plan, and rows M-2 to M-6 are that review's findings.
+Rows S-1 and S-2 are faults that the partition's sign-off found after RTL freeze. The fix of S-1 is a change to the combine unit's RTL. Row M-1 is a fault that flat timing found after RTL freeze. Its fix, a clock multiplexer at the root of each partition's port tree, changes the clock architecture, so it was reviewed like the plan, and rows M-2 to M-6 are that review's findings. Rows C-1 and C-2 come from the same kind of review of a later clock change, a delay cell ahead of the top's register tree root that brings shift skew across the hierarchy under its limit.
 
 The twelve bench runs pass on the current RTL with LANES = 1, built with Verilator and assertions enabled, and the sign-off mutation check catches 27 of 30 random mutants and 19 of 20 control mutants (bars 26 and 14). The layout rows were checked on the routed partition of run P7 and the routed top of runs T4 and T6, and neither level has passed its whole sign-off yet. The scripts named in those rows, and their last figures, are in the Own sign-off scripts document.
 
@@ -185,5 +185,17 @@ The twelve bench runs pass on the current RTL with LANES = 1, built with Verilat
      - minor
      - The integration notes, floorplan and constraints documents still described the port tree as balanced to the core tree in ``cts.tcl`` and chain 2 as a ``port_clk`` chain, and left out the cut of the test leg from the exceptions.
      - The documents were corrected.
+     - none
+     - done
+   * - C-1
+     - minor
+     - The delay cell ahead of the top's register tree root (22.2 ps at SS and 13.1 ps at FF on T9's routed layout with BUFx2 SLVT) takes the whole shift off the hold of every path from a partition into a top flop. At FF, ``u_port0/acc_wdata[125]`` into ``u_acc0.g_bank[1].wdata_q[61]`` goes from +9.3 to about -3.8 ps, and 154 ``acc_wdata`` and ``acc_addr`` endpoints fall under the 10 ps margin of the global-route repair, against 2 before. No sign-off miss follows, since the top's hold repair closes them, but about 150 to 200 more hold cells go into the bank channels.
+     - Written into the Design specification, section Clock plan. The hold-buffer share is read again on the next build.
+     - ``make signoff``: hold at FF in both modes, hold report of the top
+     - yes
+   * - C-2
+     - minor
+     - The first text of the change said the partitions' pins arrive later than the plan (97 to 112 ps against about 75 ps). The plan gives 120 ps for the pin, so the pins are within it. What is longer than planned is the partitions' own insertion (232 ps in func and 253 ps in shift against 170 ps), and 75 ps is the pin time that the flow would need.
+     - The Design specification, section Clock plan, was corrected.
      - none
      - done

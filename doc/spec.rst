@@ -362,7 +362,7 @@ Clock insertion
 
 The skew limits, and how insertion and skew are measured, are given under Measuring insertion and skew below. The top balances its flops to the partitions' flops at about 290 ps, which leaves 45 ps under the per-level limit once derated.
 
-In practice the partitions' pins arrive later than this plan (97 to 112 ps at SS in run T9, against about 75 ps), because the trunk from the ``core_clk`` pin to the outer partitions cannot be made shorter. In shift the partitions' port trees also hang on ``core_clk`` behind their clock multiplexer, and their latest flops came 111 ps after the top's earliest, over the 100 ps limit on skew across the hierarchy, while the top's latest flop stood 30 ps under its 350 ps limit. So the clock tree stage puts one delay cell ahead of the register tree's root, chosen to move the top's flops about 20 ps later, which is the middle of that window (about 91 ps of skew and 340 ps of insertion on T9's figures). The SRAM, strip and ``cfg_clk`` branches are hung against the delayed tree, so their offsets stay as planned.
+In practice the partitions' own insertion is longer than planned (232 ps in func and 253 ps in shift at SS in run T9, against 170 ps), so their pins would have to be clocked at about 75 ps to put their flops on the top's mean, and the trunk from the ``core_clk`` pin reaches them at 97 to 112 ps. In shift the partitions' port trees also hang on ``core_clk`` behind their clock multiplexer, and their latest flops came 111 ps after the top's earliest, over the 100 ps limit on skew across the hierarchy, while the top's latest flop stood 30 ps under its 350 ps limit. So the clock tree stage puts one delay cell ahead of the register tree's root, chosen to move the top's flops about 20 ps later, which is the middle of that window (about 91 ps of skew and 340 ps of insertion on T9's figures). The SRAM, strip and ``cfg_clk`` branches are hung against the delayed tree, so their offsets stay as planned. The cost is hold on the paths from the partitions into the top's flops, which lose the whole shift (about 13 ps at FF). On T9's layout that put 7 endpoints of ``acc_wdata`` and ``acc_addr`` into the bank stages under 0 ps and 154 under the 10 ps margin of the global-route repair, which the top's hold repair then closes with more buffers in the bank channels.
 
 Early SRAM clock
 ~~~~~~~~~~~~~~~~
