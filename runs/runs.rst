@@ -259,6 +259,17 @@ Each row is one run of the flow. Timing is at SS (0.63 V, 100 C) with placement 
      - 0
      - 40,348 with clock and hold buffers
      - 5,873.3
+   * - T10
+     - 78a6275 (top stages), partition views of P13
+     - txe_top
+     - routed, filled, streamed; signoff parasitics, slack, electrical, clocks and record, flat timing and clock script
+     - +24.1
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0
+     - 18,458
+     - 2,915.8
 
 Records of the runs that decided something are in this folder, one file a decision.
 
@@ -278,3 +289,4 @@ Records of the runs that decided something are in this folder, one file a decisi
    port_eco
    port_clock_mux_run
    signoff_run_2
+   top_tree_delay
