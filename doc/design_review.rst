@@ -7,7 +7,7 @@ A review of the revised plan found four more faults (R2-1 to R2-4), all in the r
 
 Rows S-1 and S-2 are faults that the partition's sign-off found after RTL freeze. The fix of S-1 is a change to the combine unit's RTL. Row M-1 is a fault that flat timing found after RTL freeze. Its fix, a clock multiplexer at the root of each partition's port tree, changes the clock architecture, so it was reviewed like the plan, and rows M-2 to M-6 are that review's findings. Rows C-1 and C-2 come from the same kind of review of a later clock change, a delay cell ahead of the top's register tree root that brings shift skew across the hierarchy under its limit.
 
-The twelve bench runs pass on the current RTL with LANES = 1, built with Verilator and assertions enabled, and the sign-off mutation check catches 27 of 30 random mutants and 19 of 20 control mutants (bars 26 and 14). The layout rows were checked on the routed partition of run P7 and the routed top of runs T4 and T6, and neither level has passed its whole sign-off yet. The scripts named in those rows, and their last figures, are in the Own sign-off scripts document.
+The twelve bench runs pass on the current RTL with LANES = 1, built with Verilator and assertions enabled, and the sign-off mutation check catches 27 of 30 random mutants and 19 of 20 control mutants (bars 26 and 14). The layout rows were first checked on the routed partition of run P7 and the routed top of runs T4 and T6. Both levels pass their whole sign-off in the ``make signoff`` of runs P14 and T11. The scripts named in those rows, and their last figures, are in the Own sign-off scripts document.
 
 .. list-table::
    :header-rows: 1
@@ -150,13 +150,13 @@ The twelve bench runs pass on the current RTL with LANES = 1, built with Verilat
      - In the partition's sign-off run P9, setup at SS failed by 7.1 ps after one ECO round (-11.7 ps before it) on four endpoints, ``ret_slot[4]`` and ``ret_valid[4]`` into ``add_old``. A bank read that returns is compared with every word-buffer slot, and the match selects the 64-bit returned word into the slot and on into the adder operand in the same cycle.
      - None in the RTL. A match made one cycle earlier and registered with one flop for each half of the slot's word was tried and taken back. At LANES = 1 every message holds whole flits of four words, so a word's slot always equals its bank, and 24 of the 32 match flops could never be set. The path is left to the ECO stage, whose setup margin now allows for the loss that P9 showed after rerouting.
      - ``signoff`` check slack on the next routed partition
-     - yes. The partition's sign-off of run P11 reads +4.1 ps of setup at SS after the ECO stage. Run P12 later read -3.6 ps on another path behind a placement buffer.
+     - yes, passes. The partition's sign-off of run P14 reads +9.9 ps of setup at SS after the ECO stage (P11 +4.1 ps, and run P12 -3.6 ps on another path behind a placement buffer).
    * - M-1
      - serious
      - In shift a partition's ``core_clk`` pin hangs on the top's core tree, 97 to 133 ps after its ``port_clk`` pin at SS (run T6). The ``port_clk`` to ``core_clk`` FIFO and flush crossings inside the partition then missed hold in flat timing by 66.8 ps at SS and 58.0 ps at TT (run T7 with P9).
      - A clock multiplexer (``txe_clk_mux``) at the root of the port tree passes ``core_clk`` while ``scan_mode`` is high, so both trees start at one pin in shift and capture. A source latency in the partition's shift SDC and an ATPG restriction were tried first and dropped (runs/shift_clock_mux.rst).
      - flat timing in shift at SS, TT and FF, the partition's sign-off hold in shift, and the scan shift simulation with the port clock pins held low
-     - partly. In run T9 with P11 flat shift hold reads +27.2 ps at SS and +7.8 ps at TT, and the scan shift simulation passes. At FF the routed trees drifted apart and one crossing misses by 6.9 ps, which the shift ECO stage repairs (not yet in a clean run).
+     - yes, passes. In run T11 with P14 flat shift hold reads +27.8 ps at SS, +14.7 ps at TT and +5.1 ps at FF, with the shift ECO stage's delay cells on the crossings that drifted apart once routed (T9 with P11 had missed by 6.9 ps at FF), and the scan shift simulation passes.
    * - M-2
      - minor
      - The top's sign-off reads the partition's func view, whose link-layer arcs hang on the ``port_clk`` pin, while in shift those registers run from ``core_clk`` 67 to 82 ps later at FF. Hold on ``p*_ready`` at the top reads that much low (``p1_ret_ready`` +16.0 ps against +178.1 ps before), and input hold that much high.
@@ -192,7 +192,7 @@ The twelve bench runs pass on the current RTL with LANES = 1, built with Verilat
      - The delay cell ahead of the top's register tree root (22.2 ps at SS and 13.1 ps at FF on T9's routed layout with BUFx2 SLVT) takes the whole shift off the hold of every path from a partition into a top flop. At FF, ``u_port0/acc_wdata[125]`` into ``u_acc0.g_bank[1].wdata_q[61]`` goes from +9.3 to about -3.8 ps, and 154 ``acc_wdata`` and ``acc_addr`` endpoints fall under the 10 ps margin of the global-route repair, against 2 before. No sign-off miss follows, since the top's hold repair closes them, but about 150 to 200 more hold cells go into the bank channels.
      - Written into the Design specification, section Clock plan. The hold-buffer share is read again on the next build.
      - ``make signoff``: hold at FF in both modes, hold report of the top
-     - yes
+     - yes, passes (T11: hold +4.3 ps at FF, hold buffers 4.58%)
    * - C-2
      - minor
      - The first text of the change said the partitions' pins arrive later than the plan (97 to 112 ps against about 75 ps). The plan gives 120 ps for the pin, so the pins are within it. What is longer than planned is the partitions' own insertion (232 ps in func and 253 ps in shift against 170 ps), and 75 ps is the pin time that the flow would need.

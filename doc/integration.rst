@@ -6,7 +6,7 @@ Dezful-TXE is delivered as one hard block, ``txe_top``, which the switch places 
 Status
 ------
 
-Neither level is signed off. In the ``make signoff`` of commit 0f18633 (runs P11 and T9, ``runs/signoff_run_2.rst``) the partition misses hold in shift at FF by 6.5 ps on two FIFO pointer crossings, and the top misses its slew limit on the loads of one placement buffer. Flat timing misses setup at SS by 3.5 ps and the partition's shift hold at FF. The views were first built from runs P7 and T6, and the figures in these notes name the run that gave them. The same rules built every view of P11 and T9 in that run.
+Both levels are signed off. The ``make signoff`` of commit 7525259 (runs P14 and T11, ``runs/signoff_run_3.rst``), started on a clean checkout with an empty ``build/``, reads SIGNOFF PASS at ``txe_port`` and at ``txe_top``, and every own script passes, flat timing and the clock figures across the hierarchy included. The views were first built from runs P7 and T6, and the figures in these notes name the run that gave them. The same rules built every view of P14 and T11 in that run.
 
 Hand-off views
 --------------

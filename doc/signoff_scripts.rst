@@ -143,123 +143,94 @@ Negative runs
 Last figures
 ------------
 
-Partition run P7 and top run T4, from the sign-off outputs of both levels (netlists, SPEF and ``report.json``) and their final databases. Utilization, SLVT and hold buffers were also measured on the final database of top run T6, which has no whole sign-off run, so its clock tree, TT hold and IR sum were not run.
+From the ``make signoff`` of commit 7525259 (partition run P14, top run T11, ``runs/signoff_run_3.rst``), on the sign-off outputs of both levels (netlists, SPEF and ``report.json``) and their final databases. Every step passes.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - P7
-     - T4 (flat with P7)
-     - T6
+     - P14
+     - T11 (flat with P14 where timed)
      - Limit
+   * - scan shift
+     - 3 chains, no mismatch
+     - 16 chains, no mismatch
+     -
+   * - four-state
+     - no unknown control output in 400 cycles
+     - none in 600 cycles, register read acknowledged
+     -
+   * - flat timing, worst setup / hold
+     -
+     - +11.7 ps (func, SS) / +5.1 ps (FF, both modes)
+     - 0 ps
    * - utilization, scan netlist
-     - 56.60%
-     - 52.41%
+     - 56.90%
      - 52.41%
      - 58.5% and 53.5%
    * - utilization, routed (note)
-     - 62.78%
-     - 53.19%
-     - 53.26%
+     - 63.72%
+     - 53.32%
      -
    * - widest channel
      -
      - 6.000 um
-     - 6.000 um
      - 12 um
    * - SLVT
-     - 5.94%
-     - 5.04%
-     - 5.22%
+     - 6.58%
+     - 7.13%
      - 28%
    * - hold buffers
-     - 1,914 cells, 182.1 um2, 3.15%
-     - 872 cells, 89.0 um2, 3.18%
-     - 1,242 cells, 126.8 um2, 4.42%
+     - 1,934 cells, 184.5 um2, 3.14%
+     - 4.58%
      - 8% and 10%
-   * - TT hold, func
-     - 10.5 ps
-     - 12.7 ps
-     -
+   * - TT hold, func / shift
+     - +14.9 / +14.9 ps
+     - +14.7 / +14.7 ps
      - 0 ps
-   * - TT hold, shift
-     - -98.6 ps
-     - -70.2 ps
-     -
-     - 0 ps
-   * - IR drop VDD, P7 plus T4
-     - 0.426%
-     - 3.056%, sum 3.482%
-     -
+   * - IR drop VDD, P14 plus T11
+     - 0.467%
+     - 1.778%, sum 2.245%
      - 3%
-   * - IR drop VSS, P7 plus T4
-     - 0.289%
-     - 3.463%, sum 3.752%
-     -
+   * - IR drop VSS, P14 plus T11
+     - 0.322%
+     - 2.034%, sum 2.356%
      - 3%
 
-The clock figures of T4 with the P7 partitions, at SS, are the same in func and shift to 0.1 ps.
+Clock figures at SS, flat, ``core_clk`` in both modes and the port clocks in func. In shift the partitions' port trees run from ``core_clk`` behind their clock multiplexer, so they count as ``core_clk`` flops there.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Root to top flops, SRAM pins, partition pins (ps)
+   * - Clock, mode
+     - Root to top flops, partition pins (ps)
      - Partition pin to flops (ps)
      - Root to partition flop (ps)
      - Skew in a partition (ps)
      - Skew across levels (ps)
-   * - ``core_clk``
-     - 251.6 to 303.8, 188.6 to 221.8, 118.0 to 135.1
-     - 151.0 to 173.5
-     - 308.5
-     - 17.1
-     - 56.9
-   * - ``port_clk0`` to ``port_clk3``
-     - no top flops, pin 2.4 to 2.5
-     - 165.7 to 190.7
-     - 193.2
-     - 25.0
-     - 25.0
+   * - ``core_clk``, func
+     - 276.4 to 341.2, 94.2 to 109.3
+     - up to 233.5
+     - 342.8
+     - 18.5
+     - 66.4
+   * - ``core_clk``, shift
+     - 276.4 to 341.2, 94.2 to 109.3
+     - 203.5 to 243.6
+     - 352.7
+     - 39.6
+     - 76.3
+   * - ``port_clk0`` to ``port_clk3``, func
+     - no top flops, pin 11.7
+     - up to 212.5
+     - 224.2
+     - 39.6
+     - 39.6
    * - ``cfg_clk``
-     - 304.2 to 308.1
+     - 323.4 to 326.0
      -
      -
      -
-     - 3.9
+     - 2.5
 
-Every figure is within its limit. The flow's own report of T4 (final stage, slow corner) reads top flops at 251.6 to 303.8 ps, partition pins at 111.7 to 130.8 ps and 56.1 ps of ``core_clk`` skew over both levels, against 56.9 ps here. The two agree within 1 ps although their ends differ. The flow places the partition flops by the partition's abstract (136.0 to 161.0 ps inside), while this run reads the P7 netlist and SPEF flat, where they sit 151.0 to 173.5 ps from the pin. The partition pins read about 6 ps later here because they are taken at the first cells inside the partition. Before the fix the script took the 18 SRAM macros that ``all_registers`` returns as flops, so the early SRAM clock (188.6 ps) set the low end of the hierarchy skew and gave 119.9 ps. In shift it also took all roots of a partition together, which gave 140.4 ps from the offset between ``port_clk`` and ``core_clk``. The NULL warnings came from the parasitics check, which passed the NULL net of an unconnected CTS dummy load to ``get_pins``.
-
-TT hold in shift fails at both levels on the FIFO pointer synchronizers (``u_ret_fifo.wr_gray[2]`` to ``u_ret_fifo.u_wr_ptr_sync.stage1[2]``), at -70.2 ps flat in ``u_port1`` and at -98.6 ps in the partition alone. A source latency on the partition's ``core_clk`` in shift, for the later arrival of its pin at the top, was tried and not adopted because its hold repair broke func setup (Timing constraints, section Shift-mode clock offset at the partition pins). Func hold at TT is met at both levels. The IR sums fail because T4's own drop (3.06% and 3.46%) is over the top's 2.5% budget.
-
-Placed databases
-----------------
-
-These come from the placed databases (``10_report.odb`` of both levels), before the clock tree, hold repair and routing, so none of them is a final figure. The netlists and SPEF for the timing steps were written by ``export.tcl`` with placement parasitics and ideal clocks (``SIGNOFF_TREE=0``). These three steps were not changed since, and they were not run again on P7 and T4 for the figures above.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - txe_port
-     - txe_top
-     - Result
-   * - scan shift
-     - 3 chains of 2,394, 2,395 and 2,359 flops, no mismatch
-     - 16 chains (12 through the partitions, then 1,343, 1,344, 1,344 and 89 flops), no mismatch
-     - pass
-   * - four-state
-     - no unknown control output in 400 cycles
-     - no unknown control output in 600 cycles, register read acknowledged
-     - pass
-   * - flat timing, setup at SS func
-     -
-     - core_clk -47.4 ps, port clocks 212.9 ps, cfg_clk 5,316 ps
-     - fail
-   * - flat timing, hold at FF
-     -
-     - core_clk -12.0 ps in both modes
-     - fail
-
-The flat setup miss at SS is the partition's own core_clk path, which also shows in its placed report, and the FF hold miss is on the same clock.
+Two faults of earlier versions of the clock script are worth knowing when reading old records. It once took the 18 SRAM macros that ``all_registers`` returns as flops, so the early SRAM clock set the low end of the hierarchy skew (119.9 ps on T4), and it took all roots of a partition together in shift. Its NULL warnings came from the parasitics check, which passed the NULL net of an unconnected CTS dummy load to ``get_pins``. Both were fixed before the figures above.

@@ -270,6 +270,28 @@ Each row is one run of the flow. Timing is at SS (0.63 V, 100 C) with placement 
      - 0
      - 18,458
      - 2,915.8
+   * - P14
+     - 7525259, clean ``make signoff``
+     - txe_port
+     - routed, shift ECO, ECO, routed again, streamed, whole signoff run: SIGNOFF PASS
+     - +9.9
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 40,348 with clock and hold buffers
+     - 5,873.3
+   * - T11
+     - 7525259, same make signoff, partition views of P14
+     - txe_top
+     - routed, filled, streamed, whole signoff run: SIGNOFF PASS; own scripts pass
+     - +22.9
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 18,460
+     - 2,923.9
 
 Records of the runs that decided something are in this folder, one file a decision.
 
@@ -290,3 +312,4 @@ Records of the runs that decided something are in this folder, one file a decisi
    port_clock_mux_run
    signoff_run_2
    top_tree_delay
+   signoff_run_3
