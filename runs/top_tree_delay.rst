@@ -21,7 +21,7 @@ Shift skew. In shift the partitions' port trees hang on ``core_clk`` behind thei
    core_clk u_port0: pin 112.1 ps, 7150 flops at 325.5 to 365.2 ps, 213.4 to 253.1 ps from the pin, skew 39.7 ps
    FAIL clock_tree: core_clk_hierarchy_skew_shift_ps 111.0 ps over 100 ps
 
-Flat setup. The worst flat path was ``xf_ready`` into ``u_flag_slice.spare_data[5]`` at -3.5 ps, which the top alone passes. The top's SDC counts the crossbar budgets from the register nearest the mean clock arrival (``at_mean_arrival``). With the partitions as timing views that mean covers the top's flops only, because the helper skips hardened blocks. Flat, the partitions' 19,164 flops joined it, and the reference moved about 30 ps later.
+Flat setup. The worst flat path was ``xf_ready`` into ``u_flag_slice.spare_data[5]`` at -3.5 ps, which the top alone passes. The top's SDC counts the crossbar budgets from the register nearest the mean clock arrival (``at_mean_arrival``). With the partitions as timing views that mean covers the top's flops only, because ``at_mean_arrival`` skips hardened blocks. Flat, the partitions' 19,164 flops joined it, and the reference moved about 30 ps later.
 
 Fixes
 -----
