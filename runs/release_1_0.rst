@@ -1,66 +1,57 @@
 Release 1.0
 ===========
 
-Release 1.0 is the design of commit faf9312 (RTL of dc3c40d) with the documents and records committed after it. The commits after faf9312 change no file that the build reads, except the order in which make builds two stamps (``flow/flow.mk``, ``flow/top.mk``) and the summary lines of the ``signoff`` target (``Makefile``), neither of which changes a database. It is **not signed off**.
+Release 1.0 is the design of commit 7525259, with the documents and run records committed after it. The commits from 7525259 to 1254ddb change documents and run records only. It was signed off by the clean ``make signoff`` of that commit (runs P14 and T11, ``runs/signoff_run_3.rst``). A second clean ``make signoff``, of commit 1254ddb, whose build inputs are those of 7525259, repeated the run with the lock check included (see Release check below).
 
-The run
--------
+The first candidate, commit faf9312, failed sign-off at both levels and was not released. Its record is ``runs/release_candidate_faf9312.rst``.
 
-``make signoff`` ran on a clean checkout of faf9312 with an empty ``build/`` folder, from 20:36 to 23:49 on 2026-12-25, at 8 flow threads and ``-j 8`` for sign-off. It built the partition (run P9), its sign-off beside the top's flow (run T7), the top's sign-off, the hand-off views and the own scripts. A make from an aborted start of the same run (commit 6146776) was still alive in the same ``build/`` folder and rebuilt the top's stages 2 to 13 from 22:13 until it was stopped at 22:22, while T7 went on. Both ran the same scripts on the same inputs, but T7 is not a single-make run (``runs/port_route3.rst``). ``signoff/pending`` was brought up to date before each level's sign-off started, as the rows must match what fails.
+The signing run
+---------------
 
-The summary that make wrote:
+``make signoff`` ran on a clean checkout of 7525259 with an empty ``build/`` folder, from 07:55:40 to 11:10:18 on 2026-12-26 (``real 194m37.962s``), at 8 flow threads and ``-j 8`` for sign-off. It built both levels to GDS with their ECO stages, ran the whole ``signoff run`` of each level, built the hand-off views and ran the own scripts. It exited 0. ``signoff/pending`` was empty, so nothing was excused.
+
+The verdicts and the summary, as the run printed them:
 
 .. code-block:: text
 
-   txe_port: FAIL
-   txe_top: FAIL
+   SIGNOFF PASS txe_port: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS txe_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   txe_port: pass
+   txe_top: pass
    views: pass
-   own-signoff: FAIL
-
-Verdicts
---------
-
-.. code-block:: text
-
-   SIGNOFF FAIL txe_port (not signed off): 24 passed; failed: electrical, record; open: slack; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
-   SIGNOFF FAIL txe_top (not signed off): 26 passed; failed: slack, record; open: levels; not applicable: lock, frozen, antenna, rebuilt, faults
-
-``lock`` is not applicable in a checkout that has no locked copy beside it; the locked limits are the files under ``signoff/``.
+   own-signoff: pass
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
-     - Check
-     - Result
-     - Cause
-   * - txe_port
-     - slack (open)
-     - setup at SS -7.1 ps, 4 endpoints
-     - bank read return into the combine unit's adder input (``ret_slot[4]`` to ``add_old``)
-   * - txe_port
-     - electrical
-     - 41 pins over 320 ps of slew at SS (worst 344 ps)
-     - loads of two high-fanout placement buffers
-   * - txe_port
-     - record
-     - wire length 374,354 um against 357,700 um recorded for P7
-     - no row recorded for P9
-   * - txe_top
-     - slack
-     - hold in shift at FF -2.0 ps, 1 endpoint
-     - ``u_regs.u_front.held_wdata[4]`` into ``u_regs.op_wdata[4]``
-   * - txe_top
-     - record
-     - cell area 2,896.7 um2 against 2,799.2 um2 recorded for T4
-     - no row recorded for T7
-   * - txe_top
-     - levels (open)
-     - the partition's run fails
-     -
+   * - Figure
+     - txe_port (P14)
+     - txe_top (T11)
+   * - Setup at SS
+     - +9.9 ps
+     - +22.9 ps
+   * - Hold, worst corner (FF)
+     - +5.6 ps
+     - +4.3 ps
+   * - Power
+     - 25.52 mW
+     - 204.79 mW
+   * - Cells placed, with clock and hold buffers
+     - 40,348
+     - 18,460
+   * - Cell area
+     - 5,873.3 um2
+     - 2,923.9 um2
+   * - Wire length
+     - 368,878 um
+     - 203,657 um
+
+``lock`` read not applicable at both levels, because the run's checkout had no locked copy beside it. The release check below ran it.
 
 Own scripts
 -----------
+
+Every script also caught its spoiled input (``test ...: caught`` in the log).
 
 .. list-table::
    :header-rows: 1
@@ -68,40 +59,116 @@ Own scripts
    * - Script
      - Result
    * - scan shift simulation
-     - pass, 3 chains in the partition and 16 at the top, 0 mismatches
+     - pass, 3 chains in the partition and 16 at the top, 2,652 shift cycles, 0 mismatches
    * - four-state simulation
      - pass at both levels, register read acknowledged with data 00000003
    * - flat timing
-     - fail: func setup at SS -7.1 ps (core_clk) and -4.8 to -5.8 ps (port_clk0 to 3); shift hold -66.8 ps at SS, -58.0 ps at TT, -57.8 ps at FF; func hold at FF +5.6 ps
-   * - clock tree
-     - pass: core_clk top insertion 319.3 ps, partition pin to flops 179.3 ps, root to partition flop 313.5 ps, skew 24.3 ps within a partition and 61.3 ps across levels; port clocks 197.8 ps in the partition, skew 23.0 ps
+     - pass in func and shift at SS, TT and FF. Worst setup +11.7 ps (func, SS, core_clk), worst hold +5.1 ps (FF, core_clk, both modes)
+   * - clock tree, func
+     - pass. core_clk insertion 341.2 ps at the top, 233.5 ps in the partition, 342.8 ps from the root to a partition flop. Skew 18.5 ps within a partition, 66.4 ps across levels
+   * - clock tree, shift
+     - pass. core_clk insertion 341.2 ps at the top, 243.6 ps in the partition, 352.7 ps from the root to a partition flop. Skew 39.6 ps within a partition, 76.3 ps across levels
    * - utilization (floorplan)
-     - pass: 56.85% and 52.41% (routed 63.52% and 53.29%), channels 6.0 um
+     - pass, 56.90% and 52.41% (routed 63.72% and 53.32%), channels 6.0 um
    * - SLVT
-     - pass: 5.61% and 5.09%
+     - pass, 6.58% and 7.13% of cells
    * - hold report
-     - hold buffers 2.73% and 5.45% pass; TT hold in func +13.8 ps at both levels; TT hold in shift fails at the top, -58.0 ps
+     - pass. Hold buffers 3.14% and 4.58% of cell area. TT hold +14.9 ps in the partition and +14.7 ps flat at the top, in both modes
    * - IR over both levels
-     - pass: VDD 0.385% + 1.703% = 2.089%, VSS 0.332% + 2.044% = 2.376%
+     - pass, VDD 0.467% + 1.778% = 2.245%, VSS 0.322% + 2.034% = 2.356%
 
-Every spoiled input was caught by its script. The hold report of the top, in shift at TT, as the script wrote it:
+The clock tree script measured no clock-path slew, because no SDC sets a clock-path transition limit (``clock_slew: no SDC sets set_max_transition -clock_path`` in the log).
+
+Thinnest margins
+----------------
+
+Two margins are small, and both come from the delay cell ahead of the top's register tree root (Design review, row C-1, and ``runs/top_tree_delay.rst``). The cell moves the top's flops about 20 ps later, which brought shift skew across the levels from 111.0 ps (T9) down to 76.3 ps. The cost is the top's clock insertion, 341.2 ps against the 350 ps limit, and hold on partition-to-top paths at FF, +4.3 ps.
+
+What the release does not contain
+---------------------------------
+
+The release has no clock gating. Every flop is clocked on every edge (Design specification, section Clock gating).
+
+The SRAMs have only a typical timing view. Every top-level timing, power and IR figure that rests on their arcs is therefore an estimate.
+
+Release check
+-------------
+
+``make signoff`` ran again on a clean checkout of commit 1254ddb, with the locked files beside the checkout. The build inputs of 1254ddb are those of 7525259. The run went from 11:32 to 15:26 on 2026-12-26 at 8 flow threads and repeated P14 and T11 figure for figure. Its ``lock`` line, verdicts and summary:
 
 .. code-block:: text
 
-   figure hold_core_clk_shift_TT_ps             -58.0   limit 0 at least
-   FAIL tt_hold: txe_top core_clk hold slack -58.0 ps at TT (shift)
-   path    -58.0 ps  u_port2/u_ret_fifo.wr_gray[0]$_SDFFE_PN0P_/QN -> u_port2/u_ret_fifo.u_wr_ptr_sync.stage1[0]$_SDFF_PN0_/D
-   path    -57.9 ps  u_port1/u_ret_fifo.wr_gray[0]$_SDFFE_PN0P_/QN -> u_port1/u_ret_fifo.u_wr_ptr_sync.stage1[0]$_SDFF_PN0_/D
+   PASS  lock         2 of 2 items passed, 0 s        (both levels)
+   SIGNOFF PASS txe_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS txe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   txe_port: pass
+   txe_top: pass
+   views: pass
+   own-signoff: pass
 
-and of the partition, in func at TT:
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - txe_port
+     - txe_top
+   * - Setup at SS
+     - +9.9 ps
+     - +22.9 ps
+   * - Hold, worst corner (FF)
+     - +5.6 ps
+     - +4.3 ps
+   * - Power
+     - 25.52 mW
+     - 204.79 mW
+   * - Hold buffers
+     - 3.14%
+     - 4.58%
+   * - TT hold
+     - +14.9 ps
+     - +14.7 ps (flat)
+
+Flat timing read +11.7 ps of core_clk setup at SS, and the IR drop over both levels was 2.245% on VDD and 2.356% on VSS. The clock tree figures were the same as above: insertion 341.2 / 233.5 / 342.8 ps in func and 341.2 / 243.6 / 352.7 ps in shift, skew 18.5 / 66.4 ps in func and 39.6 / 76.3 ps in shift.
+
+The verdicts count one check more than P14 and T11 at each level, because ``lock`` ran and passed. In P14 and T11 it read not applicable, since that run's checkout had no locked copy beside it.
+
+From this release on, every release run starts from a clean clone that sits beside the project checkout, so that ``lock`` runs. Its record says whether ``lock`` ran.
+
+Sign-off record
+---------------
+
+``runs/signoff.csv`` still held the figures of P9 and T7. It was renewed from the signed-off run's build, which was still at hand, with ``signoff run --record`` of each level on the checkout of 7525259 (``-j 4``, the partition from 15:36 to 15:59 and the top from 15:36 to 16:29 on 2026-12-26). These runs wrote their reports to a folder of their own and left the build's sign-off reports as they were. Every check that ran passed again:
 
 .. code-block:: text
 
-   1684 hold buffers, 159.7 um2 of 5855.1 um2 standard-cell area
-   figure hold_buffer_area_pct                   2.73   limit under 8.0
-   figure hold_worst_func_TT_ps                  13.8   limit 0 at least
+   SIGNOFF PASS txe_port: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS txe_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-Open items
-----------
+``record`` reads not applicable in such a run, because it writes the figures and compares none. ``lock`` is not applicable for the same reason as in P14 and T11.
 
-Every miss above stands in ``signoff/pending`` with its figure and cause. The shift-mode crossings have had two trials (``runs/shift_clock_mux.rst``); the port-tree clock multiplexer met them at every corner through hold repair and is the next change. The partition's setup miss and slew misses need a register stage or more ECO rounds, and a fanout bound on the placement buffers. After the run, ``signoff run --record`` on the same databases wrote the rows of P9 and T7 into ``runs/signoff.csv``. Those runs read SIGNOFF OPEN at both levels (``txe_port``: slack and electrical open; ``txe_top``: slack and levels open), since the other misses are listed and the record check only writes.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P9 / T7 (before)
+     - P14 / T11 (now)
+   * - Setup slack at SS, txe_port / txe_top
+     - -7.1 / +14.2 ps
+     - +9.9 / +22.9 ps
+   * - Hold slack, txe_port / txe_top
+     - +5.5 / -2.0 ps
+     - +5.6 / +4.3 ps
+   * - Power, txe_port / txe_top
+     - 25.65 / 205.35 mW
+     - 25.52 / 204.79 mW
+   * - Cell area, txe_port / txe_top
+     - 5,855.1 / 2,896.7 um2
+     - 5,873.3 / 2,923.9 um2
+   * - Wire length, txe_port / txe_top
+     - 374,354 / 199,980 um
+     - 368,878 / 203,657 um
+   * - Synthesized cells, txe_port
+     - 36,820
+     - 36,837
+
+The other figures of both levels (bench rates, latency, die and core area, endpoints and exceptions) were unchanged.

@@ -292,6 +292,17 @@ Each row is one run of the flow. Timing is at SS (0.63 V, 100 C) with placement 
      - 0
      - 18,460
      - 2,923.9
+   * - Release 1.0 check
+     - 1254ddb (build inputs of 7525259), clean ``make signoff`` with the locked files beside the checkout
+     - txe_port and txe_top
+     - both levels to GDS, whole signoff run of each: SIGNOFF PASS with ``lock`` passed, own scripts pass, figures as in P14 and T11
+     - +9.9 / +22.9
+     - 0
+     - +5.6 / +4.3 (FF)
+     - 0
+     - 0
+     - 40,348 / 18,460
+     - 5,873.3 / 2,923.9
 
 Records of the runs that decided something are in this folder, one file a decision.
 
@@ -307,9 +318,10 @@ Records of the runs that decided something are in this folder, one file a decisi
    port_grt_correlation
    shift_clock_mux
    port_route3
-   release_1_0
+   release_candidate_faf9312
    port_eco
    port_clock_mux_run
    signoff_run_2
    top_tree_delay
    signoff_run_3
+   release_1_0

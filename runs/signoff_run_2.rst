@@ -54,7 +54,7 @@ Own scripts
    * - four-state simulation
      - pass
    * - flat timing
-     - fail: func setup at SS -3.5 ps on ``core_clk`` (not traced), shift hold at FF -6.9 ps (the partition's crossing). Port clocks +42.5 ps setup at SS (-5.8 ps in the first release), shift hold +27.2 ps at SS and +7.8 ps at TT (-66.8 and -58.0 ps before).
+     - fail: func setup at SS -3.5 ps on ``core_clk`` (not traced), shift hold at FF -6.9 ps (the partition's crossing). Port clocks +42.5 ps setup at SS (-5.8 ps in the faf9312 candidate), shift hold +27.2 ps at SS and +7.8 ps at TT (-66.8 and -58.0 ps before).
    * - clock tree
      - func pass (core_clk top 320.1 ps, partition 232.4 ps, root to partition flop 344.5 ps, skew 18.5 ps within a partition and 90.2 ps across levels). Shift fails on core_clk skew across levels, 111.0 ps against 100 ps, because the port trees now hang on core_clk in shift too.
    * - utilization

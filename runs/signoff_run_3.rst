@@ -43,7 +43,7 @@ Its stages ran at 8 threads against P14's views and came out within a few cells 
    figures: ... cell_area_um2=2923.9 wire_length_um=2.0366e+05 power_mw=204.79 period_ns=0.888 setup_slack_ns=0.022934 hold_slack_ns=0.00432 ...
    SIGNOFF PASS txe_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-``lock`` reads N/A at both levels, because the checkout lay outside the folder that holds the locked limits. The committed copies under ``signoff/`` are compared with them in the project's own checkout.
+``lock`` reads N/A at both levels, because the run's checkout had no locked copy beside it. The release check of 1254ddb ran it, and it passed (``runs/release_1_0.rst``).
 
 Own scripts
 -----------

@@ -8,9 +8,9 @@ The picture shows `txe_top` routed (run T11, fill and power grid hidden), 444.9 
 
 ## Status
 
-The design is **signed off**. One `make signoff` of commit 7525259, started on a clean checkout with an empty `build/`, built both levels to GDS with their ECO stages, and reads **SIGNOFF PASS at `txe_port` and at `txe_top`**. It built every hand-off view, and every own script passes (runs P14 and T11, `runs/signoff_run_3.rst`, 194 minutes at 8 threads). `signoff/pending` is empty.
+The design is **signed off**, and release 1.0 is commit 7525259. One `make signoff` of that commit, started on a clean checkout with an empty `build/`, built both levels to GDS with their ECO stages, and reads **SIGNOFF PASS at `txe_port` and at `txe_top`**. It built every hand-off view, and every own script passes (runs P14 and T11, `runs/signoff_run_3.rst`, 194 minutes at 8 threads). `signoff/pending` is empty. A second clean `make signoff`, of commit 1254ddb with the same build inputs, repeated those runs figure for figure and also passed the lock check.
 
-All figures below come from that run unless the Run column says otherwise. Commits after 7525259 change documents and run records only.
+All figures below come from P14 and T11 unless the Run column says otherwise. The commits from 7525259 to 1254ddb change documents and run records only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,11 +34,13 @@ All figures below come from that run unless the Run column says otherwise. Commi
 
 The SRAMs have only a typical timing view, so every top-level timing, power and IR figure that rests on their arcs is an estimate. Cell counts: `txe_port` synthesizes to 36,837 cells with 7,150 flops (40,348 placed with clock and hold buffers), `txe_top` to 14,529 cells of its own (18,460 placed).
 
-The margins that are thinnest are written down with their causes: the top's clock insertion stands 8.8 ps under its limit and partition-to-top hold at FF has 4.3 ps, both from the delay cell ahead of the top's register tree root that brought shift skew across the levels from 111.0 ps down to 76.3 ps (doc/design_review.rst, row C-1; `runs/top_tree_delay.rst`). `lock` reads N/A in a checkout outside the machine's project folder, where the locked limits cannot be reached. The committed copies under `signoff/` are the locked files.
+The margins that are thinnest are written down with their causes: the top's clock insertion stands 8.8 ps under its limit and partition-to-top hold at FF has 4.3 ps, both from the delay cell ahead of the top's register tree root that brought shift skew across the levels from 111.0 ps down to 76.3 ps (Design review, row C-1, and `runs/top_tree_delay.rst`). `lock` read N/A in P14 and T11, because that checkout had no locked copy beside it. The release check of 1254ddb ran it, and it passed at both levels. The committed copies under `signoff/` are the locked files.
 
 ## Release 1.0
 
-Release 1.0 is commit faf9312 with the records after it (`runs/release_1_0.rst`, runs P9 and T7). It is superseded by the signed-off run above.
+Release 1.0 is commit 7525259 with the documents and records after it. It was signed off by runs P14 and T11, and the release check, a clean `make signoff` of commit 1254ddb with `lock` included, passed at both levels. The release record is `runs/release_1_0.rst`. It gives the verdicts, the own scripts' results, the thinnest margins and what the release does not contain. `runs/signoff.csv` holds the figures of P14 and T11.
+
+The first candidate, commit faf9312 (runs P9 and T7), failed sign-off at both levels and was not released. Its record is `runs/release_candidate_faf9312.rst`.
 
 ## Using it
 
