@@ -1,5 +1,5 @@
 #!/bin/bash
-# Usage: scripts/signoff/run.sh [--test] scan-sim|xcheck|flat-timing|targets|hold-report|ir-levels
+# Usage: scripts/signoff/run.sh [--test] scan-sim|xcheck|flat-timing|targets|hold-report|ir-levels|power-breakdown
 set -u
 cd "$(dirname "$0")/../.."
 root=$PWD
@@ -21,6 +21,7 @@ export SIGNOFF_PORT_SPEF=${PORT_SPEF:-build/signoff/txe_port/parasitics/CORNER.s
 export SIGNOFF_TOP_SPEF=${TOP_SPEF:-build/signoff/txe_top/parasitics/CORNER.spef}
 port_report=${PORT_REPORT:-build/signoff/txe_port/report.json}
 top_report=${TOP_REPORT:-build/signoff/txe_top/report.json}
+signoff_build=${SIGNOFF_BUILD:-build/signoff}
 threads=3
 mkdir -p "$out"
 
@@ -293,6 +294,33 @@ EOF
     fi
     python3 scripts/signoff/ir_levels.py $port_report $top_report | tee $out/targets/ir_levels.log
     exit ${PIPESTATUS[0]}
+    ;;
+
+  power-breakdown)
+    mkdir -p $out/power
+    if [ $test_mode -eq 1 ]; then
+      # Copies of the partition's power table: one flop's row cut after its cell name, and the same row left out
+      table=$signoff_build/txe_port/power/instances.tsv
+      row=$(awk -F'\t' '$2 ~ /^SDF/ {print NR; exit}' $table 2>/dev/null)
+      [ -n "$row" ] || { echo "test power_breakdown: no flop row in $table to spoil"; exit 1; }
+      awk -v row=$row -F'\t' 'NR == row {print $1 "\t" $2; next} {print}' $table > $out/power/cut.tsv
+      awk -v row=$row 'NR != row' $table > $out/power/missing.tsv
+      status=0
+      for case in "cut cannot parse" "missing has no power row"; do
+        set -- $case
+        python3 scripts/signoff/power_breakdown.py --signoff $signoff_build --power $out/power/$1.tsv txe_port \
+          > $out/power/$1.log 2>&1
+        expect_failure power_breakdown_$1 "^FAIL power_breakdown: txe_port: .*${*:2}" $out/power/$1.log || status=1
+      done
+      exit $status
+    fi
+    status=0
+    for level in txe_port txe_top; do
+      python3 scripts/signoff/power_breakdown.py --signoff $signoff_build $level > $out/power/$level.txt 2>&1 || status=1
+      echo "== $out/power/$level.txt"
+      grep -E "^(FAIL|figure|power_breakdown|note|total)" $out/power/$level.txt
+    done
+    exit $status
     ;;
 
   *)

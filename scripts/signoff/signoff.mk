@@ -2,7 +2,7 @@
 # Inputs default to the final databases and to the netlists, parasitics and reports that signoff writes.
 
 OWN_SIGNOFF := scripts/signoff/run.sh
-OWN_STEPS := scan-sim xcheck flat-timing targets hold-report ir-levels
+OWN_STEPS := scan-sim xcheck flat-timing targets hold-report ir-levels power-breakdown
 
 .PHONY: own-signoff $(addprefix own-,$(OWN_STEPS)) $(addprefix own-test-,$(OWN_STEPS))
 
