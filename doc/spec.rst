@@ -478,6 +478,199 @@ The estimate is for TT (0.70 V), which is the corner of the power sign-off, at 1
 
 Over the top's core of 0.099 mm2 that is 1.1 W/mm2 on average. The density is not even. A partition comes to about 18.6 mW on its 9,277 um2 core (2.0 W/mm2), and a bank row to about 7 mW on 4,500 um2 (1.6 W/mm2). The bumps over the partitions carry the densest load, so the pitch is chosen for 2.1 W/mm2, a little above the partitions' 2.0 W/mm2.
 
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.0 has no clock gate. Every flop is clocked on every edge of its clock, and every register with an enable holds its value through a multiplexer in front of its D pin. At the power sign-off's workload a partition draws 25.52 mW, of which 9.62 mW is the clock tree and 10.85 mW the flops, and most of the flops' figure is their clock pins' internal power (about 1.41 uW each at TT). The breakdown of that run is in ``runs/power_breakdown_1_0.rst``. It shows which registers are clocked on every edge and yet rarely take a new value:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (release 1.0)
+     - Flops
+     - Flop power (mW)
+     - Leaf clock power (mW)
+     - New value per cycle
+   * - ``u_combine``
+     - 2,649
+     - 4.39
+     - 2.41
+     - 8.8%
+   * - ``u_stage``
+     - 1,099
+     - 1.60
+     - 1.01
+     - 4.1%
+   * - ``u_disp_fifo``
+     - 1,054
+     - 1.36
+     - 0.84
+     - 4.9%
+   * - ``u_ret_fifo``
+     - 1,054
+     - 1.24
+     - 0.84
+     - 1.0%
+   * - ``u_out``
+     - 269
+     - 0.63
+     - 0.25
+     - 32%
+
+The FIFO entries and the staging entries are written in turn, so each entry loads at most once in eight writes. The return buffer has two entries, but at one element per cycle it takes a flit once in eight cycles, so each of its entries loads once in 16. Their 3,336 flops hold 47% of the partition's clock sinks. The combine unit's word buffers and pipeline load in nearly every workload cycle while a return message is in flight, which in the workload is almost always, and the output stages load on almost every cycle. Gating them would save little at this workload, so release 1.1 leaves them ungated.
+
+Gate groups
+^^^^^^^^^^^
+
+Every gate is a ``txe_clk_gate``, the wrapper around the kit's ICGx4 (LVT). Its test enable is ``scan_en``, so that every flop shifts in scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Group
+     - Gates
+     - Flops
+     - Enable
+   * - ``u_disp_fifo``
+     - ``port_clk`` (port tree)
+     - 16 bits of one entry
+     - 64
+     - 1,024
+     - ``wr_en`` and the write address equal to the entry
+   * - ``u_ret_fifo``
+     - ``port_clk`` (port tree)
+     - 16 bits of one entry
+     - 64
+     - 1,024
+     - the same
+   * - ``u_stage.u_stage``
+     - ``core_clk``
+     - one entry, 129 bits
+     - 8
+     - 1,032
+     - ``open`` and ``fifo_valid`` with the write address equal to the entry
+   * - ``u_ret_buffer``
+     - ``core_clk``
+     - one entry, 128 bits
+     - 2
+     - 256
+     - the push with the write address equal to the entry
+   * - in all
+     -
+     -
+     - 138
+     - 3,336
+     -
+
+A FIFO entry is written exactly when its gate opens, so its flops lose their hold multiplexers. The write enable comes from the frame unit's registered ``fifo_write``, so the gate's enable path starts at a flop on the same tree.
+
+The staging buffer's push can depend on the pop of the same cycle (a full buffer takes a flit while its head leaves), and that pop comes from the head entry's header bit through the output stage. On that path the gate's enable would lose the gate's own delay and its setup time of 58 ps at SS against the flops. So a queue entry's gate opens on ``push_ahead``, a superset of the push built from registered state only, and the entry keeps its hold multiplexer and loads only on the push. An assertion in ``txe_disp_queue`` fails a push without ``push_ahead``, and a fault of the sign-off configuration (``tests/cases/gating/stage_push_ahead.patch``) shows that the bench stops on it. In the return buffer the push itself comes from registered state, so ``push_ahead`` is the push.
+
+The top is not gated in release 1.1. Its own cells draw 13.64 mW. The flops with the most clock power are the register port's 791 (1.02 mW), most of them counters that count on almost every workload cycle, and the bank stages' 552 per port (0.86 mW each), which set the hold margin at the SRAM inputs against the early SRAM clock. The top's register tree stands 8.8 ps under its 350 ps limit. The tree builder puts clock gates on a tree of their own, which in the partition needed the balancing steps below, and at the top that step would have to fit under the hand-built SRAM and partition branches. We leave the top's registers ungated and hold its own cells to their release 1.0 figure. The register port's write-only registers (about 100 flops) and its message and stall counters are the first candidates for a later release.
+
+Clock tree
+^^^^^^^^^^
+
+A gate must take the place of a tree level, not add one. The partition's trees end in BUFx8 leaf buffers, each driving 9 or 10 flops (about 6 fF) in 29 to 33 ps at SS. An ICGx4 driving 16 flops (about 10 fF) takes 34 ps at SS, against 36 ps for a BUFx8 at that load.
+
+The tree builder does not treat a gate as a leaf. It hangs the gates of each clock on a tree of their own, beside the registers' tree, and balances the two by an estimate that takes a gate for a sink of no delay. Left to itself it also put two buffers under every 16-flop gate, and then delayed the port tree's ungated registers by 70 ps to match (the first trial in ``runs/clock_gating.rst``). The clock tree stage (``cts.tcl``) therefore does the following:
+
+- Only the root nets, and the nets behind the two larger gate kinds (a whole staging or return buffer entry), get a tree. A 16-flop FIFO gate drives its flops directly.
+- The port tree's clock multiplexer now drives two tree roots, so its AO21x1 is replaced by an AO21x2 (LVT), which takes about half the delay.
+- On each tree the part with fewer registers, gated or ungated, is delayed by BUFx2 cells at its root until the mean arrivals of the two parts agree within 8 ps. A gate whose flops come out more than 12 ps early gets a BUFx2 ahead of its clock pin, a 16-flop gate more than 20 ps late moves up one level, and a lone register that the builder hung on an upper level gets a BUFx2.
+
+In shift the port tree runs from ``core_clk`` through the multiplexer's test leg. The shift hold stage balances the two trees on the means of their ungated registers only, because every crossing between the trees starts or ends at one of them (pointers, synchronizers, flush levels), while the gated FIFO entries only launch into the read side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - Release 1.0 (P14, T11)
+     - Limit
+   * - partition clock pin to flops, func / shift
+     - 233.5 / 243.6 ps
+     - 350 ps
+   * - root to partition flops, func / shift
+     - 342.8 / 352.7 ps
+     - 595 ps
+   * - root to top flops
+     - 341.2 ps
+     - 350 ps
+   * - skew within a partition, func / shift
+     - 18.5 / 39.6 ps
+     - 80 ps
+   * - skew across the hierarchy, func / shift
+     - 66.4 / 76.3 ps
+     - 100 ps
+   * - partition-to-top hold at FF
+     - +4.3 ps
+     - 0
+
+Skew across the hierarchy has 23.7 ps left in shift. It is set by the partition's latest flops against the top's earliest, and the partition's pins already arrive as early as their trunk allows, so the partition's latest flops must not move later than in release 1.0. Its earliest may move earlier, within the 80 ps of skew in a partition. The clock tree stage is judged on those two figures in both modes before a build is routed.
+
+Enable timing
+^^^^^^^^^^^^^
+
+A gate's enable is checked against the gate's own clock pin, which is a level earlier than its flops, and the ICGx4 asks 58 ps of setup at SS against 26 ps for an SDFHx1. Every gate's enable therefore starts at a register: the frame unit's ``fifo_write`` and the write pointer for the FIFOs, and ``open``, the pointer synchronizer's ``fifo_valid`` and the write address for the queues. The port side has 1 ns and the core side 888 ps for a register and a three-bit compare.
+
+Shift timing
+^^^^^^^^^^^^
+
+OpenSTA passes no clock edge through a clock gate whose test enable is held high, so with ``scan_en`` held at its port in the shift SDC every gated flop would go unclocked, and with them the chain links through them. The partition's shift SDC therefore holds the scan flops' SE pins high instead and gives ``scan_en`` the shift budget of the other inputs, so that the gates' test-enable checks are timed. Flat timing of the top in shift does the same (``scripts/signoff/flat_shift.sdc``).
+
+Area
+^^^^
+
+The FIFO entries' 2,048 hold multiplexers go, and 138 gates come in. Synthesis gives about 31,000 cells and 4,300 um2 against 36,599 cells and 4,731.0 um2 at RTL freeze, so the frozen outline holds the scan-swapped netlist at about 52% against the 58% target. The outline stays as locked, and the floorplan check's band for the partition reaches 10 points under the target instead of 3.
+
+Expected power
+^^^^^^^^^^^^^^
+
+At TT a gated flop draws its clock-pin power only in the cycles in which it loads, and the leaf nets behind a gate switch just as often. The staging and return buffer gates open on every cycle in which a flit waits, which in the workload is about as often as their entries load. The figures below are estimates from the release 1.0 breakdown (``runs/power_breakdown_1_0.rst``), scaled to the gated flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of ``txe_port``
+     - Release 1.0 (mW)
+     - Release 1.1, expected (mW)
+   * - flops of the gated groups
+     - 4.40
+     - 0.6
+   * - leaf clock nets of the gated groups
+     - 2.82
+     - 0.4
+   * - 138 gates, clock pins switching on every edge
+     - 0
+     - 0.4
+   * - buffers behind the entry gates of the queues
+     - 0
+     - 0.1
+   * - hold multiplexers of the FIFO entries, 2,048 removed
+     - at most 0.33
+     - 0
+   * - the rest
+     - 17.97
+     - 17.97
+   * - total
+     - 25.52
+     - about 19.5
+
+That is under the goal of 20.4 mW (20% below release 1.0) with about 0.9 mW to spare. The top's figure is then 26 + 63.09 + 4 x 19.5 + 13.64 = about 181 mW against the goal of 184.3 mW. The 26 mW are the statement's 1.5 mW per 256x64 bank and 1.0 mW per table, which sign-off adds to the kit's SRAM Liberty, and the 63.09 mW are the SRAM clock pins, which the Liberty charges on every edge whether or not the macro is enabled. Neither changes here. No SRAM clock gate is built.
+
+Hazards
+^^^^^^^
+
+- A FIFO gate is never closed in a cycle in which its entry must load, because its enable is the entry's write condition itself. A write in the cycle after the pointer wraps goes to entry 0 and opens entry 0's gates.
+- A queue gate opens on ``push_ahead``, and the assertion ``push_inside_ahead`` fails a push outside it.
+- A flush or a port reset clears the FIFO and queue pointers, not the entries, so no entry needs a clock while its pointer is held.
+- In the first cycle after a reset the write enables are low and every gate stays closed. The entries' contents are not read until written.
+- ``scan_mode`` does not reach the gates. With ``scan_en`` low, a gate works as in functional operation, so capture clocks only the entries that load.
+- In shift the FIFO gates sit behind the port tree's clock multiplexer, which runs them from ``core_clk``, and ``scan_en`` high opens every gate. The scan shift simulation shifts every chain through them, and fails on a copy of the netlist in which one gate's test enable is tied low.
+- The locked testbench holds ``scan_en`` low, so the gates' test enables never toggle in it. Coverage reaches the 90% bars without an exclusion, and the scan shift simulation is the test of the test enable.
+
 Bump pitch
 ~~~~~~~~~~
 
