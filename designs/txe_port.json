@@ -2,6 +2,7 @@
   "top": "txe_port",
   "files": [
     "rtl/common/txe_pkg.sv",
+    "rtl/common/txe_clk_gate.sv",
     "rtl/common/txe_reset_sync.sv",
     "rtl/common/txe_sync.sv",
     "rtl/port/txe_afifo.sv",

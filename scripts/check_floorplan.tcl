@@ -90,8 +90,10 @@ set utilization [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f%%" \
   [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * $target_utilization}]]
 # Repair adds buffers after the floorplan is sized, so the placed figure may stand up to 6 points above target.
-if {$utilization < $target_utilization - 0.03 || $utilization > $target_utilization + 0.06} {
-  fault utilization [format "%.1f%% is outside %.0f%% -3/+6 points" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+# The floor of the band is the level's own (utilization_floor).
+if {$utilization < $target_utilization - $utilization_floor || $utilization > $target_utilization + 0.06} {
+  fault utilization [format "%.1f%% is outside %.0f%% -%.0f/+6 points" [expr {100 * $utilization}] \
+    [expr {100 * $target_utilization}] [expr {100 * $utilization_floor}]]
 }
 
 # Routing layers

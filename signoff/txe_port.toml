@@ -121,6 +121,16 @@ what = "constant_output"
 names = ["evt_elem[1]"]
 reason = "the event counts elements a cycle on two bits for every lane count, and with one lane at most one element is counted"
 
+# Staging buffer gates: a push outside push_ahead must stop the bench on the queue's assertion
+[[fault]]
+patch = "tests/cases/gating/stage_push_ahead.patch"
+fails = "bench"
+
+# Power at the workload, 20% under release 1.0's 25.52 mW
+[[goal]]
+figure = "power_mw"
+max = 20.4
+
 # Coverage
 [[coverage.exclude]]
 module = "txe_combine"

@@ -184,6 +184,18 @@ sources.VSS = [
   ["M9", 394.0, 194.0], ["M9", 394.0, 200.0], ["M9", 394.0, 206.0], ["M9", 400.0, 194.0], ["M9", 400.0, 200.0], ["M9", 400.0, 206.0], ["M9", 406.0, 194.0], ["M9", 406.0, 200.0], ["M9", 406.0, 206.0],
 ]
 
+# Power at the workload: the partitions' goal carried up, 26 + 63.09 + 4 x 20.4 + 13.6 mW. The 26 mW are the
+# statement's macro figures, and the 63.09 mW the SRAM clock pins as the kit's Liberty charges them.
+[[goal]]
+figure = "power_mw"
+max = 184.3
+
+# The top's own cells, no more than in release 1.0 (204.793 less 191.157 mW of macros)
+[[goal]]
+figure = "top_cells_power_mw"
+value = "power_mw - macro_power_mw"
+max = 13.637
+
 # Coverage
 [[coverage.exclude]]
 module = "txe_combine"

@@ -1,10 +1,13 @@
 # txe_port floorplan and flow settings
 
-# Outline, um. The core holds 5,364 um2 of cells after the scan swap at 58%.
+# Outline, um. The core held 5,364 um2 of cells after the scan swap at 58% at RTL freeze. The clock gates took out
+# the FIFO entries' hold multiplexers after the outline was fixed, so the placed partition now stands about 6 to 8
+# points under its target, and the floorplan check allows 10.
 set die_width 106.704
 set die_height 88.020
 set core_margin {0.0 0.54}
 set target_utilization 0.58
+set utilization_floor 0.10
 
 # Layers
 set signal_layers {M2 M6}

@@ -5,6 +5,7 @@ set die_width 444.852
 set die_height 222.750
 set core_margin {0.0 0.54}
 set target_utilization 0.53
+set utilization_floor 0.03
 
 # Partitions along the south edge, above a strip of port-buffer rows
 set partition_master txe_port

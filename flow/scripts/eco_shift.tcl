@@ -38,7 +38,7 @@ while {[llength $nets]} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master]} {
         dict set port_flops [get_full_name [get_cells [$inst getName]]] 1
-      } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      } elseif {[string match BUF* $master] || [string match INV* $master] || [string match ICG* $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
         }

@@ -14,8 +14,14 @@ read_constraints
 # Balance the trees
 # Both trees start at the core_clk pin in this mode, the port tree behind the clock mux's gates, so any difference
 # between them is skew on the crossings and on chain 2. Delay buffers go below the split on the earlier side, one
-# at a time until the means of the two register groups agree: on the mux output, or between the core_clk pin and
-# the core tree's root.
+# at a time until the means of the two register groups agree within 12 ps: on the mux output, or between the
+# core_clk pin and the core tree's root. Each step takes the buffer size, BUFx2 to BUFx12f, that brings the two
+# means nearest. A fixed BUFx2 overshot on the core tree's loaded root in a trial, and three steps alternated between
+# the trees, each a few picoseconds of skew across the hierarchy.
+# The means are taken over the ungated registers only, which the walk reaches through buffers alone. Every crossing
+# between the trees starts or ends at one of them (pointers, synchronizers, flush levels), while the gated entries
+# only launch into the other tree's read side. Counted in, the late FIFO entries put two buffers ahead of the core
+# tree in a trial and moved every core flop 20 ps later.
 set block [ord::get_db_block]
 proc tree_registers {net} {
   set pins {}
@@ -57,11 +63,9 @@ foreach iterm [$mux_net getITerms] {
   }
 }
 set port_pins [tree_registers $mux_net]
-set port_names {}
-foreach pin $port_pins { dict set port_names [get_full_name $pin] 1 }
-set core_pins {}
-foreach pin [sta::all_registers -clock_pins] {
-  if {![dict exists $port_names [get_full_name $pin]]} { lappend core_pins $pin }
+set core_pins [tree_registers [[$block findBTerm core_clk] getNet]]
+if {[llength $port_pins] == 0 || [llength $core_pins] == 0} {
+  fail "no ungated registers found on one of the trees ([llength $port_pins] port, [llength $core_pins] core)"
 }
 set balance_step [dbu 0.54]
 for {set added 0} {$added < 16} {incr added} {
@@ -89,9 +93,26 @@ for {set added 0} {$added < 16} {incr added} {
     set location [list [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]] \
       [microns [expr {[[$block getCoreArea] yMin] + ($added + 1) * $balance_step}]]]
   }
-  insert_buffer -net [$net getName] -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L -location $location \
+  insert_buffer -net [$net getName] -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_L -location $location \
     -buffer_name ${short}_balance$added -net_name ${short}_balance_net$added
-  if {$short eq "port_tree"} { set mux_net [$block findNet ${short}_balance_net$added] }
+
+  # The step's size depends on the load under it, so each step takes the buffer size that brings the means nearest.
+  # insert_buffer appends a number to the name, so the new buffer is found as the driver of the loads.
+  set step [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] \
+    -filter "direction == output"]]]
+  set best ""
+  foreach cell {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+    replace_cell $step $cell
+    estimate_parasitics -placement
+    set error [expr {abs([mean_arrival $core_pins] - [mean_arrival $port_pins])}]
+    if {$best eq "" || $error < $best_error} {
+      set best $cell
+      set best_error $error
+    }
+  }
+  replace_cell $step $best
+  # The next step goes below this one, on the net that now drives the tree roots
+  if {$short eq "port_tree"} { set mux_net [$block findNet [get_full_name [get_nets -of_objects [lindex $loads 0]]]] }
   estimate_parasitics -placement
 }
 puts [format "FLOW: %d balance buffers, core tree %.1f ps, port tree %.1f ps" $added \

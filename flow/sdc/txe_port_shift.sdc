@@ -13,7 +13,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Scan controls
 # Shift holds scan_en and scan_mode high, which selects the scan input of every scan flop and core_clk at the port tree's mux.
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# scan_en is held at the scan flops' SE pins rather than at its port. OpenSTA passes no clock edge through a clock gate
+# whose test enable is held high, and every register behind a gate would go unclocked.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -37,8 +40,9 @@ set_false_path -hold -from [get_ports port_rst_n]
 # Every other port, core_clk
 # The link-layer registers and scan chain 2 are clocked through the mux in this mode, so their ports count
 # from the mean core_clk arrival like the rest.
+# scan_en reaches only the clock gates' test enables here, which check it against their clock pins.
 set core_inputs [get_ports {p_disp_valid p_disp_data* p_ret_valid p_ret_data* x_disp_ready x_disp_done x_ret_ready
-  slot_gnt_* acc_rdata* ctl_* core_rst_n scan_in*}]
+  slot_gnt_* acc_rdata* ctl_* core_rst_n scan_in* scan_en}]
 set core_outputs [get_ports {p_disp_ready p_ret_ready x_disp_valid x_disp_data* x_ret_valid x_ret_data* slot_req_*
   flag_done_* acc_ce* acc_we* acc_addr* acc_wdata* evt_* scan_out*}]
 set_input_delay {*}$outside -max 3750 $core_inputs

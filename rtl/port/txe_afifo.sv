@@ -12,6 +12,7 @@ module txe_afifo #(
 ) (
   input  logic                       wr_clk,
   input  logic                       wr_rst_n,
+  input  logic                       test_enable,
   input  logic                       wr_clear,
   input  logic                       wr_en,
   input  logic [WIDTH-1:0]           wr_data,
@@ -29,8 +30,10 @@ module txe_afifo #(
 
   localparam int ADDR_W = $clog2(DEPTH);
   localparam int PTR_W = ADDR_W + 1;
+  localparam int GATE_BITS = 16;
+  localparam int GATES = WIDTH / GATE_BITS;
 
-  logic [WIDTH-1:0] storage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
 
   logic [PTR_W-1:0] wr_bin;
   logic [PTR_W-1:0] wr_gray;
@@ -56,9 +59,30 @@ module txe_afifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_en) begin
-      storage[wr_bin[ADDR_W-1:0]] <= wr_data;
+  // entry storage
+  // Each entry loads at most once in eight writes, so it is clocked only on its own write, through one
+  // gate for every 16 bits. A gate takes the place of a leaf buffer of the tree.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic load;
+
+    assign load = wr_en && (wr_bin[ADDR_W-1:0] == ADDR_W'(entry));
+
+    for (genvar gate = 0; gate < GATES; gate++) begin : g_gate
+      localparam int LOW = gate * GATE_BITS;
+      localparam int HIGH = (gate == GATES - 1) ? WIDTH - 1 : LOW + GATE_BITS - 1;
+
+      logic entry_clk;
+
+      txe_clk_gate u_gate (
+        .clk         (wr_clk),
+        .enable      (load),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        storage[entry][HIGH:LOW] <= wr_data[HIGH:LOW];
+      end
     end
   end
 

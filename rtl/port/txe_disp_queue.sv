@@ -1,12 +1,15 @@
 // Small synchronous first-word-fall-through queue
 module txe_disp_queue #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter int GATE_BITS = 0
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_enable,
   input  logic                   clear,
   input  logic                   push,
+  input  logic                   push_ahead,
   input  logic [WIDTH-1:0]       push_data,
   input  logic                   pop,
   output logic                   head_valid,
@@ -16,7 +19,7 @@ module txe_disp_queue #(
 
   localparam int ADDR_W = $clog2(DEPTH);
 
-  logic [WIDTH-1:0] storage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
   logic [ADDR_W-1:0] wr_addr;
   logic [ADDR_W-1:0] rd_addr;
   logic do_push;
@@ -41,9 +44,50 @@ module txe_disp_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (do_push) begin
-      storage[wr_addr] <= push_data;
+  // entry storage
+  // With GATE_BITS set, an entry is clocked through one gate for every GATE_BITS bits, and only while a push may come.
+  // The gates open on push_ahead, a superset of push from registered state, because push itself can depend on the
+  // pop of the same cycle, which comes too late for a gate's enable. The entry still loads only on the push.
+  if (GATE_BITS > 0) begin : g_gated
+    localparam int GATES = WIDTH / GATE_BITS;
+
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+      logic load;
+
+      assign load = push_ahead && (wr_addr == ADDR_W'(entry));
+
+      for (genvar gate = 0; gate < GATES; gate++) begin : g_gate
+        localparam int LOW = gate * GATE_BITS;
+        localparam int HIGH = (gate == GATES - 1) ? WIDTH - 1 : LOW + GATE_BITS - 1;
+
+        logic entry_clk;
+
+        txe_clk_gate u_gate (
+          .clk         (clk),
+          .enable      (load),
+          .test_enable (test_enable),
+          .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+          if (do_push) begin
+            storage[entry][HIGH:LOW] <= push_data[HIGH:LOW];
+          end
+        end
+      end
+    end
+
+    // A push without its gate open would be lost.
+    always_ff @(posedge clk) begin
+      if (rst_n && push) begin
+        push_inside_ahead: assert (push_ahead);
+      end
+    end
+  end else begin : g_plain
+    always_ff @(posedge clk) begin
+      if (do_push) begin
+        storage[wr_addr] <= push_data;
+      end
     end
   end
 

@@ -8,6 +8,7 @@
 module txe_disp_stage (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_enable,
   input  logic                          open,
   input  logic                          enable,
 
@@ -66,18 +67,21 @@ module txe_disp_stage (
 
   // staging buffer
   txe_disp_queue #(
-    .WIDTH (FLIT_W + 1),
-    .DEPTH (STAGE_DEPTH)
+    .WIDTH     (FLIT_W + 1),
+    .DEPTH     (STAGE_DEPTH),
+    .GATE_BITS (FLIT_W + 1)
   ) u_stage (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .clear      (!open),
-    .push       (fifo_pop),
-    .push_data  ({is_header, fifo_data}),
-    .pop        (take),
-    .head_valid (head_valid),
-    .head_data  ({head_is_header, head_data}),
-    .count      (stage_count)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .clear       (!open),
+    .push        (fifo_pop),
+    .push_ahead  (open && fifo_valid),
+    .push_data   ({is_header, fifo_data}),
+    .pop         (take),
+    .head_valid  (head_valid),
+    .head_data   ({head_is_header, head_data}),
+    .count       (stage_count)
   );
 
   // slot requests
@@ -92,15 +96,17 @@ module txe_disp_stage (
     .WIDTH (KEY_W),
     .DEPTH (CREDITS)
   ) u_keys (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .clear      (!open),
-    .push       (key_push),
-    .push_data  (new_key),
-    .pop        (key_pop),
-    .head_valid (key_valid),
-    .head_data  (key_head),
-    .count      ()
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .clear       (!open),
+    .push        (key_push),
+    .push_ahead  (1'b0),
+    .push_data   (new_key),
+    .pop         (key_pop),
+    .head_valid  (key_valid),
+    .head_data   (key_head),
+    .count       ()
   );
 
   // request port flops

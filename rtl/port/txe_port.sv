@@ -228,6 +228,7 @@ module txe_port (
   ) u_disp_fifo (
     .wr_clk       (port_tree_clk),
     .wr_rst_n     (port_sync_rst_n),
+    .test_enable  (scan_en),
     .wr_clear     (port_wr_clear),
     .wr_en        (disp_wr_en),
     .wr_data      (disp_wr_data),
@@ -248,6 +249,7 @@ module txe_port (
   ) u_ret_fifo (
     .wr_clk       (port_tree_clk),
     .wr_rst_n     (port_sync_rst_n),
+    .test_enable  (scan_en),
     .wr_clear     (port_wr_clear),
     .wr_en        (ret_wr_en),
     .wr_data      (ret_wr_data),
@@ -266,6 +268,7 @@ module txe_port (
   txe_disp_stage u_stage (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .test_enable    (scan_en),
     .open           (core_open),
     .enable         (disp_enable),
     .fifo_valid     (disp_rd_valid),
@@ -352,18 +355,21 @@ module txe_port (
   assign ret_rd_pop = core_open && ret_rd_valid && (ret_buffer_count != 2'd2);
 
   txe_disp_queue #(
-    .WIDTH (FLIT_W),
-    .DEPTH (2)
+    .WIDTH     (FLIT_W),
+    .DEPTH     (2),
+    .GATE_BITS (FLIT_W)
   ) u_ret_buffer (
-    .clk        (core_clk),
-    .rst_n      (core_rst_n),
-    .clear      (!core_open),
-    .push       (ret_rd_pop),
-    .push_data  (ret_rd_data),
-    .pop        (comb_in_pop),
-    .head_valid (comb_in_valid),
-    .head_data  (comb_in_data),
-    .count      (ret_buffer_count)
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .clear       (!core_open),
+    .push        (ret_rd_pop),
+    .push_ahead  (ret_rd_pop),
+    .push_data   (ret_rd_data),
+    .pop         (comb_in_pop),
+    .head_valid  (comb_in_valid),
+    .head_data   (comb_in_data),
+    .count       (ret_buffer_count)
   );
 
   // combine
@@ -417,8 +423,8 @@ module txe_port (
   assign evt_range = !range_port_n;
   assign evt_abort = !abort_port_n;
 
-  // Scan chains are stitched in the layout, so scan_en and scan_in drive nothing
-  // here and the outputs are tied low.
+  // Scan chains are stitched in the layout, so scan_in drives nothing here and the
+  // outputs are tied low. scan_en reaches only the clock gates' test enables in the RTL.
   assign scan_out = '0;
 
 endmodule

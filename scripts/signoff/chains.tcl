@@ -126,6 +126,20 @@ if {[spoil] eq "chain"} {
   puts "test mode: scan input of [$victim getName] on chain 1 cut"
 }
 
+# Test spoil: one clock gate's test enable tied low, so that its registers miss the shift clock
+if {[spoil] eq "gate"} {
+  set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+    [lmap inst [$block getInsts] { if {![string match ICG* [[$inst getMaster] getName]]} { continue } ; set inst }]]
+  if {[llength $gates] == 0} { fault chains "no clock gate to spoil" }
+  set victim [lindex $gates 0]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] spoil_tie]
+  set low [odb::dbNet_create $block spoil_tie_low]
+  [$tie findITerm L] connect $low
+  [$victim findITerm SE] disconnect
+  [$victim findITerm SE] connect $low
+  puts "test mode: test enable of [$victim getName] tied low"
+}
+
 # Taps and fill have no model, and the database is not written back
 foreach inst [$block getInsts] {
   if {[physical_only [$inst getMaster]]} { odb::dbInst_destroy $inst }

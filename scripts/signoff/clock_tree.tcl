@@ -34,6 +34,16 @@ switch [spoil] {
     set_timing_derate -late -cell_delay 4.0 [get_cells -of_objects $driver]
     puts "test mode: late delay of [get_full_name [get_cells -of_objects $driver]] raised fourfold"
   }
+  slow_gate {
+    set gates [lsort [lmap cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] { get_full_name $cell }]]
+    set gate [lsearch -inline -glob $gates u_port2/u_stage*]
+    if {$gate eq ""} {
+      fault clock_tree "no clock gate of u_port2's staging buffer to spoil"
+      finish clock_tree
+    }
+    set_timing_derate -late -cell_delay 4.0 [get_cells $gate]
+    puts "test mode: late delay of the clock gate $gate raised fourfold"
+  }
 }
 
 # Only rising-edge flops and macros are expected, and the figures are read at the rising edge

@@ -1,4 +1,4 @@
-# Port clocks, for flat timing of txe_top in shift
+# Port clocks and scan enable, for flat timing of txe_top in shift
 
 # In shift each partition's clock mux runs its port-side tree from core_clk, and the top's port clocks reach only
 # the muxes' unselected inputs. The top's SDC defines them for the partitions' timing views, which flat timing
@@ -6,3 +6,12 @@
 foreach i {0 1 2 3} {
   delete_clock [get_clocks port_clk$i]
 }
+
+# Clock gates of the partitions
+# The top's SDC holds scan_en high at its port. OpenSTA passes no clock edge through a clock gate whose test enable
+# is held high, so flat the partitions' gated registers would go unclocked. As in the partition's own shift SDC,
+# scan_en is held at the scan flops' SE pins instead, and the gates' test enables take it as a timed input.
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+set_input_delay {*}[at_mean_arrival core_clk] -max 2000 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]

@@ -69,7 +69,7 @@ shift_level() {
   grep -E "^(chain|FAIL|test mode|[0-9]+ scan)" $dir/chains.log
   [ $status -eq 0 ] || return 1
   verilator --binary --timing -j $threads --top-module $bench -Wno-fatal -Wno-lint -Wno-style -Mdir $dir/obj \
-    tests/scan/scan_check.sv tests/scan/$bench.sv $dir/netlist.v $extra $out/scan/cells/cells.v > $dir/build.log 2>&1 \
+    tests/scan/scan_check.sv tests/scan/$bench.sv $dir/netlist.v $extra $out/scan/cells/cells.v tests/models/*.sv > $dir/build.log 2>&1 \
     || { tail -20 $dir/build.log; return 1; }
   $dir/obj/V$bench +chains=${TABLE:-$dir/chains.txt} +seed=${SEED:-1} > $dir/sim.log 2>&1
   status=$?
@@ -83,7 +83,10 @@ case $step in
     if [ $test_mode -eq 1 ]; then
       SIGNOFF_SPOIL=chain TABLE=$out/scan/port/chains.txt \
         shift_level txe_port $port_odb $out/scan/port_spoiled scan_port_tb "" > $out/scan/spoiled.log 2>&1
-      expect_failure chain "scan_sim: FAIL" $out/scan/spoiled.log
+      expect_failure chain "scan_sim: FAIL" $out/scan/spoiled.log || exit 1
+      SIGNOFF_SPOIL=gate TABLE=$out/scan/port/chains.txt \
+        shift_level txe_port $port_odb $out/scan/port_gate scan_port_tb "" > $out/scan/gate.log 2>&1
+      expect_failure gate "scan_sim: FAIL" $out/scan/gate.log
       exit $?
     fi
     shift_level txe_port $port_odb $out/scan/port scan_port_tb "" || exit 1
@@ -91,7 +94,7 @@ case $step in
     ;;
 
   xcheck)
-    common="rtl/common/txe_pkg.sv rtl/common/txe_sync.sv rtl/common/txe_reset_sync.sv"
+    common="rtl/common/txe_pkg.sv rtl/common/txe_sync.sv rtl/common/txe_reset_sync.sv rtl/common/txe_clk_gate.sv tests/models/*.sv"
     plusargs=""
     [ $test_mode -eq 1 ] && plusargs=+spoil
     status=0
@@ -175,12 +178,14 @@ case $step in
       done
     done
 
-    # A lowered limit must fail on a measured figure, and one slow leaf buffer must show as skew
+    # A lowered limit must fail on a measured figure, and one slow leaf buffer or clock gate must show as skew
     if [ $test_mode -eq 1 ]; then
       EXPECT="^FAIL clock_tree: core_clk_.*_ps" SIGNOFF_SPOIL=limits SIGNOFF_MODE=func \
         run_target clock_tree_func_limits sta_run scripts/signoff/clock_tree.tcl || status=1
       EXPECT="^FAIL clock_tree: core_clk_partition_skew_func_ps" SIGNOFF_SPOIL=slow_leaf SIGNOFF_MODE=func \
         run_target clock_tree_func_slow_leaf sta_run scripts/signoff/clock_tree.tcl || status=1
+      EXPECT="^FAIL clock_tree: core_clk_partition_skew_func_ps" SIGNOFF_SPOIL=slow_gate SIGNOFF_MODE=func \
+        run_target clock_tree_func_slow_gate sta_run scripts/signoff/clock_tree.tcl || status=1
       exit $status
     fi
     for mode in func shift; do
