@@ -230,10 +230,13 @@ Every bound is 888 ps with ``-ignore_clock_latency``, one period of ``core_clk``
      - both levels, ``func`` in the flow
      - both pins are static through each test phase
    * - ``set_case_analysis 1`` on ``scan_en`` and ``scan_mode``
-     - both levels, ``shift``
+     - ``txe_top``, ``shift``
      - selects the scan input of every scan flop
+   * - ``set_case_analysis 1`` on ``scan_mode`` and on the SE pin of every scan flop
+     - ``txe_port``, ``shift``, and ``scripts/signoff/flat_shift.sdc`` for flat timing of the top
+     - selects the scan input of every scan flop and ``core_clk`` at the port tree's multiplexer. ``scan_en`` itself stays free with the shift budget of the other inputs, because OpenSTA passes no clock edge through a clock gate whose test enable is held high, and the gated entries would go unclocked
 
-The scan controls are handled differently in the flow and in sign-off. In sign-off the functional mode sets ``SCAN_HELD`` (a variable of the mode in the sign-off configuration), which holds both pins at 0, so that the crossing search sees every synchronizer with its scan mux held. The flow leaves them free instead, so that the chain links are timed at the functional clocks and get hold repair there. Note that a scan flop's D pin keeps its setup and hold checks with ``scan_en`` at 1 (the Liberty has an unconditioned arc besides the conditioned ones), so ``shift`` still times the functional crossing paths.
+The scan controls are handled differently in the flow and in sign-off. In sign-off the functional mode sets ``SCAN_HELD`` (a variable of the mode in the sign-off configuration), which holds both pins at 0, so that the crossing search sees every synchronizer with its scan mux held. The flow leaves them free instead, so that the chain links are timed at the functional clocks and get hold repair there. Note that a scan flop's D pin keeps its setup and hold checks with ``scan_en`` at 1 (the Liberty has an unconditioned arc besides the conditioned ones), so ``shift`` still times the functional crossing paths. In the partition's ``shift`` SDC the clock gates' test enables see ``scan_en`` as a timed input, and their checks against their clock pins are met by the scan enable's buffer tree with hundreds of picoseconds to spare.
 
 Crossing list
 -------------

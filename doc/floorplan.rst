@@ -333,7 +333,9 @@ Placement repair may size the scan flops. Only synthesis bars ``SDF*``, and from
 Clock trees
 ~~~~~~~~~~~
 
-``clock_tree_synthesis`` builds both trees in one call, from LVT buffers (the flops' own Vt), with BUFx12f at the root and clock wires estimated on M5. The two trees come out about 20 ps apart, because ``port_clk`` has half as many sinks. In shift mode the port tree runs from the ``core_clk`` pin through the clock multiplexer, so that difference, and the multiplexer's two gates, would be skew on every crossing. The shift hold stage (``shift_hold.tcl``) therefore puts BUFx4 delay buffers below the split on the earlier side, one at a time, until the mean arrivals of the two register groups agree within 12 ps. The core tree is the earlier one, and two buffers between the ``core_clk`` pin and its root were enough in the trial run of the multiplexer.
+``clock_tree_synthesis`` builds both trees in one call, from LVT buffers (the flops' own Vt), with BUFx12f at the root and clock wires estimated on M5. The two trees come out about 20 ps apart, because ``port_clk`` has half as many sinks. In shift mode the port tree runs from the ``core_clk`` pin through the clock multiplexer, so that difference, and the multiplexer's two gates, would be skew on every crossing. The shift hold stage (``shift_hold.tcl``) therefore puts delay buffers below the split on the earlier side, one at a time, until the mean arrivals of the two trees' ungated registers agree within 12 ps. Each step takes the buffer size, BUFx2 to BUFx12f, that brings the means nearest.
+
+With the clock gates of release 1.1 the stage builds only the two root nets and the nets behind the whole-entry gates of the staging and return buffers, so a 16-flop FIFO gate drives its flops directly, in place of a leaf buffer. The builder hangs each clock's gates on a tree of their own, so the port clock multiplexer, which now drives two tree roots, is sized up to AO21x2. On each tree the part with fewer registers, gated or ungated, then gets BUFx2 cells at its root until the two parts' mean arrivals agree within 8 ps, and single gates or registers far off the mean are delayed or moved up a level. The trials behind these steps are in ``runs/clock_gating.rst``, and the reasons in the Design specification, section Clock gating.
 
 .. list-table:: Clock trees of run P5 at SS, placement parasitics, after hold repair
    :header-rows: 1

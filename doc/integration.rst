@@ -294,7 +294,7 @@ Scan
      - 1 in test modes, 0 in functional operation
    * - ``scan_en``
      - 1
-     - 1 while shifting
+     - 1 while shifting. It also opens every clock gate in the partitions, so it must stay high through the whole shift
    * - ``scan_in``, ``scan_out``
      - 16 each
      - one chain per bit, assigned as in the Interface specification, section Scan
@@ -355,8 +355,11 @@ The block has no multicycle path and no clock group. Every exception is either t
      - both levels, ``func`` as the flow reads it
      - both pins are static through each test phase, and the chain links keep hold repair at the functional clocks
    * - ``set_case_analysis 1`` on ``scan_en`` and ``scan_mode``
-     - both levels, ``shift``
+     - ``txe_top``, ``shift``
      - selects the scan input of every scan flop, and ``core_clk`` at each partition's port clock multiplexer
+   * - ``set_case_analysis 1`` on ``scan_mode`` and on every scan flop's SE pin, ``scan_en`` with the shift budget of the other inputs
+     - ``txe_port``, ``shift``
+     - the same selection, with ``scan_en`` left free at the clock gates' test enables, which OpenSTA would otherwise treat as closing the gates. A flat analysis of the top in shift must do the same.
    * - ``set_disable_timing`` on the loads of ``u_port_clk_mux.test_leg``
      - ``txe_port``, ``func``, and ``scripts/signoff/flat_func.sdc`` for the four partitions
      - cuts the multiplexer's ``core_clk`` leg, which ``scan_mode`` already holds at 0, because OpenSTA's clock network runs through the constant and would put ``core_clk`` on every port-side register

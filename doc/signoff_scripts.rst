@@ -43,7 +43,7 @@ Scan shift simulation
 
 ``chains.tcl`` traces each chain in the database from ``scan_in[i]`` to ``scan_out[i]``, through repair buffers and inverters, and counts its flops and its inversions. SDFH has only QN, so every flop inverts, and a chain inverts when its length plus the number of inverters on it is odd. Every scan flop of the level must be on exactly one chain. At the top, chains 0 to 11 run through the partition copies, and the trace adds the length and inversion of the partition chain from the partition's own table. The same script then writes the netlist, without taps and fill.
 
-The bench (``tests/scan/``) drives the 5 ns test clock on every clock pin, holds ``scan_en`` and ``scan_mode`` high, and shifts a random pattern of the longest chain's length plus 256 bits into every chain. Just before each rising edge it compares each ``scan_out`` bit with the ``scan_in`` bit one chain length earlier, inverted where the table says so. A single mismatch fails the chain. It runs in Verilator on the layout netlist, with cell models that Yosys writes from the kit's TT Liberty. At the top, each partition copy is simulated from the partition's own netlist, and the SRAMs from our models in ``rtl/macros/``. A top build takes about 7 minutes and a partition build about 2.
+The bench (``tests/scan/``) drives the 5 ns test clock on every clock pin, holds ``scan_en`` and ``scan_mode`` high, and shifts a random pattern of the longest chain's length plus 256 bits into every chain. Just before each rising edge it compares each ``scan_out`` bit with the ``scan_in`` bit one chain length earlier, inverted where the table says so. A single mismatch fails the chain. It runs in Verilator on the layout netlist, with cell models that Yosys writes from the kit's TT Liberty. At the top, each partition copy is simulated from the partition's own netlist, and the SRAMs from our models in ``rtl/macros/``. A top build takes about 7 minutes and a partition build about 2. Yosys writes no model of the clock gate cell, so the bench takes ours (``tests/models/``), a latch that is open while the clock is low, ORing the enable and the test enable, and an AND with the clock. The same model serves the four-state simulation.
 
 Four-state simulation
 ---------------------
@@ -103,6 +103,11 @@ A hold buffer is recognised by its instance name. ``repair_timing -hold`` names 
 ``ir_levels.py`` reads the ``ir`` check of each level's ``report.json`` (items ``drop/VDD`` and ``drop/VSS``) and does not recompute anything. A missing report, rail or figure fails it, and so does a worst rail that does not match the check's own ``ir_drop_pct``. Each level's own budget (0.5% and 2.5%) is judged by ``signoff`` and is only noted here.
 
 No SDC sets ``set_max_transition -clock_path`` now, so there is no clock-path slew limit to measure. The targets step fails if one appears, until a script measures that slew at every clock-tree pin.
+
+Power breakdown
+---------------
+
+``power_breakdown.py`` splits a level's sign-off power (``power/instances.tsv`` of ``signoff run``, computed at TT on the workload's activity) by class and by unit. It traces the clock network in the final netlist from the clock ports through buffers, inverters, clock gates and the port clock multiplexer, so clock cells are found by connection and not by name, and it gives each leaf clock cell's power to the units of the flops it drives. For each unit it reports the flops' power and the share of them that take a new value in an average cycle, from the activity of their outputs against their clock's rate. It fails on a missing or empty file, a line it cannot parse, a cell it cannot class, an instance of the netlist without a power row, or classes that do not add up to the total. It judges no limit: the power goals are sign-off's.
 
 Negative runs
 -------------
