@@ -325,3 +325,5 @@ Records of the runs that decided something are in this folder, one file a decisi
    top_tree_delay
    signoff_run_3
    release_1_0
+   power_breakdown_1_0
+   clock_gating

@@ -8,7 +8,9 @@ The picture shows `txe_top` routed (run T11, fill and power grid hidden), 444.9 
 
 ## Status
 
-The design is **signed off**, and release 1.0 is commit 7525259. One `make signoff` of that commit, started on a clean checkout with an empty `build/`, built both levels to GDS with their ECO stages, and reads **SIGNOFF PASS at `txe_port` and at `txe_top`**. It built every hand-off view, and every own script passes (runs P14 and T11, `runs/signoff_run_3.rst`, 194 minutes at 8 threads). `signoff/pending` is empty. A second clean `make signoff`, of commit 1254ddb with the same build inputs, repeated those runs figure for figure and also passed the lock check.
+Release 1.0 (commit 7525259) is **signed off**. Main now carries the clock gating of release 1.1 (from commit 5deef3e), which is **not signed off yet**: the partition's FIFO, staging and return buffer entries are clocked through gates, and the top is unchanged (Design specification, section Clock gating, and `runs/clock_gating.rst`). The figures below are release 1.0's.
+
+Release 1.0 is commit 7525259. One `make signoff` of that commit, started on a clean checkout with an empty `build/`, built both levels to GDS with their ECO stages, and reads **SIGNOFF PASS at `txe_port` and at `txe_top`**. It built every hand-off view, and every own script passes (runs P14 and T11, `runs/signoff_run_3.rst`, 194 minutes at 8 threads). `signoff/pending` is empty. A second clean `make signoff`, of commit 1254ddb with the same build inputs, repeated those runs figure for figure and also passed the lock check.
 
 All figures below come from P14 and T11 unless the Run column says otherwise. The commits from 7525259 to 1254ddb change documents and run records only.
 
