@@ -123,6 +123,9 @@ Negative runs
    * - scan shift
      - the partition netlist is written with the scan input of one flop on chain 1 cut, and checked against the table of the intact database
      - chain 1: 140 mismatches of 256, ``scan_sim: FAIL 1 of 3 chains``
+   * - scan shift, clock gate
+     - the partition netlist is written with the test enable of one clock gate (``u_disp_fifo.g_entry[0].g_gate[0]``) tied low by a TIELO cell
+     - chain 2: 151 mismatches of 293, ``scan_sim: FAIL 1 of 3 chains`` (on the gated partition at its hold stage, run P15; the intact netlist shifts with 0 mismatches)
    * - four-state
      - an X forced on ``x_disp_valid`` (partition) and ``xf_valid`` (top) for five cycles after reset
      - ``xcheck: FAIL 5 of 400 cycles`` and ``5 of 600 cycles``
