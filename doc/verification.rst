@@ -375,7 +375,7 @@ The draw of the RTL with the port clock mux (commit 0075df1, ``signoff run signo
 
 No test at the ports of ``txe_top`` can catch the other five.
 
-The draw of the gated RTL (commit 5deef3e, the partition's ``signoff run --only mutants`` of the landing checks) gives 26 of 30 and 19 of 20, the scores of release 1.0. Its survivors 0, 21, 23, 25 and 103 are the changes of mutants 0, 20, 22, 24 and 103 above, renumbered. A draw of an earlier draft of the gates, in which the key queue's storage was written in a generate branch of its own, left one more control survivor: bit 2 of the fourth entry of the staging unit's key queue (``u_stage.u_keys``) loaded on every cycle. That entry holds a key only when four headers wait for slot grants at once, which the bench never builds, so the gap stands for the key queue even where the draw misses it. No mutant of the current draw falls on a gate's enable. One that kept a FIFO entry's gate closed would lose that entry's data, which the scoreboard compares, and a queue gate that misses a push stops every run on the assertion ``push_inside_ahead``, which the fault ``tests/cases/gating/stage_push_ahead.patch`` of the partition's sign-off configuration shows.
+The draw of the gated RTL (commit 5deef3e, the partition's ``signoff run --only mutants`` of the landing checks) gives 26 of 30 and 19 of 20, the scores of release 1.0. Its survivors 0, 21, 23, 25 and 103 are the changes of mutants 0, 20, 22, 24 and 103 above, renumbered. A draw of an earlier draft of the gates left one more control survivor: bit 2 of the fourth entry of the staging unit's key queue (``u_stage.u_keys``) loaded on every cycle. That entry holds a key only when four headers wait for slot grants at once, which the bench never builds, so the gap stands for the key queue even where the draw misses it. No mutant of the current draw falls on a gate's enable. One that kept a FIFO entry's gate closed would lose that entry's data, which the scoreboard compares, and a queue gate that misses a push stops every run on the assertion ``push_inside_ahead``, which the fault ``tests/cases/gating/stage_push_ahead.patch`` of the partition's sign-off configuration shows.
 
 - Mutant 0. With LANES = 1 the feed count is 0 or 1, and the mutant changes the lane enable only when it is 0, that is when the flit buffer is empty. Nothing is fed in such a cycle, so no word, product or bank access changes. The only effect is on the read row that the partition drives for a bank it does not access, because the address register loads every cycle. The top's bank stage and the macro ignore the address while the enable is low.
 - Mutant 20. With one lane the adder takes one element a cycle in stream order. Two contributions to one accumulator word are at least eight elements apart in that stream, because every message covers whole flits of four words. A following word therefore issues at least eight cycles after the older contribution to the same half, when the older sum has already passed the last adder stage and been copied into the following word. Its ready bits only repeat what in-order issue already ensures. We ran the twelve runs with this change made in every slot of every port, with an assertion on the adder-stage check, and all of them passed without the check ever firing.
