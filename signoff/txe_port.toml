@@ -70,7 +70,6 @@ output_ns = [0.0, 0.089]
 
 # Every other port in shift but the clocks and the port reset, 75% of the test period outside. The link-layer
 # registers run on core_clk through the clock mux in shift, so those ports count from the mean core_clk arrival too.
-# scan_en is held at the scan flops rather than at its port in shift, and reaches the clock gates as a timed input.
 [[timing.port]]
 name = ["p_disp_valid", "p_disp_ready", "p_disp_data", "p_ret_valid", "p_ret_ready", "p_ret_data",
         "x_disp_valid", "x_disp_ready", "x_disp_data", "x_disp_done", "x_ret_valid", "x_ret_ready", "x_ret_data",
@@ -79,10 +78,17 @@ name = ["p_disp_valid", "p_disp_ready", "p_disp_data", "p_ret_valid", "p_ret_rea
         "acc_ce", "acc_we", "acc_addr", "acc_wdata", "acc_rdata",
         "ctl_disp_enable", "ctl_comb_enable", "ctl_run",
         "evt_msg", "evt_flit", "evt_elem", "evt_stall", "evt_range", "evt_flush", "evt_abort",
-        "core_rst_n", "scan_en", "scan_in", "scan_out"]
+        "core_rst_n", "scan_in", "scan_out"]
 modes = ["shift"]
 input_ns = [0.0, 3.75]
 output_ns = [0.0, 3.75]
+
+# scan_en in shift, held at the scan flops rather than at its port, reaches the clock gates' test enables as a timed
+# input through its own buffer tree to 7,300 pins, about 600 ps at SS, so it has 20% of the test period outside
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
 
 # FIFO Gray pointers
 # Synthesis may merge the top bit of a Gray pointer with the binary one, so the pointers go by wr_* and rd_*.

@@ -50,8 +50,10 @@ set_dont_use [get_lib_cells SDF*]
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin 15 -cap_margin 10
 
-# Wide nets still over 85% of the slew limit on their extracted wiring are split, in groups of at most 24 loads
-set split [split_wide_nets split 0.85 24]
+# Wide nets still over 75% of the slew limit on their extracted wiring are split, in groups of at most 24 loads.
+# At 85% a 73-load net that this stage passed read 321 ps at FF in sign-off once the ECO route had rewired it
+# (first gated build), against the 320 ps limit.
+set split [split_wide_nets split 0.75 24]
 if {$split > 0} {
   repair_design -slew_margin 15 -cap_margin 10
 }

@@ -1,4 +1,4 @@
-# Shift hold between the two trees on the routed partition
+# Shift hold on the routed partition
 
 source $::env(FLOW_ROOT)/flow/scripts/common.tcl
 read_corners
@@ -24,8 +24,8 @@ foreach corner {slow fast} {
 # Registers of the port tree
 # The shift stage balances the two trees on placement parasitics, and the routed trees drift apart after it.
 # In the clock-mux trial the port tree reached its flops 40 ps before the core tree at FF once routed, and the
-# Gray pointer into the return FIFO's synchronizer missed shift hold by 6.5 ps. So the paths between the two
-# trees are repaired here again, on the routed layout. Every other shift path keeps its placement-stage repair.
+# Gray pointer into the return FIFO's synchronizer missed shift hold by 6.5 ps. So shift hold is repaired here
+# again, on the routed layout.
 set port_flops {}
 set nets [list [$block findNet port_tree_clk]]
 if {[lindex $nets 0] eq "NULL"} { fail "no net port_tree_clk at the port tree's clock mux" }
@@ -60,10 +60,23 @@ for {set round 0} {$round < 4} {incr round} {
   foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
     set start [get_property $path startpoint]
     set end [get_property $path endpoint]
-    if {[get_property $start is_port] || [get_property $end is_port]} { continue }
+    if {[get_property $end is_port]} { continue }
+    # An input's budget counts from the register nearest its tree's mean, so a register on a late branch misses
+    # shift hold from an input once routed (acc_rdata[137] at -3.0 ps at FF in the first gated build). Such a path
+    # gets its delay at the capture pin as well.
+    if {[get_property $start is_port]} {
+      dict set pins [get_full_name $end] $end
+      continue
+    }
     set from [dict exists $port_flops [get_full_name [get_cells -of_objects $start]]]
     set to [dict exists $port_flops [get_full_name [get_cells -of_objects $end]]]
-    if {$from == $to} { continue }
+    # A path inside one tree gets its delay at the capture pin, so that only paths into that pin slow down. With
+    # the clock gates, the gated entries stand apart from their tree's other registers, and after routing such
+    # paths read -14.4 ps at FF in the first gated build.
+    if {$from == $to} {
+      dict set pins [get_full_name $end] $end
+      continue
+    }
     # The delay goes on the first pin after the launching register, so that it slows only paths from the other
     # tree. At the capture pin it also sat on a func path from core_clk through the synchronizer's clear gate.
     set launch [get_full_name [get_cells -of_objects $start]]
@@ -85,7 +98,7 @@ for {set round 0} {$round < 4} {incr round} {
     incr added
   }
 }
-puts "FLOW: $added delay cells on crossings between the trees"
+puts "FLOW: $added delay cells at shift hold misses"
 foreach corner {slow fast} {
   puts [format "FLOW: edited, %s shift hold WNS %.1f ps" $corner [expr {[sta::worst_slack_scene $corner min] * 1e12}]]
 }

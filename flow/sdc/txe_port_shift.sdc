@@ -40,12 +40,17 @@ set_false_path -hold -from [get_ports port_rst_n]
 # Every other port, core_clk
 # The link-layer registers and scan chain 2 are clocked through the mux in this mode, so their ports count
 # from the mean core_clk arrival like the rest.
-# scan_en reaches only the clock gates' test enables here, which check it against their clock pins.
 set core_inputs [get_ports {p_disp_valid p_disp_data* p_ret_valid p_ret_data* x_disp_ready x_disp_done x_ret_ready
-  slot_gnt_* acc_rdata* ctl_* core_rst_n scan_in* scan_en}]
+  slot_gnt_* acc_rdata* ctl_* core_rst_n scan_in*}]
 set core_outputs [get_ports {p_disp_ready p_ret_ready x_disp_valid x_disp_data* x_ret_valid x_ret_data* slot_req_*
   flag_done_* acc_ce* acc_we* acc_addr* acc_wdata* evt_* scan_out*}]
 set_input_delay {*}$outside -max 3750 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 3750 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
+
+# Scan enable
+# scan_en reaches only the clock gates' test enables here, which check it against their clock pins. Its buffer tree
+# to some 7,300 pins takes about 600 ps at SS, so it has 1 ns outside, 20% of the test period.
+set_input_delay {*}$outside -max 1000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]

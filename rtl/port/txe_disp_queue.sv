@@ -69,8 +69,10 @@ module txe_disp_queue #(
           .gated_clk   (entry_clk)
         );
 
+        // The entry's own write select, as without the gate. A shared do_push reached all 1,032 staging flops
+        // through one buffer tree and missed setup by 52 ps in the first gated build.
         always_ff @(posedge entry_clk) begin
-          if (do_push) begin
+          if (do_push && (wr_addr == ADDR_W'(entry))) begin
             storage[entry][HIGH:LOW] <= push_data[HIGH:LOW];
           end
         end
