@@ -327,3 +327,4 @@ Records of the runs that decided something are in this folder, one file a decisi
    release_1_0
    power_breakdown_1_0
    clock_gating
+   gated_signoff_1
