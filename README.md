@@ -8,14 +8,16 @@ The picture shows `txe_top` routed (run T11, fill and power grid hidden), 444.9 
 
 ## Status
 
-Release 1.0 (commit 7525259) is **signed off**. Main now carries the clock gating of release 1.1 (from commit 5deef3e), which is **not signed off yet**: the partition's FIFO, staging and return buffer entries are clocked through gates, and the top is unchanged (Design specification, section Clock gating, and `runs/clock_gating.rst`). The figures below are release 1.0's.
+Release 1.0 (commit 7525259) is **signed off**. Main now carries the clock gating of release 1.1, which is **not signed off yet**. The partition's FIFO, staging and return buffer entries are clocked through 138 gates, and the top is unchanged (Design specification, section Clock gating). The first gated sign-off of the partition (run P16, `runs/gated_signoff_1.rst`) read 18.40 mW at the workload against the goal of 20.4 mW (25.52 mW in release 1.0), and failed on func setup (-51.5 ps), shift setup of `scan_en` into the gates, shift hold at FF (-2.4 ps) and slew on one net (0.9 ps over). The fixes are in commit 23c0440, and `runs/signoff.csv` still holds release 1.0's figures, so the `record` check fails until it is renewed from a signed-off gated build.
+
+The figures below are release 1.0's (runs P14 and T11) unless the Run column says otherwise.
 
 Release 1.0 is commit 7525259. One `make signoff` of that commit, started on a clean checkout with an empty `build/`, built both levels to GDS with their ECO stages, and reads **SIGNOFF PASS at `txe_port` and at `txe_top`**. It built every hand-off view, and every own script passes (runs P14 and T11, `runs/signoff_run_3.rst`, 194 minutes at 8 threads). `signoff/pending` is empty. A second clean `make signoff`, of commit 1254ddb with the same build inputs, repeated those runs figure for figure and also passed the lock check.
 
-All figures below come from P14 and T11 unless the Run column says otherwise. The commits from 7525259 to 1254ddb change documents and run records only.
-
 | Target | Limit | Measured | Run |
 |---|---|---|---|
+| Power at the workload, txe_port | 20.4 mW (release 1.1 goal) | 25.52 mW (release 1.0), 18.40 mW (gated, not signed off) | P14, P16 |
+| Power at the workload, txe_top, and its own cells | 184.3 mW and 13.637 mW (release 1.1 goals) | 204.79 mW and 13.637 mW (release 1.0) | T11 |
 | Dispatch latency, port edge to crossbar edge | at most 14 core cycles | 12 | bench `+test=latency`, P14, T11 |
 | Dispatch throughput, four ports, 8-flit messages | at least 0.98 flits per port clock | 1.000 | bench `+test=throughput`, P14, T11 |
 | Combine rate per lane (LANES = 1) | at least 0.95 | 0.999 | bench `+test=workload`, P14, T11 |
