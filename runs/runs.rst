@@ -303,6 +303,39 @@ Each row is one run of the flow. Timing is at SS (0.63 V, 100 C) with placement 
      - 0
      - 40,348 / 18,460
      - 5,873.3 / 2,923.9
+   * - P15
+     - gated RTL, working tree before 5deef3e, six trials of the clock tree stage
+     - txe_port
+     - hold stage (``14_hold``), placement parasitics, ``runs/clock_gating.rst``
+     - +13.3 (trial f)
+     - 0
+     - +8.6
+     -
+     -
+     -
+     -
+   * - P16
+     - 5deef3e, clean ``make signoff`` beside the checkout (f904580 pulled before sign-off)
+     - txe_port
+     - routed, shift ECO, ECO, routed again, whole signoff run: SIGNOFF FAIL (slack, electrical, record), power 18.40 mW
+     - -51.5
+     - 1.684
+     - -2.4 (FF, shift)
+     - 0
+     - 0
+     - 36,489
+     - 5,556.7
+   * - T12
+     - 5deef3e, same make signoff, partition views of P16
+     - txe_top
+     - stopped in detailed routing, so that P17 had the machine
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something are in this folder, one file a decision.
 
