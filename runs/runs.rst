@@ -336,6 +336,17 @@ Each row is one run of the flow. Timing is at SS (0.63 V, 100 C) with placement 
      -
      -
      -
+   * - P17
+     - 23c0440, clean ``make signoff`` beside the checkout
+     - txe_port
+     - routed, shift ECO, ECO, routed again, whole signoff run: slack and electrical fail (``runs/gated_signoff_2.rst``), power 18.14 mW
+     - -70.2
+     - 1.917
+     - met in both modes
+     - 0
+     - 0
+     -
+     -
 
 Records of the runs that decided something are in this folder, one file a decision.
 
@@ -361,3 +372,4 @@ Records of the runs that decided something are in this folder, one file a decisi
    power_breakdown_1_0
    clock_gating
    gated_signoff_1
+   gated_signoff_2

@@ -1,0 +1,71 @@
+Second gated sign-off (P17, T13)
+================================
+
+Run P17 is a ``make signoff`` of commit 23c0440 (the fixes from P16) on a clean clone beside the project checkout, with an empty ``build/``, at 8 flow threads and ``-j 8`` for sign-off, started at 19:26 on 2026-12-26. The partition was built and signed off by 21:50. The top (run T13) followed on P17's views, and its state when this record was written is given at the end.
+
+The partition's checks, as the run printed them:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   FAIL  electrical   11 of 13 items passed, 86 s
+           fail slew/func/FF: 22 pins over; worst _45276_/A 0.3281 ns (at most 0.32), _45265_/A2 0.328 ns (at most 0.32)
+           fail slew/shift/FF: 22 pins over; worst _45276_/A 0.3281 ns (at most 0.32), _45265_/A2 0.328 ns (at most 0.32)
+   FAIL  slack        29 of 30 items passed, 87 s
+           fail setup/func/SS: -0.070231 ns (at least 0), x_disp_ready to u_out.x_disp_data[21]$_DFFE_PP_/D; 47 of 14438 endpoints miss, by 1.917 ns in all
+   PASS  power        4 of 4 items passed, 335 s
+   PASS  clocks       13 of 13 items passed, 431 s
+
+Every other check that had reported by then passed: placement, size, structure, grid, design, equiv, parasitics, corners, LVS, crossings, rtl, bench, coverage, IR, exceptions, constrained and sdc.
+
+What the fixes of 23c0440 did
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - P16
+     - P17
+   * - setup in shift (``scan_en`` into the gates)
+     - -792.1 ps
+     - met
+   * - hold in shift at FF
+     - -2.4 ps, 22 endpoints
+     - met
+   * - setup in func at SS
+     - -51.5 ps, staging entries' shared write select
+     - -70.2 ps, a different path (below)
+   * - slew at FF
+     - 4 pins, up to 320.9 ps
+     - 22 pins, up to 328.1 ps
+   * - power at the workload
+     - 18.40 mW
+     - 18.14 mW (from the power table, goal 20.4 mW)
+
+The shared write select is gone from the worst paths. The shift ECO put 226 delay cells in and left shift hold at FF at +10.0 ps on its own extraction, and sign-off agrees.
+
+The remaining misses
+--------------------
+
+Both misses sit on one net. ``x_disp_ready`` steers the final registers of the dispatch output stage, and after the input buffer and a NOR its fanout runs through ``wire7318`` (a BUFx24 that repair placed) into 88 loads and about 99 fF:
+
+.. code-block:: text
+
+      0.4950    0.7052 ^ input external delay
+      0.0032    0.7084 ^ x_disp_ready (in)
+      0.0264    0.7348 ^ input2616/Y (BUFx4f_ASAP7_75t_SL)
+      0.0298    0.7646 v _45079_/Y (NOR2x2_ASAP7_75t_SL)
+      0.0269    0.7914 v place1641/Y (BUFx6f_ASAP7_75t_SL)
+      0.0508    0.8422 v place1640/Y (BUFx24_ASAP7_75t_SL)
+      0.0449    0.8871 v wire7318/Y (BUFx24_ASAP7_75t_R)
+      0.1495    1.0365 ^ _45316_/Y (NAND2x2_ASAP7_75t_SL)
+
+The two worst of the 22 pins over the slew limit at FF are loads of that same net (``net7315``). The other twenty were not traced. The input's budget counts from the register nearest the core tree's mean, ``u_combine.ret_slot[3][6]`` at 210 ps, while the capturing ``u_out`` flops are clocked at about 179 ps, so the path also loses some 30 ps to the wider spread of the gated core tree. In release 1.0 the same path met, with a tree spread of about 17 ps.
+
+The fix is not made in this record. The candidates are a split of ``x_disp_ready``'s fanout into groups of loads each with its own driver, in the ECO's wide-net step (which at 75% of the limit did not catch this net on its own extraction) or ahead of it, and a tighter core tree, so that the mean-nearest reference register stands nearer the output stage's flops.
+
+Power
+-----
+
+The sum of ``power/instances.tsv`` of P17's sign-off is 18.138 mW against 25.52 mW in release 1.0, 29% lower and under the 20.4 mW goal.
