@@ -8,7 +8,7 @@ The picture shows `txe_top` routed (run T11, fill and power grid hidden), 444.9 
 
 ## Status
 
-Release 1.0 (commit 7525259) is **signed off**. Main now carries the clock gating of release 1.1, which is **not signed off yet**. The partition's FIFO, staging and return buffer entries are clocked through 138 gates, and the top is unchanged (Design specification, section Clock gating). The first gated sign-off of the partition (run P16, `runs/gated_signoff_1.rst`) read 18.40 mW at the workload against the goal of 20.4 mW (25.52 mW in release 1.0), and failed on func setup (-51.5 ps), shift setup of `scan_en` into the gates, shift hold at FF (-2.4 ps) and slew on one net (0.9 ps over). The fixes are in commit 23c0440, and `runs/signoff.csv` still holds release 1.0's figures, so the `record` check fails until it is renewed from a signed-off gated build.
+Release 1.0 (commit 7525259) is **signed off**. Main now carries the clock gating of release 1.1, which is **not signed off yet**. The partition's FIFO, staging and return buffer entries are clocked through 138 gates, and the top is unchanged (Design specification, section Clock gating). The latest gated build (run P17 of commit 23c0440, `runs/gated_signoff_2.rst`) reads 18.14 mW at the workload against the partition's goal of 20.4 mW (25.52 mW in release 1.0), and every partition check it reported passes except func setup at SS (-70.2 ps) and slew at FF (22 pins up to 328 ps), both on the fanout net of `x_disp_ready`. `runs/signoff.csv` still holds release 1.0's figures, so `record` fails at both levels until it is renewed from a signed-off gated build. These misses stand in `signoff/pending`. The first gated build (P16, `runs/gated_signoff_1.rst`) and the clock tree trials (P15, `runs/clock_gating.rst`) led to the fixes of 23c0440.
 
 The figures below are release 1.0's (runs P14 and T11) unless the Run column says otherwise.
 
@@ -16,7 +16,7 @@ Release 1.0 is commit 7525259. One `make signoff` of that commit, started on a c
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Power at the workload, txe_port | 20.4 mW (release 1.1 goal) | 25.52 mW (release 1.0), 18.40 mW (gated, not signed off) | P14, P16 |
+| Power at the workload, txe_port | 20.4 mW (release 1.1 goal) | 25.52 mW (release 1.0), 18.14 mW (gated, not signed off) | P14, P17 |
 | Power at the workload, txe_top, and its own cells | 184.3 mW and 13.637 mW (release 1.1 goals) | 204.79 mW and 13.637 mW (release 1.0) | T11 |
 | Dispatch latency, port edge to crossbar edge | at most 14 core cycles | 12 | bench `+test=latency`, P14, T11 |
 | Dispatch throughput, four ports, 8-flit messages | at least 0.98 flits per port clock | 1.000 | bench `+test=throughput`, P14, T11 |
@@ -56,7 +56,7 @@ The tools are the ones installed on the machine: the `signoff` command (the proj
 | `make port-place`, `make top-place` | synthesis and placement of one level |
 | `make signoff` | every level from a clean checkout to GDS, the whole `signoff run` of each level, the hand-off views and the own scripts; it fails unless both levels read SIGNOFF PASS and every own script passes |
 | `make views` | the hand-off views of both levels in `build/views/` (doc/integration.rst) |
-| `make own-signoff` | the project's own sign-off scripts (scan shift, four-state simulation, flat timing, clock tree, utilization, hold report, IR over both levels) |
+| `make own-signoff` | the project's own sign-off scripts (scan shift, four-state simulation, flat timing, clock tree, utilization, hold report, IR over both levels, power breakdown by unit) |
 | `make model` | the two protocol models, outside CI |
 
 `build/` holds every result and is rebuilt by make from the committed files.
