@@ -63,7 +63,9 @@ Both misses sit on one net. ``x_disp_ready`` steers the final registers of the d
 
 The two worst of the 22 pins over the slew limit at FF are loads of that same net (``net7315``). The other twenty were not traced. The input's budget counts from the register nearest the core tree's mean, ``u_combine.ret_slot[3][6]`` at 210 ps, while the capturing ``u_out`` flops are clocked at about 179 ps, so the path also loses some 30 ps to the wider spread of the gated core tree. In release 1.0 the same path met, with a tree spread of about 17 ps.
 
-The fix is not made in this record. The candidates are a split of ``x_disp_ready``'s fanout into groups of loads each with its own driver, in the ECO's wide-net step (which at 75% of the limit did not catch this net on its own extraction) or ahead of it, and a tighter core tree, so that the mean-nearest reference register stands nearer the output stage's flops.
+``wire7318`` is not in P17's ``16_drt`` or ``17_final`` databases and is in ``18_eco_edit``, so the func ECO's ``repair_design`` put it in. The wide-net split runs right after, and it judges a net that an edit changed on the placement estimate with the fitted layer RC, not on extracted wiring, so it passed this 88-load net, which the ECO route then wired to 328 ps at FF.
+
+The fix is not made in this record. The candidates are a split of the nets that the ECO's own repair creates into groups of loads with a driver each, judged on a pessimistic estimate, or a split of ``x_disp_ready``'s fanout ahead of the ECO, and a tighter core tree, so that the mean-nearest reference register stands nearer the output stage's flops.
 
 Power
 -----
