@@ -1,7 +1,7 @@
 Second gated sign-off (P17, T13)
 ================================
 
-Run P17 is a ``make signoff`` of commit 23c0440 (the fixes from P16) on a clean clone beside the project checkout, with an empty ``build/``, at 8 flow threads and ``-j 8`` for sign-off, started at 19:26 on 2026-12-26. The partition was built and signed off by 21:50. The top (run T13) followed on P17's views, and its state when this record was written is given at the end.
+Run P17 is a ``make signoff`` of commit 23c0440 (the fixes from P16) on a clean clone beside the project checkout, with an empty ``build/``, at 8 flow threads and ``-j 8`` for sign-off, started at 19:26 on 2026-12-26. The partition was built by 21:40 and its sign-off ended at about 22:00. The top (run T13) followed on P17's views, and its state when this record was written is given at the end.
 
 The partition's checks, as the run printed them:
 
@@ -16,7 +16,46 @@ The partition's checks, as the run printed them:
    PASS  power        4 of 4 items passed, 335 s
    PASS  clocks       13 of 13 items passed, 431 s
 
-Every other check that had reported by then passed: placement, size, structure, grid, design, equiv, parasitics, corners, LVS, crossings, rtl, bench, coverage, IR, exceptions, constrained and sdc.
+The verdict:
+
+.. code-block:: text
+
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 45 s
+   FAIL  record       15 of 21 items passed, 0 s
+   SIGNOFF FAIL txe_port (not signed off): 26 passed; failed: slack, electrical, record; not applicable: frozen, macros, antenna, rebuilt, levels
+
+Every other check passed, among them lock, mutants (26 of 30 and 19 of 20), coverage, gatesim, equivalence, crossings, clocks, DRC, LVS and IR. ``record`` fails because the gating moved the main figures, and ``runs/signoff.csv`` holds release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P14 (release 1.0)
+     - P17
+   * - ``power_mw``
+     - 25.52
+     - 18.14
+   * - ``clock_power_mw`` / ``sequential_power_mw`` / ``combinational_power_mw``
+     - 9.62 / 10.85 / 5.05
+     - 6.07 / 7.20 / 4.88
+   * - ``cell_area_um2``
+     - 5,873.3
+     - 5,639.3
+   * - ``synth_cells`` / ``placed_cells``
+     - 36,837 / 40,348
+     - 32,413 / 37,957
+   * - ``clock_latency_ns`` / ``clock_skew_ns`` / ``port_skew_ns``
+     - 0.212 / 0.036 / 0.011
+     - 0.194 / 0.040 / 0.021
+   * - ``clock_slew_ps`` (TT, limit 60)
+     - 18.1
+     - 56.1
+   * - ``wire_length_um``
+     - 368,878
+     - 341,228
+
+The clock-pin slew stands 3.9 ps under its limit, because a 16-flop gate drives its flops directly. That margin is thin and is listed with the misses.
 
 What the fixes of 23c0440 did
 -----------------------------
