@@ -110,3 +110,41 @@ Power
 -----
 
 The sum of ``power/instances.tsv`` of P17's sign-off is 18.138 mW against 25.52 mW in release 1.0, 29% lower and under the 20.4 mW goal.
+
+The top (T13)
+-------------
+
+T13 built the top on P17's views with the top's flow unchanged. Its final stage reports, against release 1.0's top (T11) at the same stage:
+
+.. code-block:: text
+
+   FLOW: slow    setup WNS   -40.7 ps TNS    -118.8 ps  hold WNS    0.0 ps TNS      0.0 ps, link-layer inputs    0.0 ps on 0 endpoints
+   FLOW: fast    setup WNS    54.8 ps TNS       0.0 ps  hold WNS   -1.4 ps TNS     -3.3 ps, link-layer inputs    0.0 ps on 0 endpoints
+   FLOW: slow    core_clk top flops 4030 at 295.1 to 361.7 ps, mean 319.9; flag slice mean 301.4; SRAM pins 231.0 to 278.5 ps
+   FLOW: slow    core_clk partition pins 112.1, 97.2, 118.7, 111.5 ps, 161.5 to 208.4 ps inside; skew over both levels 103.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, final stage, SS
+     - T11 (release 1.0)
+     - T13
+   * - setup WNS
+     - +22.7 ps
+     - -40.7 ps
+   * - top flops
+     - 276.4 to 341.2 ps
+     - 295.1 to 361.7 ps
+   * - partition pins
+     - 94.1 to 109.2 ps
+     - 97.2 to 118.7 ps
+   * - inside the partition
+     - 190.5 to 218.3 ps
+     - 161.5 to 208.4 ps
+   * - skew over both levels
+     - 64.8 ps
+     - 103.0 ps
+
+Two things moved. The partition's earliest flops now stand 29 ps earlier inside it, because its core tree spreads wider with the gates, and the top's own flops came out about 19 ps later at the final stage, although the clock tree stage placed the register tree exactly as in T11 (318.1 against 318.2 ps on average, with the same BUFx2 SLVT delay cell ahead of its root). The top's pin targets for the partitions rose from 120.0 to 137.1 ps with the partition's new mid-insertion, and the inner partitions' branches took a delay cell each, so the pins arrive later too. On these figures the top misses its 350 ps insertion limit and the 100 ps skew across the hierarchy, before sign-off. The cause of the top flops' later arrival after the clock tree stage was not found in this run.
+
+T13's sign-off was still running when this record was written, so its verdict is not given here.
