@@ -204,7 +204,7 @@ The twelve bench runs pass on the current RTL with LANES = 1, built with Verilat
      - The first clock tree stage with the gates put every gate on a tree of its own and two buffers under each, so the gated registers stood one to three stages deeper than the rest. The builder then delayed the port tree's 311 ungated registers by 70 ps to match: mean insertion 187.7 ps on ``core_clk`` and 253.4 ps on ``port_clk`` against 176.3 and 184.3 ps in release 1.0, and in shift the port tree's ungated registers alone spread over 135 ps against the 80 ps limit.
      - ``cts.tcl`` builds only the root nets and the nets behind the whole-entry gates, so a 16-flop gate drives its flops directly, sizes the port clock multiplexer up, and balances gated against ungated registers on each tree with delay cells (Design specification, section Clock gating). The shift stage balances the trees on their ungated registers. The tree is judged at the clock tree stage by its earliest and latest flops, not only its mean.
      - the clock tree stage's report, then the own clock-tree script on the routed layout in both modes
-     - yes. The trials are in ``runs/clock_gating.rst``
+     - in the partition, yes (``runs/clock_gating.rst``, sign-off clocks check of P17). Across the hierarchy, open: the top on P17's views reads 103.0 ps of skew at its final stage (``runs/gated_signoff_2.rst``)
    * - G-2
      - serious
      - The shift SDC held ``scan_en`` high at its port. OpenSTA passes no clock edge through a gate whose test enable is held high, so 3,336 gated flops and every chain link through them went unclocked in shift: the flow's shift hold repair never saw them, and sign-off's and the flat script's shift timing would report unconstrained endpoints.
