@@ -8,7 +8,7 @@ The picture shows `txe_top` routed (run T11, fill and power grid hidden), 444.9 
 
 ## Status
 
-Release 1.0 (commit 7525259) is **signed off**. Main now carries the clock gating of release 1.1, which is **not signed off yet**. The partition's FIFO, staging and return buffer entries are clocked through 138 gates, and the top is unchanged (Design specification, section Clock gating). The latest gated build (run P17 of commit 23c0440, `runs/gated_signoff_2.rst`) reads 18.14 mW at the workload against the partition's goal of 20.4 mW (25.52 mW in release 1.0), and every partition check it reported passes except func setup at SS (-70.2 ps) and slew at FF (22 pins up to 328 ps), both on the fanout net of `x_disp_ready`. `runs/signoff.csv` still holds release 1.0's figures, so `record` fails at both levels until it is renewed from a signed-off gated build. These misses stand in `signoff/pending`. The first gated build (P16, `runs/gated_signoff_1.rst`) and the clock tree trials (P15, `runs/clock_gating.rst`) led to the fixes of 23c0440.
+Release 1.0 (commit 7525259) is **signed off**. Main now carries the clock gating of release 1.1, which is **not signed off yet**. The partition's FIFO, staging and return buffer entries are clocked through 138 gates, and the top is unchanged (Design specification, section Clock gating). The latest gated build (run P17 of commit 23c0440, `runs/gated_signoff_2.rst`) reads 18.14 mW at the workload against the partition's goal of 20.4 mW (25.52 mW in release 1.0), and every partition check it reported passes except func setup at SS (-70.2 ps) and slew at FF (22 pins up to 328 ps), both on the fanout net of `x_disp_ready`. `runs/signoff.csv` still holds release 1.0's figures, so `record` fails at both levels until it is renewed from a signed-off gated build. The top built on P17's views (run T13) reads -40.7 ps of setup, top flops up to 361.7 ps against the 350 ps insertion limit, and 103.0 ps of skew across the hierarchy against 100 ps at its final stage. These misses stand in `signoff/pending`. The first gated build (P16, `runs/gated_signoff_1.rst`) and the clock tree trials (P15, `runs/clock_gating.rst`) led to the fixes of 23c0440.
 
 The figures below are release 1.0's (runs P14 and T11) unless the Run column says otherwise.
 
