@@ -145,6 +145,8 @@ T13 built the top on P17's views with the top's flow unchanged. Its final stage 
      - 64.8 ps
      - 103.0 ps
 
-Two things moved. The partition's earliest flops now stand 29 ps earlier inside it, because its core tree spreads wider with the gates, and the top's own flops came out about 19 ps later at the final stage, although the clock tree stage placed the register tree exactly as in T11 (318.1 against 318.2 ps on average, with the same BUFx2 SLVT delay cell ahead of its root). The top's pin targets for the partitions rose from 120.0 to 137.1 ps with the partition's new mid-insertion, and the inner partitions' branches took a delay cell each, so the pins arrive later too. On these figures the top misses its 350 ps insertion limit and the 100 ps skew across the hierarchy, before sign-off. The cause of the top flops' later arrival after the clock tree stage was not found in this run.
+Two things moved. The partition's earliest flops now stand 29 ps earlier inside it, because its core tree spreads wider with the gates, and the top's own flops came out about 19 ps later at the final stage, although the clock tree stage placed the register tree exactly as in T11 (318.1 against 318.2 ps on average, with the same BUFx2 SLVT delay cell ahead of its root). The top's pin targets for the partitions rose from 120.0 to 137.1 ps with the partition's new mid-insertion, and the inner partitions' branches took a delay cell each, so the pins arrive later too. On these figures the top misses its 350 ps insertion limit and the 100 ps skew across the hierarchy, before sign-off. In T13's global-route report the register tree's path runs ``core_clk`` → ``register_tree_delay`` (the BUFx2 SLVT of row C-1) → ``wire3837`` (a BUFx12f that repair put on the clock root's wire, 21 ps) → ``clkbuf_0_core_clk``, which accounts for most of the 19 ps. Whether T11 had such a repeater was not checked.
+
+The top's setup miss is the same path as the partition's: ``x1_disp_ready`` into ``u_port1/x_disp_ready`` reads -32.9 ps at global route, against the setup time that the partition's view carries for that pin, which is the slow fanout net inside the partition.
 
 T13's sign-off was still running when this record was written, so its verdict is not given here.
