@@ -1,7 +1,7 @@
 Second gated sign-off (P17, T13)
 ================================
 
-Run P17 is a ``make signoff`` of commit 23c0440 (the fixes from P16) on a clean clone beside the project checkout, with an empty ``build/``, at 8 flow threads and ``-j 8`` for sign-off, started at 19:26 on 2026-12-26. The partition was built by 21:40 and its sign-off ended at about 22:00. The top (run T13) followed on P17's views, and its state when this record was written is given at the end.
+Run P17 is a ``make signoff`` of commit 23c0440 (the fixes from P16) on a clean clone beside the project checkout, with an empty ``build/``, at 8 flow threads and ``-j 8`` for sign-off, started at 19:26 on 2026-12-26. The partition was built by 21:40 and its sign-off ended at about 22:00. The top (run T13) followed on P17's views, and its sign-off ended at about 22:50.
 
 The partition's checks, as the run printed them:
 
@@ -149,4 +149,20 @@ Two things moved. The partition's earliest flops now stand 29 ps earlier inside 
 
 The top's setup miss is the same path as the partition's: ``x1_disp_ready`` into ``u_port1/x_disp_ready`` reads -32.9 ps at global route, against the setup time that the partition's view carries for that pin, which is the slow fanout net inside the partition.
 
-T13's sign-off was still running when this record was written, so its verdict is not given here.
+T13's sign-off:
+
+.. code-block:: text
+
+   FAIL  slack        33 of 36 items passed, 1426 s
+           fail setup/func/SS: -0.040225 ns (at least 0), x1_disp_ready to u_port1/x_disp_ready; 4 of 11851 endpoints miss, by 0.1169 ns in all
+           fail hold/func/FF: -0.001399 ns (at least 0), u_port1/acc_wdata[148] to u_acc1.g_bank[2].wdata_q[20]$_DFF_P_/D; 3 of 11845 endpoints miss, by 0.003254 ns in all
+           fail hold/shift/FF: -0.010975 ns (at least 0), u_regs.u_front.held_wdata[11]$_DFFE_PP_/QN to u_regs.op_wdata[11]$_DFFE_PP_/D; 10 of 11845 endpoints miss, by 0.03222 ns in all
+   FAIL  clocks       14 of 16 items passed, 2037 s
+           fail slew/func/TT: 70.735 ps (at most 60), u_flag.port_bits[2][1]$_DFFE_PP_/CLK; 1 of 4119 pins over
+   FAIL  levels       0 of 1 items passed, 0 s
+   FAIL  goals        5 of 6 items passed, 0 s
+           fail top_cells_power_mw: 13.718 (at most 13.637)
+   FAIL  record       19 of 22 items passed, 0 s
+   SIGNOFF FAIL txe_top (not signed off): 25 passed; failed: slack, clocks, levels, goals, record; not applicable: frozen, antenna, rebuilt, faults
+
+The top's power is 175.36 mW against the goal of 184.3 mW (204.79 mW in release 1.0), with 161.64 mW of it in the macros, which count the partitions at P17's 18.14 mW each. The top's own cells read 13.718 mW against 13.637 mW in release 1.0, 0.6% more, with the top's RTL unchanged: its flops draw 6.11 mW (6.09), its clock tree 6.04 mW (6.02) and its other cells 1.57 mW (1.52), the last mostly the extra repair and hold cells of this build. Every other check passed, among them lock, mutants, coverage, gatesim, equivalence, crossings, electrical, IR, DRC and LVS. The hand-off views and the own scripts had not run when this record was written.

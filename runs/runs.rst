@@ -347,6 +347,17 @@ Each row is one run of the flow. Timing is at SS (0.63 V, 100 C) with placement 
      - 0
      -
      -
+   * - T13
+     - 23c0440, same make signoff, partition views of P17
+     - txe_top
+     - routed, whole signoff run: slack, clocks, levels, goals and record fail (``runs/gated_signoff_2.rst``), power 175.36 mW
+     - -40.2
+     - 0.117
+     - -11.0 (FF, shift)
+     - 0
+     - 0
+     -
+     - 2,960.1
 
 Records of the runs that decided something are in this folder, one file a decision.
 

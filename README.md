@@ -8,7 +8,7 @@ The picture shows `txe_top` routed (run T11, fill and power grid hidden), 444.9 
 
 ## Status
 
-Release 1.0 (commit 7525259) is **signed off**. Main now carries the clock gating of release 1.1, which is **not signed off yet**. The partition's FIFO, staging and return buffer entries are clocked through 138 gates, and the top is unchanged (Design specification, section Clock gating). The latest gated build (run P17 of commit 23c0440, `runs/gated_signoff_2.rst`) reads 18.14 mW at the workload against the partition's goal of 20.4 mW (25.52 mW in release 1.0), and every partition check it reported passes except func setup at SS (-70.2 ps) and slew at FF (22 pins up to 328 ps), both on the fanout net of `x_disp_ready`. `runs/signoff.csv` still holds release 1.0's figures, so `record` fails at both levels until it is renewed from a signed-off gated build. The top built on P17's views (run T13) reads -40.7 ps of setup, top flops up to 361.7 ps against the 350 ps insertion limit, and 103.0 ps of skew across the hierarchy against 100 ps at its final stage. These misses stand in `signoff/pending`. The first gated build (P16, `runs/gated_signoff_1.rst`) and the clock tree trials (P15, `runs/clock_gating.rst`) led to the fixes of 23c0440.
+Release 1.0 (commit 7525259) is **signed off**. Main now carries the clock gating of release 1.1, which is **not signed off yet**. The partition's FIFO, staging and return buffer entries are clocked through 138 gates, and the top is unchanged (Design specification, section Clock gating). The latest gated build (run P17 of commit 23c0440, `runs/gated_signoff_2.rst`) reads 18.14 mW at the workload against the partition's goal of 20.4 mW (25.52 mW in release 1.0), and every partition check it reported passes except func setup at SS (-70.2 ps) and slew at FF (22 pins up to 328 ps), both on the fanout net of `x_disp_ready`. `runs/signoff.csv` still holds release 1.0's figures, so `record` fails at both levels until it is renewed from a signed-off gated build. The top built on P17's views (run T13) reads 175.36 mW against its goal of 184.3 mW (204.79 mW in release 1.0), but its sign-off fails on setup (-40.2 ps on `x1_disp_ready` into the partition), hold at FF (-1.4 ps func, -11.0 ps shift), one clock pin's slew at TT (70.7 ps against 60), the top's own cells (13.718 mW against 13.637 mW) and levels, and its final stage puts the top flops at up to 361.7 ps against the 350 ps limit and the skew across the hierarchy at 103.0 ps against 100 ps. These misses stand in `signoff/pending`. The first gated build (P16, `runs/gated_signoff_1.rst`) and the clock tree trials (P15, `runs/clock_gating.rst`) led to the fixes of 23c0440.
 
 The figures below are release 1.0's (runs P14 and T11) unless the Run column says otherwise.
 
@@ -17,7 +17,7 @@ Release 1.0 is commit 7525259. One `make signoff` of that commit, started on a c
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Power at the workload, txe_port | 20.4 mW (release 1.1 goal) | 25.52 mW (release 1.0), 18.14 mW (gated, not signed off) | P14, P17 |
-| Power at the workload, txe_top, and its own cells | 184.3 mW and 13.637 mW (release 1.1 goals) | 204.79 mW and 13.637 mW (release 1.0) | T11 |
+| Power at the workload, txe_top, and its own cells | 184.3 mW and 13.637 mW (release 1.1 goals) | 204.79 mW and 13.637 mW (release 1.0), 175.36 mW and 13.718 mW (gated, not signed off) | T11, T13 |
 | Dispatch latency, port edge to crossbar edge | at most 14 core cycles | 12 | bench `+test=latency`, P14, T11 |
 | Dispatch throughput, four ports, 8-flit messages | at least 0.98 flits per port clock | 1.000 | bench `+test=throughput`, P14, T11 |
 | Combine rate per lane (LANES = 1) | at least 0.95 | 0.999 | bench `+test=workload`, P14, T11 |
