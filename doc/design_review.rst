@@ -222,7 +222,7 @@ The twelve bench runs pass on the current RTL with LANES = 1, built with Verilat
      - The top's own cells drew 13.637 mW in release 1.0, which is over a bar of 13.63 mW before any change, and the plan left the top ungated although the register port has about 700 flops that rarely take a new value.
      - The bar is release 1.0's own figure, 13.637 mW. The top stays ungated in release 1.1, for the reasons in the Design specification, section Clock gating. The register port's write-only registers and its message and stall counters are listed as the first candidates.
      - the top's goal ``top_cells_power_mw`` in sign-off
-     - open until the top is rebuilt on the gated partition
+     - open. T13 reads 13.718 mW with the top's RTL unchanged, from the extra repair and hold cells of that build
    * - G-5
      - serious
      - The gated netlist synthesized to 29,455 cells and 4,120.7 um2, so the frozen outline held it at 50% where the floorplan check in CI fails below 55%.
