@@ -165,4 +165,4 @@ T13's sign-off:
    FAIL  record       19 of 22 items passed, 0 s
    SIGNOFF FAIL txe_top (not signed off): 25 passed; failed: slack, clocks, levels, goals, record; not applicable: frozen, antenna, rebuilt, faults
 
-The top's power is 175.36 mW against the goal of 184.3 mW (204.79 mW in release 1.0), with 161.64 mW of it in the macros, which count the partitions at P17's 18.14 mW each. The top's own cells read 13.718 mW against 13.637 mW in release 1.0, 0.6% more, with the top's RTL unchanged: its flops draw 6.11 mW (6.09), its clock tree 6.04 mW (6.02) and its other cells 1.57 mW (1.52), the last mostly the extra repair and hold cells of this build. Every other check passed, among them lock, mutants, coverage, gatesim, equivalence, crossings, electrical, IR, DRC and LVS. The hand-off views and the own scripts had not run when this record was written.
+The top's power is 175.36 mW against the goal of 184.3 mW (204.79 mW in release 1.0), with 161.64 mW of it in the macros, which count the partitions at P17's 18.14 mW each. The top's own cells read 13.718 mW against 13.637 mW in release 1.0, 0.6% more, with the top's RTL unchanged: its flops draw 6.11 mW (6.09), its clock tree 6.04 mW (6.02) and its other cells 1.57 mW (1.52), the last mostly the extra repair and hold cells of this build. Every other check passed, among them lock, mutants, coverage, gatesim, equivalence, crossings, electrical, IR, DRC and LVS. The own scripts that had reported by 23:05 gave: scan shift simulation pass at both levels, with the chain and clock-gate spoils caught; four-state simulation pass, spoils caught; utilization 52.48% (partition) and 52.41% (top), SLVT 6.54% and 8.00%; clock tree in func: top insertion 361.7 ps (FAIL against 350 ps), partition insertion 224.7 ps, root to partition flop 343.5 ps, skew 36.3 ps within a partition and 77.8 ps across the hierarchy. Flat timing failed: func setup -65.9 ps at SS and hold -2.0 ps at FF, shift hold -11.0 ps at FF, and shift setup -1,397.6 ps at SS through ``scan_en`` into the gates, because ``scripts/signoff/flat_shift.sdc`` gave the top's ``scan_en`` 2 ns outside on top of the top's and the partition's buffer trees. With 500 ps outside (commit after this record) a rerun of flat timing in shift at SS on T13's netlists reads +102.4 ps of setup and +20.7 ps of hold. The other modes and corners were not rerun.
