@@ -317,6 +317,9 @@ After placement the partition goes through its own stages to a routed, filled an
    * - ``18_eco_edit``, ``18_eco``
      - ``eco.tcl``, ``eco_route.tcl``
      - slew and timing ECO on the extracted layout, then a new detailed route
+   * - ``18_vt_shift``, ``18_vt``
+     - ``eco_vt_shift.tcl``, ``eco_vt.tcl``
+     - shift hold by cell, then a Vt ECO on the last setup misses, with no new routing
    * - ``19_final``
      - ``final.tcl``
      - the final stage again, on the ECO's layout
@@ -375,7 +378,9 @@ Signals route on M2 to M6, so nothing lies above the partition's M6 supply pins.
 Timing ECO
 ~~~~~~~~~~
 
-After the final stage, ``eco.tcl`` repairs the routed partition against its own extraction, and ``eco_route.tcl`` routes it again in a session of its own. The stage extracts the incoming layout itself, so that a rerun never reads the SPEF of its own earlier result, and nets that an edit changes are estimated from placement with the fitted layer RC while every other net keeps its extracted parasitics. Slew is repaired first. ``repair_design`` decides from its own length estimate, so a wide net whose routed tree is longer than that estimate keeps its miss, and the stage then splits every net that is still over 85% of the slew limit on its extracted wiring into groups of at most 24 loads by location, with a BUFx6f at each group's centre. Setup is repaired with a 12 ps margin, because run P9 lost 11.2 ps between the ECO's estimate and its routed result, and hold after it. The scan flops keep their cells throughout. Every signal wire is then taken up, because the router could not route only the touched nets over the kept wiring (``runs/port_eco.rst``). Before it, ``eco_shift.tcl`` extracts the routed layout with the shift SDC and puts a delay cell on the first input pin after the launching register of every path between the port tree and the core tree that reads under 10 ps of hold, because the two trees are balanced only on placement parasitics and drift apart once routed (``runs/port_clock_mux_run.rst``).
+After the final stage, ``eco.tcl`` repairs the routed partition against its own extraction, and ``eco_route.tcl`` routes it again in a session of its own. The stage extracts the incoming layout itself, so that a rerun never reads the SPEF of its own earlier result, and nets that an edit changes are estimated from placement with the fitted layer RC while every other net keeps its extracted parasitics. Slew is repaired first. Before ``repair_design``, while every net still has its extracted wiring, each net of more than 24 loads that reads over 75% of the slew limit is split into groups of at most 24 loads by location, with a BUFx6f at each group's centre. ``repair_design`` decides from its own length estimate, so a wide net whose routed tree is longer than that estimate keeps its miss, and a net that it buffers has only the placement estimate afterwards: in run P17 it put a buffer ahead of ``x_disp_ready``'s 88 loads, whose new net then read 328 ps of slew at FF and -70.2 ps of setup at SS once routed, against +12.0 ps on the stage's estimate. After ``repair_design`` the stage splits every net that is still over 75% of the slew limit in the same way. Setup is repaired with a 12 ps margin, because run P9 lost 11.2 ps between the ECO's estimate and its routed result, and hold after it. The scan flops keep their cells throughout. Every signal wire is then taken up, because the router could not route only the touched nets over the kept wiring (``runs/port_eco.rst``). Before it, ``eco_shift.tcl`` extracts the routed layout with the shift SDC and puts a delay cell on the first input pin after the launching register of every path between the port tree and the core tree that reads under 10 ps of hold, because the two trees are balanced only on placement parasitics and drift apart once routed (``runs/port_clock_mux_run.rst``).
+
+The last setup misses after the ECO's route are mended without routing. The three Vt flavours of a cell share their layout, so ``eco_vt.tcl`` moves cells on paths under 5 ps of setup slack at SS one flavour faster (RVT to LVT, LVT to SLVT), keeping a swap only where the endpoint gains and hold at FF through the cell's output stays at 10 ps or more, in func on the spot and in shift from the table of hold slack by cell that ``eco_vt_shift.tcl`` writes in a session of its own with the shift SDC. In run P18 the ECO's whole route left ``slot_gnt_tag[1]`` into ``u_grant.input_grant[1]`` at -0.2 ps through two BUFx2 RVT delay cells, with 28.4 ps of hold at FF in func and 25.1 ps in shift.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -433,7 +438,11 @@ Clock trees at the top
 
 ``clock_tree_synthesis`` builds the core tree for the top's registers alone, from SLVT BUFx12 and BUFx16f with a BUFx24 root, in clusters of at most 20 sinks and 60 um. Clusters of 100 um gave the same mean and a latest flop 20 ps later, and leaves of 30 flops along a bank channel broke the 60 ps limit on clock slew at TT (73.6 ps). Every other core_clk sink is taken off the net before the tree is built and gets a branch of its own afterwards. A branch's root joins the tree net whose arrival brings the branch's sinks nearest their target without being late, next to a pin of that net, and delay cells before the root make up the rest. The tree net therefore gains one buffer input and no wire.
 
-Right after the build, one delay cell goes between the ``core_clk`` pin and the tree's root. Each of BUFx2 in SLVT, LVT and RVT and BUFx4 in SLVT and LVT is tried on the placement estimate, and the one that moves the mean of the top's flops nearest 20 ps later is kept (Design specification, section Clock plan). The branches below then take the delayed mean as their target.
+The builder inserts no dummy loads (``-dont_use_dummy_load``). Its CKINVDC loads on the faster leaves drew 0.052 mW of the top's own power in run T13, and the top's own skew does not need them.
+
+Right after the build, a sink that stands more than 40 um from the leaf that drives it moves to the nearest leaf, when that one is within 25 um. The builder leaves a few such sinks: in T13 one leaf drove flops from x = 67 to 196 um, and its farthest flop was the top's latest (361.7 ps) and the one clock pin over the 60 ps slew limit at TT. On the same placement 40 sinks moved.
+
+Then a delay cell may go between the ``core_clk`` pin and the tree's root. Each of BUFx2 in SLVT, LVT and RVT and BUFx4 in SLVT and LVT, and no cell, is tried on the placement estimate, and the choice that moves the mean of the top's flops nearest the planned shift is kept (Design specification, section Clock plan). Release 1.0 planned 20 ps and took a BUFx2 SLVT. With the gated partition the plan is 0 ps, so no cell is taken. The branches below take the resulting mean as their target.
 
 .. list-table::
    :header-rows: 1
@@ -496,7 +505,7 @@ Placement and global-route parasitics estimate clock wires on M5 and read the tr
 Hold and routing
 ~~~~~~~~~~~~~~~~
 
-Hold is repaired four times, and the p* link-layer nets into the partitions are left do-not-touch throughout. The clock-tree stage repairs func hold at SS and FF with a 5 ps margin, the shift stage repairs shift hold with 5 ps, global route repairs func hold with 10 ps, and the detailed route stage repairs what is still missing on the extracted layout at SS, TT and FF with 5 ps. Extraction reads long wires much faster than the global-route estimate, which is why the last step is needed. In the first routed build the scan input into ``u_port0`` lost 40 ps that way and missed by 15.1 ps at SS, and a margin of 5 ps at global route left the outer partitions' ``acc_wdata`` missing their bank stages by up to 6 ps at FF. A margin of 25 ps at global route would have put buffers on 3,624 endpoints, against 296 for 10 ps. Before that last hold repair, every signal net that reads over 85% of the slew limit on the extracted layout is split into groups of at most 24 loads, as in the partition's ECO (``wide_nets.tcl``), because in run T9 the 100 loads of one placement buffer read 351 ps at SS and 367 ps at FF against 320 ps on a routed tree longer than ``repair_design`` had estimated. In the last repair only the new and resized cells may move, the wires of their nets are removed, and an incremental global route and a second detailed route take only those nets again. The second route also restores the router's patches, which extraction drops.
+Hold is repaired four times, and the p* link-layer nets into the partitions are left do-not-touch throughout. The clock-tree stage repairs func hold at SS and FF with a 5 ps margin, the shift stage repairs shift hold with 5 ps and, on the crossings between clocks, 25 ps more hold uncertainty than the SDC's 8 ps (10 ps more left the register port's ``held_wdata`` into ``op_wdata`` at -11.0 ps at FF in run T13, once the routed core tree had come out about 20 ps slower than its estimate), global route repairs func hold with 10 ps, and the detailed route stage repairs what is still missing on the extracted layout at SS, TT and FF with 8 ps (5 ps left three endpoints at -1.4 ps at FF in T13). Extraction reads long wires much faster than the global-route estimate, which is why the last step is needed. In the first routed build the scan input into ``u_port0`` lost 40 ps that way and missed by 15.1 ps at SS, and a margin of 5 ps at global route left the outer partitions' ``acc_wdata`` missing their bank stages by up to 6 ps at FF. A margin of 25 ps at global route would have put buffers on 3,624 endpoints, against 296 for 10 ps. Before that last hold repair, every signal net that reads over 85% of the slew limit on the extracted layout is split into groups of at most 24 loads, as in the partition's ECO (``wide_nets.tcl``), because in run T9 the 100 loads of one placement buffer read 351 ps at SS and 367 ps at FF against 320 ps on a routed tree longer than ``repair_design`` had estimated. In the last repair only the new and resized cells may move, the wires of their nets are removed, and an incremental global route and a second detailed route take only those nets again. The second route also restores the router's patches, which extraction drops.
 
 Shift is timed only in the shift stage, on placement parasitics, because every later stage reads the func SDC, in which the crossings between clocks carry no hold check. In T7 the shift stage left ``u_regs.u_front.held_wdata[4]`` into ``u_regs.op_wdata[4]`` at +4.6 ps, and the routed layout read -2.0 ps at FF, in sign-off and in the flow's own extraction alike. No later stage had changed a cell of that path. Routed, its data path was 5.0 ps faster than the estimate (the NAND2 output net has 1.84 fF extracted against 3.12 fF estimated), the launch clock 2.7 ps earlier and the capture clock 1.7 ps earlier. Over the cfg_clk and core_clk crossings the loss from the shift stage to the routed layout was up to 9.8 ps (``op_addr[4]``, +18.3 to +8.5 ps). The shift stage therefore repairs every crossing between clocks with 18 ps of hold uncertainty, 10 ps above the SDC's. A rebuild of T7 stages 13 to 16 from its clock-tree database with that change put 96 buffers in the shift stage instead of 77, and its routed layout read +5.0 ps of shift hold at FF in the flow's extraction, +10.2 ps or more on every crossing and +47.3 ps on ``op_wdata[4]``. Func setup at SS read +13.2 ps against +13.5 ps, and hold buffers took 5.55% of the standard-cell area against 5.47%.
 

@@ -364,6 +364,8 @@ The skew limits, and how insertion and skew are measured, are given under Measur
 
 In practice the partitions' own insertion is longer than planned (232 ps in func and 253 ps in shift at SS in run T9, against 170 ps), so their pins would have to be clocked at about 75 ps to put their flops on the top's mean, and the trunk from the ``core_clk`` pin reaches them at 97 to 112 ps. In shift the partitions' port trees also hang on ``core_clk`` behind their clock multiplexer, and their latest flops came 111 ps after the top's earliest, over the 100 ps limit on skew across the hierarchy, while the top's latest flop stood 30 ps under its 350 ps limit. So the clock tree stage puts one delay cell ahead of the register tree's root, chosen to move the top's flops about 20 ps later, which is the middle of that window (about 91 ps of skew and 340 ps of insertion on T9's figures). The SRAM, strip and ``cfg_clk`` branches are hung against the delayed tree, so their offsets stay as planned. The cost is hold on the paths from the partitions into the top's flops, which lose the whole shift (about 13 ps at FF). On T9's layout that put 7 endpoints of ``acc_wdata`` and ``acc_addr`` into the bank stages under 0 ps and 154 under the 10 ps margin of the global-route repair, which the top's hold repair then closes with more buffers in the bank channels.
 
+With the clock gates (release 1.1) the window moved, and the cell was derived again. The gated partition's flops stand 187 to 224 ps behind its pin in both modes, against 190 to 218 ps in release 1.0 and 253 ps in shift in T9 (own clock-tree script on run T13), so its latest flops no longer come late against the top's earliest: in T13, which still took the BUFx2 SLVT, the top's own latest flop set both figures, at 361.7 ps of insertion against 350 ps and 77.8 ps of skew across the hierarchy (from ``u_port1``'s earliest flop at 283.9 ps). Without the cell the top's flops come about 17 ps earlier, which puts them at about 344 ps at worst on T13's layout and the skew at about 66 ps, in both modes. The planned shift is therefore 0 ps and the clock tree stage takes no cell (Floorplan, section Clock trees at the top). Partition-to-top hold at FF gains the 13 ps that row C-1 of the design review counted against it, and top-to-partition hold loses it, which the top's hold repair closes.
+
 Early SRAM clock
 ~~~~~~~~~~~~~~~~
 

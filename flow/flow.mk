@@ -116,7 +116,10 @@ $(eval $(call stage,$(PORT_BUILD),17_final,$(SCRIPTS)/final.tcl,16_drt,txe_port,
 $(eval $(call stage,$(PORT_BUILD),18_eco_shift,$(SCRIPTS)/eco_shift.tcl,17_final,txe_port,$(PORT_SHIFT_SDC),))
 $(eval $(call stage,$(PORT_BUILD),18_eco_edit,$(SCRIPTS)/eco.tcl,18_eco_shift,txe_port,$(PORT_SDC),,$(SCRIPTS)/mend_hold.tcl $(SCRIPTS)/wide_nets.tcl))
 $(eval $(call stage,$(PORT_BUILD),18_eco,$(SCRIPTS)/eco_route.tcl,18_eco_edit,txe_port,$(PORT_SDC),))
-$(eval $(call stage,$(PORT_BUILD),19_final,$(SCRIPTS)/final.tcl,18_eco,txe_port,$(PORT_SDC),))
+# Vt ECO on the routed layout: shift hold by cell first, then the swaps, judged in func
+$(eval $(call stage,$(PORT_BUILD),18_vt_shift,$(SCRIPTS)/eco_vt_shift.tcl,18_eco,txe_port,$(PORT_SHIFT_SDC),))
+$(eval $(call stage,$(PORT_BUILD),18_vt,$(SCRIPTS)/eco_vt.tcl,18_vt_shift,txe_port,$(PORT_SDC),))
+$(eval $(call stage,$(PORT_BUILD),19_final,$(SCRIPTS)/final.tcl,18_vt,txe_port,$(PORT_SDC),))
 $(eval $(call view,SS,ss))
 $(eval $(call view,TT,tt))
 $(eval $(call view,FF,ff))

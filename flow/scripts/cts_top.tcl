@@ -141,9 +141,47 @@ puts "FLOW: [llength $sram_clocks] SRAM, [llength $partition_clocks] partition a
 # 351 ps on average, and an RVT tree of x4 and x8 in the default clusters 530. Leaves of 30 flops along a bank
 # channel reached 74 ps of clock slew at TT in sign-off, over its 60 ps. Leaves of 20 cut the worst slew at SS
 # from 109 to 74 ps on the placement estimate, for 4 ps more on the mean.
+# The builder's dummy loads (CKINVDC cells on the faster leaves) balance nothing that the clock plan needs, since
+# the top's own skew has room, and drew 0.052 mW of the top's own cells in run T13's sign-off, where those cells
+# stood 0.081 mW over their goal. So none are inserted.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 -repair_clock_nets -apply_ndr none \
+  -dont_use_dummy_load
+
+# Stray sinks
+# The builder leaves a few sinks far from the leaf that drives them: in run T13 one leaf at x = 126 um drove flops
+# from x = 67 to 196 um, and its flop at 77 um from the leaf (u_flag.port_bits[2][1]) was the top's latest, at
+# 361.7 ps against 350, with 70.7 ps of clock slew at TT against 60. A sink more than 40 um from its leaf moves
+# to the nearest leaf, when that one stands within 25 um of it.
+set leaves {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_*_core_clk [$net getName]]} { continue }
+  set driver [output_iterm $net]
+  if {$driver eq ""} { continue }
+  lassign [$driver getAvgXY] found x y
+  lappend leaves [list $x $y $net]
+}
+set moved 0
+foreach leaf $leaves {
+  lassign $leaf leaf_x leaf_y net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) <= [dbu 40.0]} { continue }
+    set best ""
+    foreach other $leaves {
+      lassign $other other_x other_y other_net
+      set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $other_net] }
+    }
+    if {[lindex $best 0] > [dbu 25.0]} { continue }
+    $iterm disconnect
+    $iterm connect [lindex $best 1]
+    incr moved
+  }
+}
+puts "FLOW: $moved stray sinks moved to a nearer leaf"
 
 set ::clock_tree_built 1
 read_constraints
@@ -206,9 +244,16 @@ proc delay_chain {name sink target} {
 # The partitions' pins come later than their targets, since their trunk cannot be made shorter, and in shift the
 # partitions' port trees hang on core_clk as well. In run T9 at SS their latest flops came 111 ps after the top's
 # earliest flop, over the 100 ps of skew across the hierarchy, while the top's latest flop stood 30 ps under its
-# 350 ps insertion limit. One delay cell ahead of the tree's root moves every top flop about 20 ps later, to the
-# middle of that window. The SRAM, strip and cfg branches below are hung against the delayed tree.
-set root_shift 20.0
+# 350 ps insertion limit. One delay cell ahead of the tree's root moved every top flop about 20 ps later, to the
+# middle of that window (row C-1 of the design review). The SRAM, strip and cfg branches below are hung against
+# the delayed tree.
+# With the gated partition the window moved: its flops sit 187 to 224 ps behind its pin (against 190 to 218 in
+# release 1.0, own clock-tree script on run T13), so in run T13 the top's latest flop (361.7 ps, 360.4 without
+# its stray sink) set both the insertion, over 350 ps, and the skew across the hierarchy (77.8 ps over flops,
+# from u_port1's earliest at 283.9 ps). Without the cell, the top's flops come about 17 ps earlier: about 344 ps
+# at worst, and about 66 ps of skew to the partitions' flops. The search keeps the choice of no cell, and with
+# a shift of 0 it takes it.
+set root_shift 0.0
 set root_loads [lmap iterm [[[$block findBTerm core_clk] getNet] getITerms] {
   if {![$iterm isInputSignal]} { continue }
   set iterm
@@ -217,7 +262,7 @@ if {[llength $root_loads] != 1} { fail "[llength $root_loads] loads on core_clk 
 set root_input [lindex $root_loads 0]
 set root_net [$root_input getNet]
 lassign [$root_input getAvgXY] found root_x root_y
-set best ""
+set best [list none 0.0]
 foreach cell {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L} {
   set buffer [new_buffer register_tree_delay $cell $root_x [expr {$root_y - [dbu 2.7]}]]
   [$buffer findITerm A] connect $root_net
@@ -229,12 +274,14 @@ foreach cell {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7
   $root_input connect $root_net
   odb::dbNet_destroy [[$buffer findITerm Y] getNet]
   odb::dbInst_destroy $buffer
-  if {$best eq "" || abs($shift - $root_shift) < abs([lindex $best 1] - $root_shift)} { set best [list $cell $shift] }
+  if {abs($shift - $root_shift) < abs([lindex $best 1] - $root_shift)} { set best [list $cell $shift] }
 }
-set buffer [new_buffer register_tree_delay [lindex $best 0] $root_x [expr {$root_y - [dbu 2.7]}]]
-[$buffer findITerm A] connect $root_net
-$root_input disconnect
-$root_input connect [[$buffer findITerm Y] getNet]
+if {[lindex $best 0] ne "none"} {
+  set buffer [new_buffer register_tree_delay [lindex $best 0] $root_x [expr {$root_y - [dbu 2.7]}]]
+  [$buffer findITerm A] connect $root_net
+  $root_input disconnect
+  $root_input connect [[$buffer findITerm Y] getNet]
+}
 estimate_parasitics -placement
 set core_target [mean [lmap iterm $core_flops {arrival $iterm}]]
 puts [format "FLOW: register tree delayed by %s, %.1f ps against %.1f ps, flops at %.1f ps on average" \

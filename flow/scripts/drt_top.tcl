@@ -66,8 +66,10 @@ if {[split_wide_nets split 0.85 24] > 0} {
 unset_dont_use [get_lib_cells SDF*]
 set_flow_dont_use
 
+# The margin covers the placement estimate of the nets that the repair changes: with 5 ps, three endpoints of
+# u_port1's acc_wdata into u_acc1's bank stage read -1.4 ps at FF once routed again (run T13).
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
+if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 10} message]} {
   puts "FLOW: hold repair stopped: $message"
 }
 set_flow_dont_use

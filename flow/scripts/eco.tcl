@@ -47,7 +47,13 @@ foreach inst [$block getInsts] {
 set_dont_use [get_lib_cells SDF*]
 
 # Slew first, with some margin, since the routed scan links and long nets read slower than their estimates.
+# Nets of more than 24 loads are split once before repair_design too, while every net still has its extracted wiring
+# (repair_design serves smaller ones): in run P17
+# repair_design put a buffer (wire7318) ahead of x_disp_ready's 88 loads, whose new net then had only the placement
+# estimate, so the split after it missed the net, which read 328 ps of slew at FF and -70.2 ps of setup at SS once
+# routed (the stage had estimated +12.0 ps).
 global_route -start_incremental -allow_congestion
+set split [split_wide_nets presplit 0.75 24 25]
 repair_design -slew_margin 15 -cap_margin 10
 
 # Wide nets still over 75% of the slew limit on their extracted wiring are split, in groups of at most 24 loads.

@@ -19,7 +19,7 @@ global_connect
 check_supplies
 
 # Hand-off files, written before extraction. The stage runs once after routing and once after the ECO.
-write_stage [dict get {16_drt 17_final 18_eco 19_final} $::env(FLOW_PREVIOUS)]
+write_stage [dict get {16_drt 17_final 18_vt 19_final} $::env(FLOW_PREVIOUS)]
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v

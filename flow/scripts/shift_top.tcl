@@ -13,13 +13,16 @@ set block [ord::get_db_block]
 # The crossings and the chain links across partition ports are timed only in this mode.
 estimate_parasitics -placement
 
-# Crossings between clocks are repaired with 10 ps more hold uncertainty than the SDC's 8 ps. No later stage
+# Crossings between clocks are repaired with 25 ps more hold uncertainty than the SDC's 8 ps. No later stage
 # times this mode, and on placement parasitics the cfg_clk to core_clk crossings of run T7 read up to 9.8 ps
-# more hold slack than on its routed layout.
+# more hold slack than on its routed layout. In run T13, repaired with 10 ps more, the register port's
+# held_wdata into op_wdata missed by 11.0 ps at FF in sign-off: the routed core tree came out about 20 ps
+# slower than its placement estimate (the root wire up the channel between u_port1 and u_port2 alone 8 ps),
+# while the cfg tree, hung on that estimate, did not.
 foreach from [all_clocks] {
   foreach to [all_clocks] {
     if {[get_name $from] ne [get_name $to]} {
-      set_clock_uncertainty -hold -from $from -to $to 18
+      set_clock_uncertainty -hold -from $from -to $to 33
     }
   }
 }

@@ -16,8 +16,9 @@ proc load_groups {loads size} {
 # repair_design buffers a net from its Steiner estimate, so a wide net whose routed tree is longer than that estimate
 # keeps its slew miss. Each signal net that is over share of the limit on the parasitics now loaded has its loads
 # split by location into groups of at most size, and each group gets a buffer of its own at its centre. The caller
-# then sizes them with repair_design. Returns the number of buffers added.
-proc split_wide_nets {prefix share size} {
+# then sizes them with repair_design. Only nets with at least min_loads loads are taken. Returns the number of
+# buffers added.
+proc split_wide_nets {prefix share size {min_loads 2}} {
   set block [ord::get_db_block]
   sta::redirect_string_begin
   report_check_types -max_slew
@@ -47,7 +48,7 @@ proc split_wide_nets {prefix share size} {
       lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
         [$iterm getName]]
     }
-    if {[llength $loads] < 2} { continue }
+    if {[llength $loads] < max(2, $min_loads)} { continue }
     foreach group [load_groups $loads $size] {
       set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]

@@ -55,7 +55,9 @@ def read_rows(path):
             internal, switching, leakage, total = (float(field) for field in fields[2:])
         except ValueError:
             raise Failure(f"{path}:{number}: cannot parse '{line[:80]}'")
-        if min(internal, switching, leakage, total) < 0 or not math.isfinite(total):
+        # Liberty's internal power tables hold negative entries on some arcs, so a cell's internal power may read
+        # a little under zero (-7.0e-15 W on an AND2x2 of the top in run T13). Switching and leakage may not.
+        if min(switching, leakage) < 0 or not all(math.isfinite(value) for value in (internal, switching, leakage, total)):
             raise Failure(f"{path}:{number}: power out of range in '{line[:80]}'")
         # A cut number still parses, so the parts must add up to the total
         if abs(internal + switching + leakage - total) > 1e-6 * total + 1e-15:
