@@ -7,6 +7,10 @@ set_flow_layers
 set block [ord::get_db_block]
 file mkdir $build/reports
 
+# The database goes on unchanged, and is written before the extraction, which drops the router's patches (in
+# the first trial of this stage, written after it, sign-off's routing check read 13,615 M2 minimum-area misses).
+write_stage 18_vt_shift
+
 # Parasitics of the routed layout, which the Vt ECO reads too: a Vt swap changes no wire
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -37,5 +41,3 @@ foreach inst [$block getInsts] {
 close $file
 puts [format "FLOW: shift hold slack of %d cell outputs written, worst %.1f ps" $count \
   [expr {[sta::worst_slack_cmd min] * 1e12}]]
-
-write_stage 18_vt_shift
