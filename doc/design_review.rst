@@ -192,7 +192,7 @@ The twelve bench runs pass on the current RTL with LANES = 1, built with Verilat
      - The delay cell ahead of the top's register tree root (22.2 ps at SS and 13.1 ps at FF on T9's routed layout with BUFx2 SLVT) takes the whole shift off the hold of every path from a partition into a top flop. At FF, ``u_port0/acc_wdata[125]`` into ``u_acc0.g_bank[1].wdata_q[61]`` goes from +9.3 to about -3.8 ps, and 154 ``acc_wdata`` and ``acc_addr`` endpoints fall under the 10 ps margin of the global-route repair, against 2 before. No sign-off miss follows, since the top's hold repair closes them, but about 150 to 200 more hold cells go into the bank channels.
      - Written into the Design specification, section Clock plan. The hold-buffer share is read again on the next build.
      - ``make signoff``: hold at FF in both modes, hold report of the top
-     - yes, passes (T11: hold +4.3 ps at FF, hold buffers 4.58%)
+     - yes, passes (T11: hold +4.3 ps at FF, hold buffers 4.58%). With the clock gates the delay was derived again and no cell is taken (Design specification, section Clock plan): T14 reads partition-to-top hold at FF at +0.6 ps after the post-route repair, and 5.12% of hold buffers
    * - C-2
      - minor
      - The first text of the change said the partitions' pins arrive later than the plan (97 to 112 ps against about 75 ps). The plan gives 120 ps for the pin, so the pins are within it. What is longer than planned is the partitions' own insertion (232 ps in func and 253 ps in shift against 170 ps), and 75 ps is the pin time that the flow would need.
@@ -204,7 +204,7 @@ The twelve bench runs pass on the current RTL with LANES = 1, built with Verilat
      - The first clock tree stage with the gates put every gate on a tree of its own and two buffers under each, so the gated registers stood one to three stages deeper than the rest. The builder then delayed the port tree's 311 ungated registers by 70 ps to match: mean insertion 187.7 ps on ``core_clk`` and 253.4 ps on ``port_clk`` against 176.3 and 184.3 ps in release 1.0, and in shift the port tree's ungated registers alone spread over 135 ps against the 80 ps limit.
      - ``cts.tcl`` builds only the root nets and the nets behind the whole-entry gates, so a 16-flop gate drives its flops directly, sizes the port clock multiplexer up, and balances gated against ungated registers on each tree with delay cells (Design specification, section Clock gating). The shift stage balances the trees on their ungated registers. The tree is judged at the clock tree stage by its earliest and latest flops, not only its mean.
      - the clock tree stage's report, then the own clock-tree script on the routed layout in both modes
-     - in the partition, yes (``runs/clock_gating.rst``, sign-off clocks check of P17). Across the hierarchy, open: the top on P17's views reads 103.0 ps of skew at its final stage (``runs/gated_signoff_2.rst``)
+     - in the partition, yes (``runs/clock_gating.rst``, sign-off clocks check of P17 and P18). Across the hierarchy, T13 read 103.0 ps of skew at its final stage (``runs/gated_signoff_2.rst``). With no delay cell at the top's root and its stray sinks moved, T14 reads 79.1 ps there and its flops 340.3 ps at worst (``runs/gated_signoff_3.rst``)
    * - G-2
      - serious
      - The shift SDC held ``scan_en`` high at its port. OpenSTA passes no clock edge through a gate whose test enable is held high, so 3,336 gated flops and every chain link through them went unclocked in shift: the flow's shift hold repair never saw them, and sign-off's and the flat script's shift timing would report unconstrained endpoints.
@@ -222,7 +222,7 @@ The twelve bench runs pass on the current RTL with LANES = 1, built with Verilat
      - The top's own cells drew 13.637 mW in release 1.0, which is over a bar of 13.63 mW before any change, and the plan left the top ungated although the register port has about 700 flops that rarely take a new value.
      - The bar is release 1.0's own figure, 13.637 mW. The top stays ungated in release 1.1, for the reasons in the Design specification, section Clock gating. The register port's write-only registers and its message and stall counters are listed as the first candidates.
      - the top's goal ``top_cells_power_mw`` in sign-off
-     - open. T13 reads 13.718 mW with the top's RTL unchanged, from the extra repair and hold cells of that build
+     - yes, at T14: 13.527 mW, with the top's RTL unchanged. T13 read 13.718 mW, from the extra hold cells of that build and the clock tree builder's dummy loads, which the top's tree no longer takes. The top's registers stay ungated, so the margin rests on the build's buffers
    * - G-5
      - serious
      - The gated netlist synthesized to 29,455 cells and 4,120.7 um2, so the frozen outline held it at 50% where the floorplan check in CI fails below 55%.

@@ -150,3 +150,32 @@ Every check passed, among them lock, levels (the partition's report reads PASS),
      - 5.12%
 
 Hold from the partitions into the top's bank stages at FF is the thinnest margin: 0.6 ps. Without the delay cell of row C-1 these paths gained its 13 ps, but the post-route repair now sees them with an 8 ps margin against the estimate and the final extraction reads them nearly at zero. Flat timing, which in release 1.0 read hold inside a level 4 to 6 ps worse than the level alone, is the own script that judges it.
+
+Own scripts
+-----------
+
+``make -k own-signoff`` on this build (02:20 to 02:50), every step and its spoiled-input test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - scan shift
+     - pass at both levels (3 and 16 chains, 2,652 shift cycles, no mismatch); spoiled chain and gate test enable caught
+   * - four-state simulation
+     - pass at both levels; X on a port caught
+   * - flat timing, func and shift, SS, TT and FF
+     - pass; worst setup +20.9 ps (core_clk, func SS), worst hold +0.9 ps (core_clk, FF, both modes)
+   * - clock tree, func and shift
+     - pass; top insertion 340.3 ps, partition 223.2 ps, root to partition flop 338.6 ps, skew 36.9 ps in a partition and 62.9 ps across the levels (core_clk); port clocks 187.8 ps and 19.8 ps
+   * - utilization, SLVT
+     - pass; 52.48% / 52.41%, SLVT 6.53% / 8.03%, widest channel 6.0 um
+   * - hold report
+     - pass; hold buffers 5.49% / 5.10%, TT hold +14.9 ps (partition, shift) and +15.9 ps (top, flat)
+   * - IR over both levels
+     - pass; VDD 1.857%, VSS 2.299%
+   * - power breakdown
+     - pass; partition 18.147 mW; top's own cells and macros 76.62 mW, of which the SRAM clock pins 63.09 mW as in release 1.0 (no SRAM clock is gated)
+
+The flat hold figure and sign-off's top hold name the same kind of path, a partition's ``acc_wdata`` into a bank's write-data stage at FF. Both pass with under 1 ps.

@@ -358,6 +358,28 @@ Each row is one run of the flow. Timing is at SS (0.63 V, 100 C) with placement 
      - 0
      -
      - 2,960.1
+   * - P18
+     - d725bc1 and f9653f0, P17's build restarted at the ECO (``18_eco_edit``)
+     - txe_port
+     - wide nets split before the ECO's repair, ECO route, Vt ECO, whole signoff run with ``--record``: SIGNOFF PASS (``runs/gated_signoff_3.rst``), power 18.147 mW
+     - +6.2
+     - 0
+     - +7.6 (FF, shift)
+     - 0
+     - 0
+     - 37,988
+     - 5,642.3
+   * - T14
+     - f9653f0, the top from synthesis on P18's views
+     - txe_top
+     - stray clock sinks moved, no register-tree delay cell, routed, whole signoff run with ``--record``: SIGNOFF PASS (``runs/gated_signoff_3.rst``), power 175.21 mW, own cells 13.527 mW
+     - +39.4
+     - 0
+     - +0.6 (FF, func and shift)
+     - 0
+     - 0
+     - 18,750
+     - 2,937.3
 
 Records of the runs that decided something are in this folder, one file a decision.
 
@@ -384,3 +406,4 @@ Records of the runs that decided something are in this folder, one file a decisi
    clock_gating
    gated_signoff_1
    gated_signoff_2
+   gated_signoff_3

@@ -8,37 +8,40 @@ The picture shows `txe_top` routed (run T11, fill and power grid hidden), 444.9 
 
 ## Status
 
-Release 1.0 (commit 7525259) is **signed off**. Main now carries the clock gating of release 1.1, which is **not signed off yet**. The partition's FIFO, staging and return buffer entries are clocked through 138 gates, and the top is unchanged (Design specification, section Clock gating). The latest gated build (run P17 of commit 23c0440, `runs/gated_signoff_2.rst`) reads 18.14 mW at the workload against the partition's goal of 20.4 mW (25.52 mW in release 1.0), and every partition check it reported passes except func setup at SS (-70.2 ps) and slew at FF (22 pins up to 328 ps), both on the fanout net of `x_disp_ready`. `runs/signoff.csv` still holds release 1.0's figures, so `record` fails at both levels until it is renewed from a signed-off gated build. The top built on P17's views (run T13) reads 175.36 mW against its goal of 184.3 mW (204.79 mW in release 1.0), but its sign-off fails on setup (-40.2 ps on `x1_disp_ready` into the partition), hold at FF (-1.4 ps func, -11.0 ps shift), one clock pin's slew at TT (70.7 ps against 60), the top's own cells (13.718 mW against 13.637 mW) and levels, and its final stage puts the top flops at up to 361.7 ps against the 350 ps limit and the skew across the hierarchy at 103.0 ps against 100 ps. These misses stand in `signoff/pending`. The first gated build (P16, `runs/gated_signoff_1.rst`) and the clock tree trials (P15, `runs/clock_gating.rst`) led to the fixes of 23c0440.
+Release 1.0 (commit 7525259) is **signed off**. Main carries the clock gating of release 1.1: the partition's FIFO, staging and return buffer entries are clocked through 138 gates, and the top's RTL is unchanged (Design specification, section Clock gating). The gated build **reads SIGNOFF PASS at `txe_port` and at `txe_top`** in runs P18 and T14 (`runs/gated_signoff_3.rst`): 18.147 mW at the workload against the partition's goal of 20.4 mW (25.52 mW in release 1.0), 175.21 mW against the top's goal of 184.3 mW (204.79 mW) and 13.527 mW for the top's own cells against 13.637 mW. Every own script passed on that build. P18 and T14 were not a clean run: the partition restarted from P17's databases at the ECO stage, and each level's sign-off ran as `signoff run --record`, which renewed `runs/signoff.csv` (commit b89e5c0). Release 1.1 is signed off only by a clean `make signoff` of a commit from a clean clone beside the checkout. That run, of commit b89e5c0, is not recorded yet, and until it is, release 1.1 is **not signed off**. `signoff/pending` is empty.
 
-The figures below are release 1.0's (runs P14 and T11) unless the Run column says otherwise.
+The thinnest margins of the gated build: hold from the partitions into the top's bank stages at FF, +0.6 ps in sign-off and +0.9 ps in flat timing (the delay cell of row C-1 is gone, so these paths rest on the top's post-route hold repair alone); the partition's clock-pin slew at TT, 56.2 ps against 60 ps (a 16-flop gate drives its flops directly); setup at SS in the partition, +6.2 ps; the top's flops at up to 340.3 ps against 350 ps.
+
+The figures below are release 1.0's (runs P14 and T11) unless the Run column says otherwise. Figures of the gated build come from P18 and T14 (commit f9653f0's flow, with the own scripts run on that build).
 
 Release 1.0 is commit 7525259. One `make signoff` of that commit, started on a clean checkout with an empty `build/`, built both levels to GDS with their ECO stages, and reads **SIGNOFF PASS at `txe_port` and at `txe_top`**. It built every hand-off view, and every own script passes (runs P14 and T11, `runs/signoff_run_3.rst`, 194 minutes at 8 threads). `signoff/pending` is empty. A second clean `make signoff`, of commit 1254ddb with the same build inputs, repeated those runs figure for figure and also passed the lock check.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Power at the workload, txe_port | 20.4 mW (release 1.1 goal) | 25.52 mW (release 1.0), 18.14 mW (gated, not signed off) | P14, P17 |
-| Power at the workload, txe_top, and its own cells | 184.3 mW and 13.637 mW (release 1.1 goals) | 204.79 mW and 13.637 mW (release 1.0), 175.36 mW and 13.718 mW (gated, not signed off) | T11, T13 |
+| Power at the workload, txe_port | 20.4 mW (release 1.1 goal) | 25.52 mW (release 1.0), 18.147 mW (gated) | P14, P18 |
+| Power at the workload, txe_top, and its own cells | 184.3 mW and 13.637 mW (release 1.1 goals) | 204.79 mW and 13.637 mW (release 1.0), 175.21 mW and 13.527 mW (gated) | T11, T14 |
+| SRAM clock-pin power inside txe_top's figure (estimate, from the kit's Liberty, which charges every edge) | none | 63.09 mW (release 1.0); no SRAM clock is gated in 1.1 | T11 |
 | Dispatch latency, port edge to crossbar edge | at most 14 core cycles | 12 | bench `+test=latency`, P14, T11 |
 | Dispatch throughput, four ports, 8-flit messages | at least 0.98 flits per port clock | 1.000 | bench `+test=throughput`, P14, T11 |
 | Combine rate per lane (LANES = 1) | at least 0.95 | 0.999 | bench `+test=workload`, P14, T11 |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% at both levels | P14, T11 |
-| Mutants caught, all / control, txe_port and txe_top | 26 of 30 / 14 of 20 | 26 / 19 and 27 / 19 | P14, T11 |
-| Setup at SS, txe_port / txe_top | WNS 0 | +9.9 ps / +22.9 ps | P14, T11, sign-off |
-| Hold at SS, TT and FF, both modes, txe_port / txe_top | 0 | +5.6 ps / +4.3 ps (worst, at FF) | P14, T11, sign-off |
-| Flat timing across the hierarchy, both modes, SS, TT and FF | 0 | setup +11.7 ps, hold +5.1 ps (worst) | T11 with P14, own script |
-| Hold buffers, txe_port / txe_top | 8% / 10% of cell area | 3.14% / 4.58% | P14, T11, hold report |
-| TT hold, func / shift (flat at the top) | 0 | +14.9 / +14.9 ps (partition), +14.7 / +14.7 ps (flat) | P14, T11, hold report |
-| Clock insertion, top root to top flops / partition pin to flops / root to partition flop | 350 / 350 / 595 ps | func 341.2 / 233.5 / 342.8 ps, shift 341.2 / 243.6 / 352.7 ps at SS (core_clk; port clocks 212.5 ps in the partition) | T11 with P14, own script |
-| Skew, within a partition / across levels | 80 ps / 100 ps | func 18.5 / 66.4 ps, shift 39.6 / 76.3 ps at SS (core_clk; port clocks 39.6 ps in func) | T11 with P14, own script |
-| Utilization (floorplan), txe_port / txe_top | 58% / 53% | 56.90% / 52.41% (routed 63.72% / 53.32%) | P14, T11, own script |
+| Mutants caught, all / control, txe_port and txe_top | 26 of 30 / 14 of 20 | 26 / 19 and 27 / 19; gated 26 / 19 and 28 / 19 | P14, T11; P18, T14 |
+| Setup at SS, txe_port / txe_top | WNS 0 | +9.9 ps / +22.9 ps; gated +6.2 ps / +39.4 ps | P14, T11; P18, T14, sign-off |
+| Hold at SS, TT and FF, both modes, txe_port / txe_top | 0 | +5.6 ps / +4.3 ps (worst, at FF); gated +7.6 ps / +0.6 ps | P14, T11; P18, T14, sign-off |
+| Flat timing across the hierarchy, both modes, SS, TT and FF | 0 | setup +11.7 ps, hold +5.1 ps (worst); gated setup +20.9 ps, hold +0.9 ps | T11 with P14; T14 with P18, own script |
+| Hold buffers, txe_port / txe_top | 8% / 10% of cell area | 3.14% / 4.58%; gated 5.49% / 5.10% | P14, T11; P18, T14, hold report |
+| TT hold, func / shift (flat at the top) | 0 | +14.9 / +14.9 ps (partition), +14.7 / +14.7 ps (flat); gated +16.1 / +14.9 ps and +15.9 / +15.9 ps | P14, T11; P18, T14, hold report |
+| Clock insertion, top root to top flops / partition pin to flops / root to partition flop | 350 / 350 / 595 ps | func 341.2 / 233.5 / 342.8 ps, shift 341.2 / 243.6 / 352.7 ps at SS (core_clk; port clocks 212.5 ps in the partition); gated func and shift 340.3 / 223.2 / 338.6 ps (port clocks 187.8 ps) | T11 with P14; T14 with P18, own script |
+| Skew, within a partition / across levels | 80 ps / 100 ps | func 18.5 / 66.4 ps, shift 39.6 / 76.3 ps at SS (core_clk; port clocks 39.6 ps in func); gated func and shift 36.9 / 62.9 ps (port clocks 19.8 ps) | T11 with P14; T14 with P18, own script |
+| Utilization (floorplan), txe_port / txe_top | 58% / 53% | 56.90% / 52.41% (routed 63.72% / 53.32%); gated 52.48% / 52.41% | P14, T11; P18, T14, own script |
 | Channels between partitions | at most 12 um | 6.0 um | T11, own script |
-| SLVT share, txe_port / txe_top | at most 28% | 6.58% / 7.13% | P14, T11, own script |
-| Static IR drop per rail, partition + top | 3% (0.5% + 2.5%) | VDD 0.467% + 1.778% = 2.245%, VSS 0.322% + 2.034% = 2.356% | P14, T11, sign-off |
-| DRC, LVS | no error beyond a stock block's | pass, pass at both levels | P14, T11, sign-off |
+| SLVT share, txe_port / txe_top | at most 28% | 6.58% / 7.13%; gated 6.53% / 8.03% | P14, T11; P18, T14, own script |
+| Static IR drop per rail, partition + top | 3% (0.5% + 2.5%) | VDD 0.467% + 1.778% = 2.245%, VSS 0.322% + 2.034% = 2.356%; gated VDD 1.857%, VSS 2.299% over both levels | P14, T11; P18, T14, sign-off and own script |
+| DRC, LVS | no error beyond a stock block's | pass, pass at both levels (also gated) | P14, T11; P18, T14, sign-off |
 
 The SRAMs have only a typical timing view, so every top-level timing, power and IR figure that rests on their arcs is an estimate. Cell counts: `txe_port` synthesizes to 36,837 cells with 7,150 flops (40,348 placed with clock and hold buffers), `txe_top` to 14,529 cells of its own (18,460 placed).
 
-The margins that are thinnest are written down with their causes: the top's clock insertion stands 8.8 ps under its limit and partition-to-top hold at FF has 4.3 ps, both from the delay cell ahead of the top's register tree root that brought shift skew across the levels from 111.0 ps down to 76.3 ps (Design review, row C-1, and `runs/top_tree_delay.rst`). `lock` read N/A in P14 and T11, because that checkout had no locked copy beside it. The release check of 1254ddb ran it, and it passed at both levels. The committed copies under `signoff/` are the locked files.
+In release 1.0 the margins that were thinnest are written down with their causes: the top's clock insertion stands 8.8 ps under its limit and partition-to-top hold at FF has 4.3 ps, both from the delay cell ahead of the top's register tree root that brought shift skew across the levels from 111.0 ps down to 76.3 ps (Design review, row C-1, and `runs/top_tree_delay.rst`). `lock` read N/A in P14 and T11, because that checkout had no locked copy beside it. The release check of 1254ddb ran it, and it passed at both levels. The committed copies under `signoff/` are the locked files.
 
 ## Release 1.0
 
