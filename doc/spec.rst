@@ -570,7 +570,7 @@ A FIFO entry is written exactly when its gate opens, so its flops lose their hol
 
 The staging buffer's push can depend on the pop of the same cycle (a full buffer takes a flit while its head leaves), and that pop comes from the head entry's header bit through the output stage. On that path the gate's enable would lose the gate's own delay and its setup time of 58 ps at SS against the flops. So a queue entry's gate opens on ``push_ahead``, a superset of the push built from registered state only, and the entry keeps its hold multiplexer and loads only on the push. An assertion in ``txe_disp_queue`` fails a push without ``push_ahead``, and a fault of the sign-off configuration (``tests/cases/gating/stage_push_ahead.patch``) shows that the bench stops on it. In the return buffer the push itself comes from registered state, so ``push_ahead`` is the push.
 
-The top is not gated in release 1.1. Its own cells draw 13.64 mW. The flops with the most clock power are the register port's 791 (1.02 mW), most of them counters that count on almost every workload cycle, and the bank stages' 552 per port (0.86 mW each), which set the hold margin at the SRAM inputs against the early SRAM clock. The top's register tree stands 8.8 ps under its 350 ps limit. The tree builder puts clock gates on a tree of their own, which in the partition needed the balancing steps below, and at the top that step would have to fit under the hand-built SRAM and partition branches. We leave the top's registers ungated and hold its own cells to their release 1.0 figure. The register port's write-only registers (about 100 flops) and its message and stall counters are the first candidates for a later release.
+The top is not gated in release 1.1. Its own cells draw 13.64 mW. The flops with the most clock power are the register port's 791 (1.02 mW), most of them counters that count on almost every workload cycle, and the bank stages' 552 per port (0.86 mW each), which set the hold margin at the SRAM inputs against the early SRAM clock. In release 1.0 the top's register tree stood 8.8 ps under its 350 ps limit. The tree builder puts clock gates on a tree of their own, which in the partition needed the balancing steps below, and at the top that step would have to fit under the hand-built SRAM and partition branches. We leave the top's registers ungated and hold its own cells to their release 1.0 figure. The register port's write-only registers (about 100 flops) and its message and stall counters are the first candidates for a later release. In the gated build (run T14) the top's own cells read 13.527 mW, with fewer hold cells and no clock-tree dummy loads, and the top's flops stand at up to 340.3 ps, 9.7 ps under the limit, without the delay cell of row C-1.
 
 Clock tree
 ^^^^^^^^^^
