@@ -380,6 +380,28 @@ Each row is one run of the flow. Timing is at SS (0.63 V, 100 C) with placement 
      - 0
      - 18,750
      - 2,937.3
+   * - P19
+     - b89e5c0, clean ``make signoff`` from a clean clone beside the checkout (release 1.1)
+     - txe_port
+     - routed, ECO, Vt ECO, whole signoff run: SIGNOFF PASS with lock and record (``runs/release_1_1.rst``), power 18.147 mW
+     - +6.2
+     - 0
+     - +7.6 (FF, shift)
+     - 0
+     - 0
+     - 37,988
+     - 5,642.3
+   * - T15
+     - b89e5c0, same make signoff, partition views of P19
+     - txe_top
+     - routed, whole signoff run: SIGNOFF PASS with lock, levels and record (``runs/release_1_1.rst``), power 175.21 mW, own cells 13.527 mW
+     - +39.4
+     - 0
+     - +0.6 (FF, func and shift)
+     - 0
+     - 0
+     - 18,750
+     - 2,937.3
 
 Records of the runs that decided something are in this folder, one file a decision.
 
@@ -407,3 +429,4 @@ Records of the runs that decided something are in this folder, one file a decisi
    gated_signoff_1
    gated_signoff_2
    gated_signoff_3
+   release_1_1

@@ -8,11 +8,11 @@ The picture shows `txe_top` routed (run T11, fill and power grid hidden), 444.9 
 
 ## Status
 
-Release 1.0 (commit 7525259) is **signed off**. Main carries the clock gating of release 1.1: the partition's FIFO, staging and return buffer entries are clocked through 138 gates, and the top's RTL is unchanged (Design specification, section Clock gating). The gated build **reads SIGNOFF PASS at `txe_port` and at `txe_top`** in runs P18 and T14 (`runs/gated_signoff_3.rst`): 18.147 mW at the workload against the partition's goal of 20.4 mW (25.52 mW in release 1.0), 175.21 mW against the top's goal of 184.3 mW (204.79 mW) and 13.527 mW for the top's own cells against 13.637 mW. Every own script passed on that build. P18 and T14 were not a clean run: the partition restarted from P17's databases at the ECO stage, and each level's sign-off ran as `signoff run --record`, which renewed `runs/signoff.csv` (commit b89e5c0). Release 1.1 is signed off only by a clean `make signoff` of a commit from a clean clone beside the checkout. That run, of commit b89e5c0, is not recorded yet, and until it is, release 1.1 is **not signed off**. `signoff/pending` is empty.
+Release 1.1 (commit b89e5c0) is **signed off**: one clean `make signoff` of that commit, from a clean clone beside the checkout with `lock` included, reads **SIGNOFF PASS at `txe_port` and at `txe_top`**, built every hand-off view and passed every own script (runs P19 and T15, `runs/release_1_1.rst`). It adds clock gating to the partition: the FIFO, staging and return buffer entries are clocked through 138 gates, and the top's RTL is unchanged (Design specification, section Clock gating). Power at the workload is 18.147 mW per partition against the goal of 20.4 mW (25.52 mW in release 1.0), 175.21 mW at the top against 184.3 mW (204.79 mW), and 13.527 mW for the top's own cells against 13.637 mW. `signoff/pending` is empty. Release 1.0 (commit 7525259) stays buildable from its commit.
 
-The thinnest margins of the gated build: hold from the partitions into the top's bank stages at FF, +0.6 ps in sign-off and +0.9 ps in flat timing (the delay cell of row C-1 is gone, so these paths rest on the top's post-route hold repair alone); the partition's clock-pin slew at TT, 56.2 ps against 60 ps (a 16-flop gate drives its flops directly); setup at SS in the partition, +6.2 ps; the top's flops at up to 340.3 ps against 350 ps.
+The thinnest margins of release 1.1: hold from the partitions into the top's bank stages at FF, +0.6 ps in sign-off and +0.9 ps in flat timing (the delay cell of row C-1 is gone, so these paths rest on the top's post-route hold repair alone); the partition's clock-pin slew at TT, 56.2 ps against 60 ps (a 16-flop gate drives its flops directly); setup at SS in the partition, +6.2 ps; the top's flops at up to 340.3 ps against 350 ps.
 
-The figures below are release 1.0's (runs P14 and T11) unless the Run column says otherwise. Figures of the gated build come from P18 and T14 (commit f9653f0's flow, with the own scripts run on that build).
+The figures below are release 1.0's (runs P14 and T11) unless the Run column says otherwise. Figures of the gated build come from P18 and T14, which release 1.1's run (P19, T15) repeated figure for figure.
 
 Release 1.0 is commit 7525259. One `make signoff` of that commit, started on a clean checkout with an empty `build/`, built both levels to GDS with their ECO stages, and reads **SIGNOFF PASS at `txe_port` and at `txe_top`**. It built every hand-off view, and every own script passes (runs P14 and T11, `runs/signoff_run_3.rst`, 194 minutes at 8 threads). `signoff/pending` is empty. A second clean `make signoff`, of commit 1254ddb with the same build inputs, repeated those runs figure for figure and also passed the lock check.
 
@@ -42,6 +42,10 @@ Release 1.0 is commit 7525259. One `make signoff` of that commit, started on a c
 The SRAMs have only a typical timing view, so every top-level timing, power and IR figure that rests on their arcs is an estimate. Cell counts: `txe_port` synthesizes to 36,837 cells with 7,150 flops (40,348 placed with clock and hold buffers), `txe_top` to 14,529 cells of its own (18,460 placed).
 
 In release 1.0 the margins that were thinnest are written down with their causes: the top's clock insertion stands 8.8 ps under its limit and partition-to-top hold at FF has 4.3 ps, both from the delay cell ahead of the top's register tree root that brought shift skew across the levels from 111.0 ps down to 76.3 ps (Design review, row C-1, and `runs/top_tree_delay.rst`). `lock` read N/A in P14 and T11, because that checkout had no locked copy beside it. The release check of 1254ddb ran it, and it passed at both levels. The committed copies under `signoff/` are the locked files.
+
+## Release 1.1
+
+Release 1.1 is commit b89e5c0 with the documents and records after it. It was signed off by runs P19 and T15, a clean `make signoff` from a clean clone beside the checkout, with `lock` and `record` passing at both levels. The release record is `runs/release_1_1.rst`. `runs/signoff.csv` holds the figures of P18 and T14, which P19 and T15 repeated.
 
 ## Release 1.0
 
