@@ -118,7 +118,8 @@
       "+test=port_reset +flags_held",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=resets +seed=3"
+      "+test=resets +seed=3",
+      "+test=reset_read"
     ]
   },
   "spec": "doc/spec.rst",

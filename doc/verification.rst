@@ -162,6 +162,10 @@ Runs
      - ``+test=resets +seed=3``
      - every reset at exactly its minimum length from a random state, alone and all together, and a port reset at each cycle of a FIFO crossing
      - reset lengths
+   * - reset_read
+     - ``+test=reset_read``
+     - RING written to 4, then 64 reads of it with ``core_rst_n`` falling 2.5 ns later in each, from the request to about 100 ns past the acknowledge. Every acknowledged read must return 4 or the reset value 12, a read acknowledged before the reset must return 4, and both values must occur
+     - read data across a core reset
 
 For a run by hand, the bench is built from the RTL file list and the three bench files, and each run is one call of the binary:
 

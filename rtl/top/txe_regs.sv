@@ -342,10 +342,10 @@ module txe_regs
 
   assign finish = (op_valid && !op_table) || (table_wait && table_done);
 
+  // The front end may still capture this word up to two cfg_clk edges after a core reset has
+  // reached the core, so it has no reset and keeps the old core's answer through one.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      core_rdata <= '0;
-    end else if (op_valid && !op_write) begin
+    if (op_valid && !op_write) begin
       core_rdata <= read_value;
     end
   end

@@ -118,9 +118,9 @@ module xcheck_top_tb;
     .controls (controls)
   );
 
-  // Every reset at its minimum: 8 cycles of core_clk and of each port clock, 4 of cfg_clk
+  // Every reset at its minimum: 10 cycles of core_clk, 8 of each port clock, 4 of cfg_clk
   initial begin
-    repeat (8) @(posedge core_clk);
+    repeat (10) @(posedge core_clk);
     core_rst_n = 1'b1;
   end
 
