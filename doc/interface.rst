@@ -36,7 +36,7 @@ Each reset is active low and is synchronized inside the block, so it can be asse
      - Minimum low time
    * - ``core_rst_n``
      - ``core_clk``
-     - 8 ``core_clk`` cycles
+     - 10 ``core_clk`` cycles, and at least 5 ``core_clk`` cycles plus 4 cycles of the slowest port clock
    * - ``port_rst_n0`` to ``port_rst_n3``
      - ``port_clk0`` to ``port_clk3``
      - 8 cycles of the port's clock
@@ -44,7 +44,7 @@ Each reset is active low and is synchronized inside the block, so it can be asse
      - ``cfg_clk``
      - 4 ``cfg_clk`` cycles
 
-The minimum lengths cover each reset's two-flop synchronizer and the register stage that distributes it. Longer effects of a reset (the flush after a port reset and the table initialization after a core reset) are driven by the logic itself and hold the affected ports not ready until they end, so they do not depend on the length of the reset pulse.
+The minimum lengths cover each reset's two-flop synchronizer and the register stage that distributes it, and for ``core_rst_n`` also the crossing that takes the port readies low (section Core reset). Longer effects of a reset (the flush after a port reset and the table initialization after a core reset) are driven by the logic itself and hold the affected ports not ready until they end, so they do not depend on the length of the reset pulse.
 
 Top-level ports
 ---------------
@@ -257,7 +257,7 @@ Dispatch header
      - any value
      - unchanged
 
-The key of a message is bits 10:4 of its header, that is {rank, expert}. A header whose length field is 0 is dropped at the port edge and the next flit is taken as a header. Data flits are carried unchanged.
+The key of a message is bits 10:4 of its header as they stand, that is {expert, rank}, with the expert in the top two bits. A header whose length field is 0 is dropped at the port edge and the next flit is taken as a header. Data flits are carried unchanged.
 
 Slot and sequence assignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,9 +269,9 @@ For each of the 128 keys the block keeps a next slot index and a next sequence n
 
 The ring size is 2\ :sup:`RING`, from the RING register. The block does not check that a slot is free before it issues it again. At most 64 messages are outstanding, so with RING at 6 or more a slot is never reissued while its flag is outstanding. With a smaller ring, software must keep the outstanding messages of each key at or below the ring size. The table is cleared to index 0 and sequence 0 by the initialization that follows every core reset, and by a write of 1 to INIT.
 
-Messages are assigned in a single global grant order, at most one per ``core_clk`` cycle over all four ports. Within one port, messages are assigned and sent to the crossbar in the order in which their headers were accepted on ``p{i}_disp``. Between ports the order is free, except that a port with a pending request is granted within four grants. A message's assignment reflects every earlier assignment to the same key, however close together the two are (same key in consecutive cycles, or two cycles apart, from the same or different ports).
+Messages are assigned in a single global grant order, at most one per ``core_clk`` cycle over all four ports. Within one port, messages are assigned and sent to the crossbar in the order in which their headers were accepted on ``p{i}_disp``. Between ports the order is free, except that a port with a pending request is granted after at most three grants to other ports. The ports are served in round-robin order, and register-port table accesses and initialization writes go ahead of them (these are not grants). A message's assignment reflects every earlier assignment to the same key, however close together the two are (same key in consecutive cycles, or two cycles apart, from the same or different ports).
 
-The order tag is the message's position in grant order, modulo 64. At most 64 messages can be assigned and not yet released as flags, so a tag is never reused while its flag is outstanding.
+The order tag is the message's position in grant order, modulo 64. It counts from 0 at the first grant after a core reset, and INIT does not restart it. At most 64 messages can be assigned and not yet released as flags, so a tag is never reused while its flag is outstanding.
 
 Crossbar dispatch output
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -297,7 +297,7 @@ One flag message leaves on ``xf`` for each assigned message, in grant order (tag
    * - 43:32
      - slot
    * - 50:44
-     - key {rank, expert}
+     - key {expert, rank}
    * - 52:51
      - port that sent the message
    * - 53
@@ -329,7 +329,7 @@ Return header
    * - 15:8
      - base: first accumulator flit, 0 to 255 (element 8 x base)
    * - 22:16
-     - key {rank, expert}
+     - key {expert, rank}
    * - 31:23
      - reserved
    * - 47:32
@@ -376,7 +376,7 @@ Register port
 
 The register port uses a four-phase handshake on ``cfg_clk``. The requester raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and holds all four until ``cfg_ack`` rises. For a read, ``cfg_rdata`` is valid while ``cfg_ack`` is high. The requester then lowers ``cfg_req``, the block lowers ``cfg_ack``, and the next request may start. An access is complete in the core when ``cfg_ack`` rises, so a read or write issued after that sees its effect.
 
-Addresses are byte addresses of 32-bit registers. A read of an unmapped address returns 0, and a write to it or to a read-only register is ignored. Bits not listed read as 0.
+Addresses are byte addresses of 32-bit registers, and an address that is not a multiple of 4 is unmapped. A read of an unmapped address returns 0, and a write to it or to a read-only register is ignored. Bits not listed read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +400,7 @@ Addresses are byte addresses of 32-bit registers. A read of an unmapped address 
      - INIT
      - RW
      - 0
-     - write 1 to bit 0 to clear every table entry to index 0 and sequence 0. Reads [0] busy. No message is assigned while it is busy.
+     - write 1 to bit 0 to clear every table entry to index 0 and sequence 0. Reads [0] busy. No message is assigned while it is busy, and a write of 1 while it is busy has no further effect.
    * - 12'h00C
      - TADDR
      - RW
@@ -420,12 +420,12 @@ Addresses are byte addresses of 32-bit registers. A read of an unmapped address 
      - TCMD
      - W
      - 0
-     - [1:0] 1 reads entry TADDR into TINDEX and TSEQ, 2 writes TINDEX and TSEQ into entry TADDR. The write is acknowledged once the access is done. Reads as 0.
+     - [1:0] 1 reads entry TADDR into TINDEX and TSEQ, 2 writes TINDEX and TSEQ into entry TADDR, and other values do nothing. The write is acknowledged once the access is done. Reads as 0.
    * - 12'h020
      - STATUS
      - R, W1C
      - 0
-     - [3:0] return header dropped for range, per port. [7:4] port reset flushed dispatch traffic, per port. [11:8] combined output cut by a port reset, per port. [16] initialization busy (read only).
+     - [3:0] return header dropped for range, per port. [7:4] a port reset started a flush, per port. [11:8] a combined output cut by a port reset had at least one sum replaced by the quiet NaN, per port. [16] initialization busy (read only).
    * - 12'h024
      - OUTSTANDING
      - R
@@ -457,7 +457,7 @@ Counters wrap at 2\ :sup:`32` and are cleared by core reset.
 Resets
 ------
 
-While the logic behind a port is in reset, flushing or initializing (after a core reset, or after a write to INIT), that port does not accept a transfer: ``p{i}_disp_ready`` and ``p{i}_ret_ready`` are low, ``cfg_ack`` stays low while the core is in reset or in the initialization that follows it (an initialization started through INIT still answers register requests, so that INIT can be polled), and the outputs ``x{i}_disp_valid``, ``x{i}_ret_valid`` and ``xf_valid`` are low while ``core_rst_n`` is low.
+While the logic behind a port is in reset, flushing or initializing (after a core reset, or after a write to INIT), that port does not accept a transfer. ``p{i}_disp_ready`` and ``p{i}_ret_ready`` are low, and no new register request is acknowledged while the core is in reset or in the initialization that follows it (an initialization started through INIT still answers register requests, so that INIT can be polled). The outputs ``x{i}_disp_valid``, ``x{i}_ret_valid`` and ``xf_valid`` fall within 5 ``core_clk`` cycles of the assertion of ``core_rst_n`` and stay low until it is released, because the reset passes two synchronizer flops and a distribution register before it clears the output flops.
 
 Port reset alone
 ~~~~~~~~~~~~~~~~
@@ -469,24 +469,28 @@ Port reset alone
 - A message whose data flits have all been accepted by the crossbar keeps its error bit clear, and its flag leaves after its last done pulse as usual.
 - A message that was assigned a slot, or is assigned one during the flush, and whose header had not reached the crossbar, releases its flag at once with the error bit set.
 - A combined output that has started on ``x{i}_ret`` is completed to its full length, each sum not yet sent replaced by the quiet NaN 32'h7FC00000. STATUS bit 8 + *i* is set. The accumulator window of a message cut by the reset holds undefined values until its next first or only message.
-- STATUS bit 4 + *i* is set.
+- STATUS bit 4 + *i* is set, whether or not the port had traffic.
 
-The flush ends when every request of the port has been granted and every message that reached the crossbar has had all of its done pulses. ``p{i}_disp_ready`` and ``p{i}_ret_ready`` stay low until the end of the flush has reached the port clock, and the first flit accepted after that is a header.
+The flush ends when every request of the port has been granted and every message that reached the crossbar has had all of its done pulses. A port reset that begins during a flush of its port, or near the end of a core reset, may or may not start a flush and set STATUS bit 4 + *i*. ``p{i}_disp_ready`` and ``p{i}_ret_ready`` stay low until the end of the flush has reached the port clock, and the first flit accepted after that is a header.
 
 Core reset
 ~~~~~~~~~~
 
-``core_rst_n`` clears all core logic: tables, flags, counters, control registers (to their reset values) and the core side of every port. The link-layer sides are not reset. They hold ready low and empty their FIFOs, and they keep their message framing: if the link layer was in the middle of a message when the core reset came, the rest of that message is accepted and dropped once ready returns, and the next header starts a new message. After the reset is released the table is initialized (128 ``core_clk`` cycles). Ready returns on every port, and the register port serves requests, after the initialization.
+``core_rst_n`` clears all core logic: tables, flags, counters, control registers (to their reset values) and the core side of every port. The link-layer sides are not reset. They hold ready low and empty their FIFOs, and they keep their message framing: if the link layer was in the middle of a message when the core reset came, the rest of that message is accepted and dropped once ready returns, and the next header starts a new message. After the reset is released the table is initialized (128 ``core_clk`` cycles). Ready returns on every port, and the register port serves requests, after the initialization. After a core reset every accumulator holds an undefined value until the next first or only message of its window.
+
+The port readies fall only once the cleared run status has crossed into each port clock. They fall within 5 ``core_clk`` cycles plus 4 ``port_clk{i}`` cycles of the assertion of ``core_rst_n``, which is about 8.4 ns at the rated clocks (4 ``core_clk`` and 3 ``port_clk{i}`` edges, about 6.5 ns, when no synchronizer edge is lost). A flit that a port takes before its readies fall is dropped with the reset. The minimum low time of ``core_rst_n`` covers this delay at the slowest port clock, so the readies are low before the reset is released.
+
+A register request that the core has finished when ``core_rst_n`` falls may still be acknowledged, with its read data, within 4 ``cfg_clk`` cycles of the assertion, and its effect is then cleared by the reset. A read so acknowledged returns the register's value before the reset. A request that the core has not finished is served after the initialization. An acknowledge that is already high when ``core_rst_n`` falls stays high, with its read data, until ``cfg_req`` falls.
 
 Register-port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``cfg_rst_n`` clears the register port's front end and is carried into its core side, so that a request in flight is never taken twice or taken as a new one. Register contents and all traffic are not affected. A write in flight when ``cfg_rst_n`` is asserted either takes effect or does not, and a read in flight is dropped.
+``cfg_rst_n`` clears the register port's front end and is carried into its core side, so that a request in flight is never taken twice or taken as a new one. The front end restarts idle and takes a ``cfg_req`` that is still high as a new request, so ``cfg_req`` must be low while ``cfg_rst_n`` is low. Register contents and all traffic are not affected. A write in flight when ``cfg_rst_n`` is asserted either takes effect or does not, and a read in flight is dropped.
 
 Resets together
 ~~~~~~~~~~~~~~~
 
-Resets may overlap in any order. Each clears what it clears alone. A port reset that falls wholly within a core reset starts no flush and sets no STATUS bit, because the core reset has already cleared the port's core side. A register request that is waiting when a core reset comes is served after the initialization. The block is ready for traffic once the last reset is released and the initialization and flushes have ended.
+Resets may overlap in any order. Each clears what it clears alone. A port reset that falls wholly within a core reset starts no flush and sets no STATUS bit, because the core reset has already cleared the port's core side. A register request that is waiting when a core reset comes, and that the core has not finished, is served after the initialization (section Core reset). The block is ready for traffic once the last reset is released and the initialization and flushes have ended.
 
 Where requests meet
 -------------------
@@ -499,11 +503,13 @@ Where requests meet
    * - Two messages with the same key granted in consecutive cycles, or two cycles apart
      - The later one sees the earlier one's assignment: its slot and seq are one higher.
    * - Requests from several ports in the same cycle
-     - Granted one per cycle; the order between ports is free, and a waiting port is granted within four grants.
+     - Granted one per cycle; the order between ports is free, and a waiting port is granted after at most three grants to other ports.
    * - A TCMD write to an entry while messages with that key are being assigned
      - The write is placed in grant order at the next grant slot after it is requested. Messages granted before it advance the old values; messages granted after it start from the written values. No assignment is lost or repeated.
    * - A TCMD read of an entry under traffic
      - Returns the entry's value at its place in grant order.
+   * - A TCMD access requested while INIT is busy
+     - Waits until the clear has ended. A TCMD write survives the clear, and a TCMD read returns index 0 and sequence 0.
    * - Done reports of two or more ports in the same cycle
      - All are taken in that cycle; flags still leave in tag order.
    * - Two contributions to one accumulator element in flight (back-to-back messages to one window)

@@ -62,7 +62,7 @@ Every partition port other than the clocks, the resets and the south-edge buses 
      - out
      - 7
      - ``core_clk``
-     - {rank, expert} of the request
+     - {expert, rank} of the request (header bits 10:4)
    * - ``slot_gnt_valid``
      - in
      - 1

@@ -197,5 +197,5 @@ What the models leave out
 - The message model is not cycle accurate. A grant reaches its partition in the same step, a write and its done pulse happen together, and a port's done reports during a flush are taken at once rather than one per cycle. The flag bus is ready whenever a flag is waiting.
 - The link-layer side is left out: message framing across a core reset, FIFO crossings, and data flits arriving with gaps (a gap looks like a crossbar that has not yet accepted the flit).
 - The ring size is fixed, so a RING write under traffic and the index mask are not checked.
-- The pipeline model checks that no request is lost or repeated by the invariant above, not by a liveness property. Round-robin fairness and the bound of four grants for a waiting port are not checked. Deadlock is checked only in the message model.
+- The pipeline model checks that no request is lost or repeated by the invariant above, not by a liveness property. Round-robin fairness and the bound of three grants to other ports ahead of a waiting port are not checked. Deadlock is checked only in the message model.
 - Combine, the accumulator banks and the register port's handshake are outside both models.

@@ -129,10 +129,10 @@ The minimum low times are given in the Interface specification, section Clocks a
      - Reset edges seen by each control flop
      - Longest crossing it must start
      - Check
-   * - ``core_rst_n``, 8 cycles
-     - at least 7
-     - none, the run status holds the other domains
-     - one edge clears a flop with a synchronous reset
+   * - ``core_rst_n``, 10 cycles
+     - at least 9
+     - run status into each ``port_clk{i}``, at most 5 core cycles plus 4 port cycles (8.4 ns at the rated clocks)
+     - the port readies must be low before the release. 10 core cycles are 8.9 ns, so the minimum is 10 cycles and at least 5 core cycles plus 4 cycles of the slowest port clock
    * - ``port_rst_n{i}``, 8 port cycles
      - at least 7
      - flush request into ``core_clk``, at most 3 core cycles
@@ -233,7 +233,9 @@ Two-flit messages on one port need 0.444 grants per cycle. The credit loop gives
 
 The FIFO depth covers the pointer round trip. The read of an entry is at most 3.55 ns after its write, and the read pointer reaches the port side at most three port edges later. The write side therefore sees at most seven of its eight entries in use when the core side reads at full rate, and it never holds back the port.
 
-Outstanding flags add a third limit that depends on the crossbar. Only 64 tags may be in use, and a tag is in use from its arbitration until its flag has left on ``xf_*``. For 8-flit messages on four ports (0.444 grants per cycle) a tag lives about 17 core cycles plus the crossbar's done latency, so that latency must stay below about 125 core cycles to sustain the full rate. For 2-flit messages at one grant per cycle the bound is about 55 core cycles.
+The tracking queue of each port adds a limit that depends on the crossbar. Its 16 entries each hold a message from the push of its header into the output stage until its last done pulse has been counted. With all 16 in use no header is pushed. A message of *n* flits holds its entry for about 3 + 1.13 (*n* - 1) core cycles plus the crossbar's done latency, and at the full port rate a port starts 0.888 / *n* messages per core cycle. One port therefore keeps its full rate while the done latency stays below about 17 *n* - 2 core cycles, that is 32 cycles for 2-flit messages, 66 for 4-flit and 133 for 8-flit messages. Beyond that the port carries 16 messages per entry lifetime. For example, with 4-flit messages and done pulses 100 core cycles late an entry lives about 106 cycles, and the port carries about 0.68 flits per port clock.
+
+Outstanding flags add a second limit that depends on the crossbar. Only 64 tags may be in use, and a tag is in use from its arbitration until its flag has left on ``xf_*``. For 8-flit messages on four ports (0.444 grants per cycle) a tag lives about 17 core cycles plus the crossbar's done latency, so that latency must stay below about 125 core cycles to sustain the full rate. For 2-flit messages on four ports at one grant per cycle the bound is about 47 core cycles. Beyond it the four ports fall below the allocator's 0.56 of the port rate.
 
 Slot allocator
 --------------
