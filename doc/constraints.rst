@@ -115,10 +115,14 @@ The top's functional budgets come from the specification (Design specification, 
      - the clock of chain *k*
      - 10% of that clock's period (89, 100 or 1,000)
      - 2,000
+   * - ``scan_en``
+     - ``core_clk``
+     - none, held at 0
+     - 500, input only
 
 Chains 3\ *i* and 3\ *i* + 1 run on ``core_clk`` and chain 3\ *i* + 2 on ``port_clk{i}``, in partition *i*. Chains 12 to 14 are on ``core_clk`` and chain 15 on ``cfg_clk``.
 
-Nothing samples the chains in ``func``, so there the scan pins leave 90% of the period inside. The sign-off tool wants a budget above zero on every timed port, which is why they keep 10% rather than nothing. The ``shift`` budgets are our own choice. The tester gets 40% of the 5 ns period on each side, which leaves 1 ns (less 150 ps of uncertainty) for a path from a pin to the first flop of a chain or from the last flop to a pin. At the top those paths are a buffer and some wire, and the partition's share of them is set below.
+Nothing samples the chains in ``func``, so there the scan pins leave 90% of the period inside. The sign-off tool wants a budget above zero on every timed port, which is why they keep 10% rather than nothing. The ``shift`` budgets are our own choice. The tester gets 40% of the 5 ns period on each side, which leaves 1 ns (less 150 ps of uncertainty) for a path from a pin to the first flop of a chain or from the last flop to a pin. At the top those paths are a buffer and some wire, and the partition's share of them is set below. ``scan_en`` is the exception. In ``shift`` it reaches the test enables of the partitions' clock gates, which are checked against the gates' clock pins, through the top's buffer tree and then the partition's, so it keeps only 500 ps outside. The partition gives it 1,000 ps outside its own pin, and its timing views carry the gates' checks as setup and hold arcs from ``scan_en`` to ``core_clk`` and ``port_clk``, so the top's ``shift`` sign-off and the hand-off ``txe_top_shift.sdc`` both time the path.
 
 At the top a port clock reaches no register of the top's own, only its partition. ``at_mean_arrival`` then has no register to average and the ``p{i}`` budgets count from the clock pin. The partition's link-layer budgets therefore count from its ``port_clk`` pin too (``against = "pin"`` in its sign-off configuration), so that the partition's own clock insertion falls inside its budget. An earlier partition counted them from the mean arrival at its registers. Its timing views then asked about 106 ps of hold after the ``port_clk`` pin on every ``p_*`` input, and the top missed hold by 77 ps on each of them with no room to buffer under the partitions. Now the hold buffers for those inputs are placed inside the partition, where the partition's hold repair sees them.
 
@@ -229,12 +233,9 @@ Every bound is 888 ps with ``-ignore_clock_latency``, one period of ``core_clk``
    * - ``set_false_path`` from ``scan_en`` and ``scan_mode``
      - both levels, ``func`` in the flow
      - both pins are static through each test phase
-   * - ``set_case_analysis 1`` on ``scan_en`` and ``scan_mode``
-     - ``txe_top``, ``shift``
-     - selects the scan input of every scan flop
    * - ``set_case_analysis 1`` on ``scan_mode`` and on the SE pin of every scan flop
-     - ``txe_port``, ``shift``, and ``scripts/signoff/flat_shift.sdc`` for flat timing of the top
-     - selects the scan input of every scan flop and ``core_clk`` at the port tree's multiplexer. ``scan_en`` itself stays free with the shift budget of the other inputs, because OpenSTA passes no clock edge through a clock gate whose test enable is held high, and the gated entries would go unclocked
+     - both levels, ``shift``, and ``scripts/signoff/flat_shift.sdc`` for the partitions' flops in flat timing of the top
+     - selects the scan input of every scan flop and ``core_clk`` at the port tree's multiplexer. ``scan_en`` itself stays a timed input, with 1,000 ps outside at a partition pin and 500 ps at the top pin, because OpenSTA passes no clock edge through a clock gate whose test enable is held high, and the gated entries would go unclocked
 
 The scan controls are handled differently in the flow and in sign-off. In sign-off the functional mode sets ``SCAN_HELD`` (a variable of the mode in the sign-off configuration), which holds both pins at 0, so that the crossing search sees every synchronizer with its scan mux held. The flow leaves them free instead, so that the chain links are timed at the functional clocks and get hold repair there. Note that a scan flop's D pin keeps its setup and hold checks with ``scan_en`` at 1 (the Liberty has an unconditioned arc besides the conditioned ones), so ``shift`` still times the functional crossing paths. In the partition's ``shift`` SDC the clock gates' test enables see ``scan_en`` as a timed input, and their checks against their clock pins are met by the scan enable's buffer tree with hundreds of picoseconds to spare.
 

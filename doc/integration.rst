@@ -182,8 +182,13 @@ The block's port delays are those of the specification (Timing constraints, sect
      - 10% of that clock's period
      - as the buses of that clock
      - 2,000
+   * - ``scan_en``
+     - ``core_clk``
+     - none, held at 0
+     - the mean ``core_clk`` arrival at the top's own registers
+     - 500, input only
 
-On T6 the mean ``core_clk`` arrival at the top's registers is 243.4, 200.2 and 179.0 ps after the pin at SS, TT and FF, and that of ``cfg_clk`` 280.8, 197.5 and 149.9 ps. The link layer therefore sees the partition's whole port tree inside its 350 ps, while the crossbar's 445 ps start about a quarter of a period after the ``core_clk`` edge at the pin. The reset inputs carry no budget. Each is an asynchronous input with a bound of 888 ps to its synchronizer (below).
+On T6 the mean ``core_clk`` arrival at the top's registers is 243.4, 200.2 and 179.0 ps after the pin at SS, TT and FF, and that of ``cfg_clk`` 280.8, 197.5 and 149.9 ps. The link layer therefore sees the partition's whole port tree inside its 350 ps, while the crossbar's 445 ps start about a quarter of a period after the ``core_clk`` edge at the pin. In ``shift``, ``scan_en`` drives the test enables of the partitions' clock gates through the top's buffer tree and then each partition's, and those enables are checked against the gates' clock pins. Its budget is therefore 500 ps, a tenth of the test period, and not the 2,000 ps of the other shift inputs. A test protocol that changes ``scan_en`` later than 500 ps after the test clock edge must leave one dead test-clock cycle after each change. The reset inputs carry no budget. Each is an asynchronous input with a bound of 888 ps to its synchronizer (below).
 
 Reset
 -----
@@ -193,7 +198,7 @@ The five resets (``core_rst_n``, ``port_rst_n0`` to ``port_rst_n3`` and ``cfg_rs
 Crossbar requirements
 ---------------------
 
-The crossbar must return ``x{i}_disp_done`` as the Interface specification, section Crossbar dispatch output, requires. It must discard this engine's partial messages when ``core_rst_n`` is asserted, and it must send no done pulse after the reset for a flit accepted before it. The delay of a done pulse is not bounded by the block but sets its rate. Only 64 messages can be outstanding between grant and flag, so to sustain one flit per port clock on all four ports with 8-flit messages a done pulse must come within about 125 ``core_clk`` cycles of its flit's acceptance (Design specification, section Throughput).
+The crossbar must return ``x{i}_disp_done`` as the Interface specification, section Crossbar dispatch output, requires. It must discard this engine's partial messages when ``core_rst_n`` is asserted, and it must send no done pulse after the reset for a flit accepted before it. The delay of a done pulse is not bounded by the block but sets its rate. Only 64 messages can be outstanding between grant and flag, so to sustain one flit per port clock on all four ports with 8-flit messages a done pulse must come within about 125 ``core_clk`` cycles of its flit's acceptance. Each port also tracks at most 16 messages between header and last done pulse, so a port keeps its full rate only while done pulses come within about 17 *n* - 2 ``core_clk`` cycles for messages of *n* flits (32 cycles for 2-flit messages, 66 for 4-flit), and 2-flit messages on all four ports need done pulses within about 47 cycles (Design specification, section Throughput).
 
 Flags leave on ``xf_*`` in one global grant order, so a port whose crossbar output stalls holds back the flags of all four ports. To avoid a deadlock, the crossbar and the receivers must accept the data flits of every port without waiting for a flag.
 
@@ -354,12 +359,9 @@ The block has no multicycle path and no clock group. Every exception is either t
    * - ``set_false_path -from`` ``scan_en`` and ``scan_mode``
      - both levels, ``func`` as the flow reads it
      - both pins are static through each test phase, and the chain links keep hold repair at the functional clocks
-   * - ``set_case_analysis 1`` on ``scan_en`` and ``scan_mode``
-     - ``txe_top``, ``shift``
-     - selects the scan input of every scan flop, and ``core_clk`` at each partition's port clock multiplexer
-   * - ``set_case_analysis 1`` on ``scan_mode`` and on every scan flop's SE pin, ``scan_en`` with the shift budget of the other inputs
-     - ``txe_port``, ``shift``
-     - the same selection, with ``scan_en`` left free at the clock gates' test enables, which OpenSTA would otherwise treat as closing the gates. A flat analysis of the top in shift must do the same.
+   * - ``set_case_analysis 1`` on ``scan_mode`` and on every scan flop's SE pin, ``scan_en`` with its own shift budget (500 ps at the top, 1,000 ps at a partition pin)
+     - both levels, ``shift``
+     - selects the scan input of every scan flop, and ``core_clk`` at each partition's port clock multiplexer. ``scan_en`` stays a timed input at the clock gates' test enables, which OpenSTA would otherwise treat as closing the gates. A flat analysis of the top in shift must hold the partitions' SE pins too (``scripts/signoff/flat_shift.sdc``).
    * - ``set_disable_timing`` on the loads of ``u_port_clk_mux.test_leg``
      - ``txe_port``, ``func``, and ``scripts/signoff/flat_func.sdc`` for the four partitions
      - cuts the multiplexer's ``core_clk`` leg, which ``scan_mode`` already holds at 0, because OpenSTA's clock network runs through the constant and would put ``core_clk`` on every port-side register

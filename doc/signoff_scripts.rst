@@ -98,7 +98,7 @@ Utilization is judged on the netlist that set the outline (Design specification,
 
 The clock figures follow the Design specification, section Measuring insertion and skew. They are read in the flat session at SS in both modes, from the late rising arrival at every flop's clock pin, and each root is judged on its own. ``all_registers`` also returns the SRAM macros, so the script takes their clock pins apart by master name and counts them only for the top's insertion. Latches or falling-edge flops would make the step fail, because it reads only the rising edge. A clock that is ideal, or a flop or SRAM pin with no insertion, also fails it.
 
-A hold buffer is recognised by its instance name. ``repair_timing -hold`` names its buffers ``hold<N>``, and the flow's own delay cells at leftover misses are named ``hold_mend<R>_<N>``, ``hold_grt<R>_<N>`` and ``hold_eco<R>_<N>``. No other cell of the flow starts with ``hold``. ``run.sh hold-report`` writes one report per level (``targets/hold_report_txe_port.txt`` and ``hold_report_txe_top.txt`` under ``OWN_SIGNOFF_OUT``). It has three sections, hold buffers and TT hold in func and in shift, and a section that does not end in its script's verdict, or a TT section without ten paths, fails the step. The partition is timed alone and the top flat with its partitions.
+A hold buffer is recognised by its instance name. ``repair_timing -hold`` names its buffers ``hold<N>``, the flow's own delay cells at leftover misses are named ``hold_mend<R>_<N>``, ``hold_grt<R>_<N>`` and ``hold_eco<R>_<N>``, and the partition's shift ECO names the delay cells that it puts on shift hold misses ``shift_mend<N>``. These are every cell that the flow inserts to mend hold, and no other cell of the flow has one of these names. The clock tree's own delay cells (``*_part_delay<N>``, ``gate_delay<N>``, ``register_delay<N>``) balance arrivals and are not counted. ``run.sh hold-report`` writes one report per level (``targets/hold_report_txe_port.txt`` and ``hold_report_txe_top.txt`` under ``OWN_SIGNOFF_OUT``). It has three sections, hold buffers and TT hold in func and in shift, and a section that does not end in its script's verdict, or a TT section without ten paths, fails the step. The partition is timed alone and the top flat with its partitions.
 
 ``ir_levels.py`` reads the ``ir`` check of each level's ``report.json`` (items ``drop/VDD`` and ``drop/VSS``) and does not recompute anything. A missing report, rail or figure fails it, and so does a worst rail that does not match the check's own ``ir_drop_pct``. Each level's own budget (0.5% and 2.5%) is judged by ``signoff`` and is only noted here.
 

@@ -47,6 +47,12 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# Scan enable in shift, a tenth of the test period outside, since its buffer trees at both levels take the rest
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+
 # The hardened partition, from its own hand-off views
 [[macro]]
 name = "txe_port"
@@ -77,7 +83,7 @@ reason = "request and acknowledge toggles, and the core-up and synchronized cfg 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_front.held_write", "u_regs.u_front.held_addr", "u_regs.u_front.held_wdata", "u_regs.core_rdata"]
-reason = "held stable from before the toggle is sent until the other side's toggle has come back, and read only after the synchronized toggle"
+reason = "held stable from before the toggle is sent until the other side's toggle has come back, and read only after the synchronized toggle; none of them is reset, so a reset on the sending side never changes a word that the other side is reading"
 
 # Raw resets into the top's synchronizers
 [[crossing]]

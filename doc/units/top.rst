@@ -19,7 +19,7 @@ Slot allocator
 
 Requests arrive as one-cycle pulses with a 7-bit key. Each is registered at the top and then either goes straight into arbitration, if its port's queue is empty, or into the queue. Each port has a four-entry queue. Because a partition holds four credits, the input register and the queue never hold more than four requests of one port, and an assertion checks that the queue never overflows.
 
-Arbitration picks one access per cycle. A pending initialization write comes first, then a pending register-port table access, then the ports in round-robin order starting after the last port granted. A port is not granted while 64 tags are in use. A waiting port is therefore granted within four grants, and a register access waits at most for a running initialization.
+Arbitration picks one access per cycle. A pending initialization write comes first, then a pending register-port table access, then the ports in round-robin order starting after the last port granted. A port is not granted while 64 tags are in use. A waiting port is therefore granted after at most three grants to other ports, and a register access waits at most for a running initialization.
 
 The slot table is one ``fakeregfile_128x64``. Entry *k* holds the next index of key *k* in bits 43:32 and its next sequence number in bits 31:0, and bits 63:44 are written as zero.
 
@@ -164,7 +164,7 @@ Register port
 
 The front end (``txe_cfg_front``, on ``cfg_clk``) waits in IDLE for ``cfg_req``. It then captures ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` into held registers, flips its request toggle and waits. When the acknowledge toggle from the core equals the request toggle, it captures the core's read data, raises ``cfg_ack`` and lowers it again after ``cfg_req`` falls.
 
-The core side synchronizes the request toggle with ``txe_sync``. A toggle that differs from the last one seen starts an access. The held bus is captured in that cycle, the access is executed in the next, and the acknowledge toggle follows. A TCMD with value 1 or 2 starts a table access in ``u_slot``, and its acknowledge waits for the result. Read data is held in a core register until the next access.
+The core side synchronizes the request toggle with ``txe_sync``. A toggle that differs from the last one seen starts an access. The held bus is captured in that cycle, the access is executed in the next, and the acknowledge toggle follows. A TCMD with value 1 or 2 starts a table access in ``u_slot``, and its acknowledge waits for the result. Read data is held in a core register until the next read.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +183,7 @@ The core side synchronizes the request toggle with ``txe_sync``. A toggle that d
      - two-flop synchronizer and one more register
    * - ``core_rdata``
      - core to cfg
-     - qualified by ``ack_toggle``, held stable until the next request
+     - qualified by ``ack_toggle``, held stable until the next read, through a core reset too
    * - ``core_up``
      - core to cfg
      - two-flop synchronizer
@@ -197,6 +197,8 @@ Register-port resets
 A cfg reset clears the front end, and both of its toggles restart at 0. The synchronized cfg reset is carried into the core side, which then holds its seen toggle and its acknowledge toggle at 0 and takes no request. The front end's toggle only changes one ``cfg_clk`` edge after its reset is asserted, so the core stops looking before the change can reach it. An access already taken by the core completes but is not acknowledged. A write cut by a cfg reset therefore takes effect or does not, and a cut read is dropped.
 
 ``core_up`` rises when the first initialization after a core reset ends, and falls with core reset. While the front end sees it low, it forces its request toggle to 0, issues nothing and gives up a request that is waiting. Such a request is issued again once ``core_up`` returns, so a request made during a core reset or the initialization is acknowledged after it. The acknowledge toggle and ``core_up`` fall on the same core edge. The extra register on the toggle makes the front end see ``core_up`` fall first, so a toggle cleared by core reset never completes a request.
+
+The held registers on both sides have no reset, because the other side may be reading them when a reset comes. A read that the core finished just before a core reset is still acknowledged while the front end sees ``core_up`` high, and it captures ``core_rdata`` at that point, up to two ``cfg_clk`` edges after the reset has reached the core. ``core_rdata`` therefore keeps the old core's answer through the reset, and the read returns the value that the register held before it. In the same way a cfg reset leaves ``held_write``, ``held_addr`` and ``held_wdata`` unchanged while the core may still be capturing them.
 
 These rules rest on two margins. The core is not up for at least 136 core cycles (8 of reset and 128 of initialization), which covers the three ``cfg_clk`` cycles the front end needs to see it. A cfg reset lasts at least four ``cfg_clk`` cycles, far longer than any core access.
 

@@ -12,12 +12,21 @@ set file [open $::env(FLOW_SDC)]
 set text [read $file]
 close $file
 regsub -all -line {^\s*set_driving_cell\M.*$} $text {} text
+# The SDC leaves scan_en untimed in this mode, but the view keeps its setup and hold arcs. In shift at the top it
+# drives the clock gates' test enables, which are checked against their clock pins.
+if {![regsub -all -line {^\s*set_false_path -from \[get_ports scan_en\]\s*$} $text {} text]} {
+  fail "no false path on scan_en in $::env(FLOW_SDC)"
+}
 set sdc $build/views_[string tolower $corner].sdc
 set file [open $sdc w]
 puts -nonewline $file $text
 close $file
 set ::clock_tree_built 1
 read_constraints $sdc
+set_input_delay 0 -clock core_clk [get_ports scan_en]
+set_input_delay 0 -clock port_clk -add_delay [get_ports scan_en]
+# Shift holds the scan flops' SE pins, as the shift SDC does, so the arcs of scan_en carry only the clock gates.
+set_false_path -from [get_ports scan_en] -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 
 set name txe_port_[string tolower $corner]
 write_timing_model -library_name $name -cell_name txe_port $build/$name.lib

@@ -16,8 +16,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Scan controls
-# Shift holds scan_en and scan_mode high, which selects the scan input of every scan flop.
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# Shift holds scan_en and scan_mode high, which selects the scan input of every scan flop. scan_en is held at the
+# scan flops' SE pins rather than at its port, because inside each partition it also drives the clock gates' test
+# enables, which are checked against their clock pins (the partition's timing view carries those checks).
+set_case_analysis 1 [get_ports scan_mode]
+# The synthesized netlist has no scan flops yet. They are swapped in after the floorplan.
+set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops]} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -75,6 +82,12 @@ set_input_delay {*}$outside -max 0 [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 888 -from [get_ports core_rst_n]
 # The synchronizer takes the edge at any time, so hold is not checked on the raw reset.
 set_false_path -hold -from [get_ports core_rst_n]
+
+# Scan enable
+# Its path runs through the top's buffer tree and then the partition's to some 7,300 pins in each partition, so the
+# port keeps 500 ps outside, a tenth of the test period.
+set_input_delay {*}$outside -max 500 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # Register port and scan chain 15, cfg_clk
 set outside [at_mean_arrival cfg_clk]

@@ -6,9 +6,10 @@ read_db [need_file $::env(SIGNOFF_ODB)]
 set block [ord::get_db_block]
 
 set limit [expr {$design eq "txe_port" ? 8.0 : 10.0}]
-# repair_timing -hold names its buffers hold<N>, and the flow's own delay cells at leftover misses are
-# hold_mend<R>_<N>, hold_grt<R>_<N> and hold_eco<R>_<N>. Nothing else in the flow uses the prefix.
-set hold_pattern {^hold(\d+|_[a-z]+\d+_\d+)$}
+# repair_timing -hold names its buffers hold<N>, the flow's own delay cells at leftover misses are
+# hold_mend<R>_<N>, hold_grt<R>_<N> and hold_eco<R>_<N>, and the partition's shift ECO names its delay cells
+# shift_mend<N>. Nothing else in the flow uses these prefixes.
+set hold_pattern {^(hold(\d+|_[a-z]+\d+_\d+)|shift_mend\d+)$}
 
 # Test spoil: unplaced buffers named as hold buffers, for a fifth more area
 if {[spoil] eq "hold"} {
