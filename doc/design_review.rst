@@ -7,7 +7,7 @@ A review of the revised plan found four more faults (R2-1 to R2-4), all in the r
 
 Rows S-1 and S-2 are faults that the partition's sign-off found after RTL freeze. The fix of S-1 is a change to the combine unit's RTL. Row M-1 is a fault that flat timing found after RTL freeze. Its fix, a clock multiplexer at the root of each partition's port tree, changes the clock architecture, so it was reviewed like the plan, and rows M-2 to M-6 are that review's findings. Rows C-1 and C-2 come from the same kind of review of a later clock change, a delay cell ahead of the top's register tree root that brings shift skew across the hierarchy under its limit. Rows G-1 to G-6 come from a review of the clock gating plan for release 1.1 (Design specification, section Clock gating), made on the plan and a first draft of the gates before any of them was committed, by a reviewer who had no part in the plan.
 
-The twelve bench runs pass on the current RTL with LANES = 1, built with Verilator and assertions enabled, and the sign-off mutation check catches 27 of 30 random mutants and 19 of 20 control mutants (bars 26 and 14). The layout rows were first checked on the routed partition of run P7 and the routed top of runs T4 and T6. Both levels pass their whole sign-off in the ``make signoff`` of runs P14 and T11. The scripts named in those rows, and their last figures, are in the Own sign-off scripts document.
+The bench runs pass on the current RTL with LANES = 1, built with Verilator and assertions enabled, and the sign-off mutation check catches 27 of 30 random mutants and 19 of 20 control mutants (bars 26 and 14). The layout rows were first checked on the routed partition of run P7 and the routed top of runs T4 and T6. Both levels pass their whole sign-off in the ``make signoff`` of runs P14 and T11. The scripts named in those rows, and their last figures, are in the Own sign-off scripts document.
 
 .. list-table::
    :header-rows: 1

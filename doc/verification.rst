@@ -260,7 +260,7 @@ Figures
 Results
 -------
 
-The twelve runs pass with LANES = 1 on the RTL of commit dc3c40d and the bench of commit 25ee776 (``signoff run signoff/txe_top.toml --only bench`` and the same for ``txe_port``). They take 21 to 28 s of simulation wall time together, depending on the load of the machine (28.2 s in the last run).
+The thirteen runs of the top's list pass with LANES = 1 on the RTL and bench of commit 5bcff59 (``signoff run signoff/txe_top.toml --only bench``, 21 items with the netlist runs). The partition's list holds the first twelve, without reset_read, which only reaches the top's register port. Together the top's runs took 53 s of simulation wall time in that run, on a loaded machine.
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +285,7 @@ With one lane, eight contributions back to back on a window of one flit combine 
 Coverage
 --------
 
-The sign-off coverage check runs all twelve runs with line and branch coverage and asks for 90% of each at each level. The figures come from ``signoff run signoff/txe_top.toml --only coverage`` and ``signoff run signoff/txe_port.toml --only coverage``.
+The sign-off coverage check runs every run of the level's list with line and branch coverage and asks for 90% of each at each level. The figures come from ``signoff run signoff/txe_top.toml --only coverage`` and ``signoff run signoff/txe_port.toml --only coverage``.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +307,7 @@ Two points that the runs used to miss are now reached by directed cases: an FP32
 Mutation check
 --------------
 
-The sign-off mutation check draws 30 mutants over all modules and 20 more in control logic, and a mutant counts as caught when a run fails or hangs. A run that hits the drain time-out ends at once with ``BENCH FAIL``, so a mutant that stops the engine costs one time-out and not one per remaining step. The partition is checked with the same twelve runs through the top, with each mutant in all four partitions. The figures come from ``signoff run signoff/txe_top.toml --only bench,mutants`` and ``signoff run signoff/txe_port.toml --only mutants``.
+The sign-off mutation check draws 30 mutants over all modules and 20 more in control logic, and a mutant counts as caught when a run fails or hangs. A run that hits the drain time-out ends at once with ``BENCH FAIL``, so a mutant that stops the engine costs one time-out and not one per remaining step. The partition is checked with its twelve runs through the top, with each mutant in all four partitions. The figures come from ``signoff run signoff/txe_top.toml --only bench,mutants`` and ``signoff run signoff/txe_port.toml --only mutants``.
 
 .. list-table::
    :header-rows: 1
