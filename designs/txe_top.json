@@ -118,8 +118,7 @@
       "+test=port_reset +flags_held",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=resets +seed=3",
-      "+test=reset_read"
+      "+test=resets +seed=3"
     ]
   },
   "spec": "doc/spec.rst",
