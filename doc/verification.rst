@@ -156,16 +156,12 @@ Runs
      - DR-7, scan mode
    * - cfg_reset
      - ``+test=cfg_reset``
-     - ``cfg_rst_n`` at each of 10 cycles of a write and 8 cycles of a read handshake under traffic, with ``cfg_req`` held after the acknowledge, a core reset at 14 points of a register handshake, an access in the first cycle after each reset
-     - register-port resets
+     - ``cfg_rst_n`` at each of 10 cycles of a write and 8 cycles of a read handshake under traffic, with ``cfg_req`` held after the acknowledge, a core reset at 14 points of a register handshake, an access in the first cycle after each reset. Then, without traffic, RING is written to 4 and read 64 times with ``core_rst_n`` falling 2.5 ns later in each read, from the request to about 90 ns past the acknowledge. Every acknowledged read must return 4 or the reset value 12, a read acknowledged before the reset must return 4, and both values must occur (``+test=reset_read`` runs this part alone)
+     - register-port resets, read data across a core reset
    * - resets
      - ``+test=resets +seed=3``
      - every reset at exactly its minimum length from a random state, alone and all together, and a port reset at each cycle of a FIFO crossing
      - reset lengths
-   * - reset_read
-     - ``+test=reset_read``
-     - RING written to 4, then 64 reads of it with ``core_rst_n`` falling 2.5 ns later in each, from the request to about 100 ns past the acknowledge. Every acknowledged read must return 4 or the reset value 12, a read acknowledged before the reset must return 4, and both values must occur
-     - read data across a core reset
 
 For a run by hand, the bench is built from the RTL file list and the three bench files, and each run is one call of the binary:
 
@@ -260,7 +256,7 @@ Figures
 Results
 -------
 
-The thirteen runs of the top's list pass with LANES = 1 on the RTL and bench of commit 5bcff59 (``signoff run signoff/txe_top.toml --only bench``, 21 items with the netlist runs). The partition's list holds the first twelve, without reset_read, which only reaches the top's register port. Together the top's runs took 53 s of simulation wall time in that run, on a loaded machine.
+The twelve runs pass with LANES = 1 on the RTL of commit 1c85898 and the bench of commit 2ace9dc (``signoff run signoff/txe_top.toml --only design,bench``, 20 items with the netlist runs). Together they took 50 s of simulation wall time in that run, on a loaded machine. The same bench on the RTL of release 1.1 fails the cfg_reset run, with 8 of the 64 reads returning 0.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +303,7 @@ Two points that the runs used to miss are now reached by directed cases: an FP32
 Mutation check
 --------------
 
-The sign-off mutation check draws 30 mutants over all modules and 20 more in control logic, and a mutant counts as caught when a run fails or hangs. A run that hits the drain time-out ends at once with ``BENCH FAIL``, so a mutant that stops the engine costs one time-out and not one per remaining step. The partition is checked with its twelve runs through the top, with each mutant in all four partitions. The figures come from ``signoff run signoff/txe_top.toml --only bench,mutants`` and ``signoff run signoff/txe_port.toml --only mutants``.
+The sign-off mutation check draws 30 mutants over all modules and 20 more in control logic, and a mutant counts as caught when a run fails or hangs. A run that hits the drain time-out ends at once with ``BENCH FAIL``, so a mutant that stops the engine costs one time-out and not one per remaining step. The partition is checked with the same twelve runs through the top, with each mutant in all four partitions. The figures come from ``signoff run signoff/txe_top.toml --only bench,mutants`` and ``signoff run signoff/txe_port.toml --only mutants``.
 
 .. list-table::
    :header-rows: 1
