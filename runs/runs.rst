@@ -402,6 +402,28 @@ Each row is one run of the flow. Timing is at SS (0.63 V, 100 C) with placement 
      - 0
      - 18,750
      - 2,937.3
+   * - P20
+     - flow inputs of fca5769 (the partition's are release 1.1's), empty build folder
+     - txe_port
+     - routed, ECO, Vt ECO, whole signoff run with ``--record``: SIGNOFF PASS with lock (``runs/read_reset_scan_en.rst``), repeats every recorded figure of P18
+     - +6.2
+     - 0
+     - +7.6 (FF, shift)
+     - 0
+     - 0
+     - 37,987
+     - 5,642.3
+   * - T16
+     - flow inputs of fca5769, from synthesis, partition views of P20 with the scan_en arcs
+     - txe_top
+     - routed, whole signoff run with ``--record``: SIGNOFF PASS with lock and levels (``runs/read_reset_scan_en.rst``), power 175.15 mW, own cells 13.471 mW, shift setup +22.9 ps on scan_en
+     - +20.3
+     - 0
+     - +3.5 (FF, func and shift)
+     - 0
+     - 0
+     - 18,694
+     - 2,944.7
 
 Records of the runs that decided something are in this folder, one file a decision.
 
@@ -430,3 +452,4 @@ Records of the runs that decided something are in this folder, one file a decisi
    gated_signoff_2
    gated_signoff_3
    release_1_1
+   read_reset_scan_en

@@ -24,18 +24,18 @@ txe_top,bench_dispatch_flits_per_port_cycle,1
 txe_top,bench_dispatch_latency_cycles,12
 txe_top,bench_dispatch_two_flit_flits_per_port_cycle,0.9992
 txe_top,bench_top8_elements_per_cycle,0.9996
-txe_top,cell_area_um2,2937.35
+txe_top,cell_area_um2,2944.72
 txe_top,combine_rate_per_lane,0.9992
 txe_top,core_area_um2,98610.3
 txe_top,die_area_um2,99090.8
 txe_top,excepted_endpoints,186
-txe_top,exceptions,18
-txe_top,hold_slack_ns,0.000583
+txe_top,exceptions,19
+txe_top,hold_slack_ns,0.003466
 txe_top,max_delays_ns,0.888
 txe_top,period_ns,0.888
-txe_top,power_mw,175.207
-txe_top,setup_slack_ns,0.039407
-txe_top,synth_cells,14529
-txe_top,timed_endpoints,25990
-txe_top,top_cells_power_mw,13.527
-txe_top,wire_length_um,200661
+txe_top,power_mw,175.152
+txe_top,setup_slack_ns,0.020251
+txe_top,synth_cells,14506
+txe_top,timed_endpoints,25994
+txe_top,top_cells_power_mw,13.4711
+txe_top,wire_length_um,200935

@@ -4,48 +4,49 @@ Dezful-TXE is the mixture-of-experts token exchange engine of a scale-up acceler
 
 ![txe_top routed](doc/images/txe_top_routed.png)
 
-The picture shows `txe_top` routed (run T11, fill and power grid hidden), 444.9 x 222.8 um: the four `txe_port` partitions along the south edge with the link-layer and crossbar buses below them, each port's four accumulator banks in a row to the north, and the slot and order tables at the centre of the north strip. Partitions and SRAMs are outlined. `doc/images/txe_port_routed.png` shows one partition (run P14). The floorplan is described in doc/floorplan.rst.
+The picture shows `txe_top` routed (run T16, fill and power grid hidden), 444.9 x 222.8 um: the four `txe_port` partitions along the south edge with the link-layer and crossbar buses below them, each port's four accumulator banks in a row to the north, and the slot and order tables at the centre of the north strip. Partitions and SRAMs are outlined. `doc/images/txe_port_routed.png` shows one partition (run P14). The floorplan is described in doc/floorplan.rst.
 
 ## Status
 
-Release 1.1 (commit b89e5c0) is **signed off**: one clean `make signoff` of that commit, from a clean clone beside the checkout with `lock` included, reads **SIGNOFF PASS at `txe_port` and at `txe_top`**, built every hand-off view and passed every own script (runs P19 and T15, `runs/release_1_1.rst`). It adds clock gating to the partition: the FIFO, staging and return buffer entries are clocked through 138 gates, and the top's RTL is unchanged (Design specification, section Clock gating). Power at the workload is 18.147 mW per partition against the goal of 20.4 mW (25.52 mW in release 1.0), 175.21 mW at the top against 184.3 mW (204.79 mW), and 13.527 mW for the top's own cells against 13.637 mW. `signoff/pending` is empty. Release 1.0 (commit 7525259) stays buildable from its commit.
+The design at this commit mends three faults of release 1.1: a register read acknowledged just after a core reset could return 0 (the core-side read data had a reset, and now has none), `scan_en` into the partitions' clock gates was not timed at the top in shift (the top's shift SDC now holds the scan flops' SE pins and gives `scan_en` 500 ps outside, and the partition's views carry the gates' checks), and the hold-buffer report left out the shift ECO's delay cells. Both levels were rebuilt with it from an empty build folder (runs P20 and T16, the flow inputs of commit fca5769) and read **SIGNOFF PASS at `txe_port` and at `txe_top`** in `signoff run --record` on that build, with `lock`. Every own script and the hand-off views pass (`runs/read_reset_scan_en.rst`). A clean `make signoff` of this commit from a clean clone has not been run, so `record` was not compared, and this state is not a release. `signoff/pending` is empty.
 
-The thinnest margins of release 1.1: hold from the partitions into the top's bank stages at FF, +0.6 ps in sign-off and +0.9 ps in flat timing (the delay cell of row C-1 is gone, so these paths rest on the top's post-route hold repair alone); the partition's clock-pin slew at TT, 56.2 ps against 60 ps (a 16-flop gate drives its flops directly); setup at SS in the partition, +6.2 ps; the top's flops at up to 340.3 ps against 350 ps.
+Release 1.1 (commit b89e5c0) is the last release, signed off by a clean `make signoff` (runs P19 and T15, `runs/release_1_1.rst`). It added clock gating to the partition (Design specification, section Clock gating). Release 1.0 (commit 7525259) stays buildable from its commit.
 
-The figures below are release 1.0's (runs P14 and T11) unless the Run column says otherwise. Figures of the gated build come from P18 and T14, which release 1.1's run (P19, T15) repeated figure for figure.
+The thinnest margins now: `scan_en` into the clock gates in shift, +22.9 ps at SS in the top's sign-off against the partition view's `port_clk` arc, with 500 ps outside (its path crosses 2.37 ns of the top's buffer chain); hold from the partitions into the top's bank stages at FF, +3.5 ps in sign-off and +4.2 ps in flat timing; the partition's clock-pin slew at TT, 56.2 ps against 60 ps; setup at SS in the partition, +6.2 ps; the top's flops at up to 342.8 ps against 350 ps.
 
-Release 1.0 is commit 7525259. One `make signoff` of that commit, started on a clean checkout with an empty `build/`, built both levels to GDS with their ECO stages, and reads **SIGNOFF PASS at `txe_port` and at `txe_top`**. It built every hand-off view, and every own script passes (runs P14 and T11, `runs/signoff_run_3.rst`, 194 minutes at 8 threads). `signoff/pending` is empty. A second clean `make signoff`, of commit 1254ddb with the same build inputs, repeated those runs figure for figure and also passed the lock check.
+The Measured column gives the figures of P20 and T16 (the partition's repeat every recorded figure of P18 and P19). The Release 1.1 column gives those of P19 and T15, and the Release 1.0 column those of P14 and T11 where the row existed then.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Power at the workload, txe_port | 20.4 mW (release 1.1 goal) | 25.52 mW (release 1.0), 18.147 mW (gated) | P14, P18 |
-| Power at the workload, txe_top, and its own cells | 184.3 mW and 13.637 mW (release 1.1 goals) | 204.79 mW and 13.637 mW (release 1.0), 175.21 mW and 13.527 mW (gated) | T11, T14 |
-| SRAM clock-pin power inside txe_top's figure (estimate, from the kit's Liberty, which charges every edge) | none | 63.09 mW (release 1.0); no SRAM clock is gated in 1.1 | T11 |
-| Dispatch latency, port edge to crossbar edge | at most 14 core cycles | 12 | bench `+test=latency`, P14, T11 |
-| Dispatch throughput, four ports, 8-flit messages | at least 0.98 flits per port clock | 1.000 | bench `+test=throughput`, P14, T11 |
-| Combine rate per lane (LANES = 1) | at least 0.95 | 0.999 | bench `+test=workload`, P14, T11 |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% at both levels | P14, T11 |
-| Mutants caught, all / control, txe_port and txe_top | 26 of 30 / 14 of 20 | 26 / 19 and 27 / 19; gated 26 / 19 and 28 / 19 | P14, T11; P18, T14 |
-| Setup at SS, txe_port / txe_top | WNS 0 | +9.9 ps / +22.9 ps; gated +6.2 ps / +39.4 ps | P14, T11; P18, T14, sign-off |
-| Hold at SS, TT and FF, both modes, txe_port / txe_top | 0 | +5.6 ps / +4.3 ps (worst, at FF); gated +7.6 ps / +0.6 ps | P14, T11; P18, T14, sign-off |
-| Flat timing across the hierarchy, both modes, SS, TT and FF | 0 | setup +11.7 ps, hold +5.1 ps (worst); gated setup +20.9 ps, hold +0.9 ps | T11 with P14; T14 with P18, own script |
-| Hold buffers, txe_port / txe_top | 8% / 10% of cell area | 3.14% / 4.58%; gated 5.49% / 5.10% | P14, T11; P18, T14, hold report |
-| TT hold, func / shift (flat at the top) | 0 | +14.9 / +14.9 ps (partition), +14.7 / +14.7 ps (flat); gated +16.1 / +14.9 ps and +15.9 / +15.9 ps | P14, T11; P18, T14, hold report |
-| Clock insertion, top root to top flops / partition pin to flops / root to partition flop | 350 / 350 / 595 ps | func 341.2 / 233.5 / 342.8 ps, shift 341.2 / 243.6 / 352.7 ps at SS (core_clk; port clocks 212.5 ps in the partition); gated func and shift 340.3 / 223.2 / 338.6 ps (port clocks 187.8 ps) | T11 with P14; T14 with P18, own script |
-| Skew, within a partition / across levels | 80 ps / 100 ps | func 18.5 / 66.4 ps, shift 39.6 / 76.3 ps at SS (core_clk; port clocks 39.6 ps in func); gated func and shift 36.9 / 62.9 ps (port clocks 19.8 ps) | T11 with P14; T14 with P18, own script |
-| Utilization (floorplan), txe_port / txe_top | 58% / 53% | 56.90% / 52.41% (routed 63.72% / 53.32%); gated 52.48% / 52.41% | P14, T11; P18, T14, own script |
-| Channels between partitions | at most 12 um | 6.0 um | T11, own script |
-| SLVT share, txe_port / txe_top | at most 28% | 6.58% / 7.13%; gated 6.53% / 8.03% | P14, T11; P18, T14, own script |
-| Static IR drop per rail, partition + top | 3% (0.5% + 2.5%) | VDD 0.467% + 1.778% = 2.245%, VSS 0.322% + 2.034% = 2.356%; gated VDD 1.857%, VSS 2.299% over both levels | P14, T11; P18, T14, sign-off and own script |
-| DRC, LVS | no error beyond a stock block's | pass, pass at both levels (also gated) | P14, T11; P18, T14, sign-off |
+| Target | Limit | Measured (P20, T16) | Release 1.1 (P19, T15) | Release 1.0 (P14, T11) |
+|---|---|---|---|---|
+| Power at the workload, txe_port | 20.4 mW (release 1.1 goal) | 18.147 mW | 18.147 mW | 25.52 mW |
+| Power at the workload, txe_top, and its own cells | 184.3 mW and 13.637 mW (release 1.1 goals) | 175.15 mW and 13.471 mW | 175.21 mW and 13.527 mW | 204.79 mW and 13.637 mW |
+| SRAM power inside txe_top's figure (estimate, from the kit's Liberty, which charges every clock edge) | none | 63.09 mW, no SRAM clock is gated (power breakdown) | 63.09 mW | 63.09 mW |
+| Dispatch latency, port edge to crossbar edge (bench `+test=latency`) | at most 14 core cycles | 12 | 12 | 12 |
+| Dispatch throughput, four ports, 8-flit messages | at least 0.98 flits per port clock | 1.000 | 1.000 | 1.000 |
+| Combine rate per lane (LANES = 1) | at least 0.95 | 0.999 | 0.999 | 0.999 |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% at both levels | not listed | 100% / 100% |
+| Mutants caught, all / control, txe_port and txe_top | 26 of 30 / 14 of 20 | 26 / 19 and 28 / 19 | 26 / 19 and 28 / 19 | 26 / 19 and 27 / 19 |
+| Setup at SS, txe_port / txe_top | WNS 0 | +6.2 ps / +20.3 ps | +6.2 ps / +39.4 ps | +9.9 ps / +22.9 ps |
+| Setup at SS in shift, `scan_en` into the partitions' clock gates (500 ps outside) | 0 | +22.9 ps (top sign-off), +26.6 ps worst flat shift setup | not timed | not timed |
+| Hold at SS, TT and FF, both modes, txe_port / txe_top | 0 | +7.6 ps / +3.5 ps (worst, at FF) | +7.6 ps / +0.6 ps | +5.6 ps / +4.3 ps |
+| Flat timing across the hierarchy, both modes, SS, TT and FF | 0 | setup +19.9 ps, hold +4.2 ps (worst) | setup +20.9 ps, hold +0.9 ps | setup +11.7 ps, hold +5.1 ps |
+| Hold buffers, txe_port / txe_top | 8% / 10% of cell area | 5.73% / 5.60% (shift ECO cells counted) | 5.49% / 5.10% (without them) | 3.14% / 4.58% |
+| TT hold, func / shift (flat at the top) | 0 | +16.1 / +14.9 ps (partition), +13.9 / +14.6 ps (flat) | +16.1 / +14.9 ps, +15.9 / +15.9 ps | +14.9 / +14.9 ps, +14.7 / +14.7 ps |
+| Clock insertion, top root to top flops / partition pin to flops / root to partition flop | 350 / 350 / 595 ps | 342.8 / 223.2 / 349.1 ps at SS, both modes (core_clk; port clocks 187.8 ps) | 340.3 / 223.2 / 338.6 ps | func 341.2 / 233.5 / 342.8 ps, shift 341.2 / 243.6 / 352.7 ps |
+| Skew, within a partition / across levels | 80 ps / 100 ps | 36.9 / 66.8 ps at SS, both modes (port clocks 19.8 ps) | 36.9 / 62.9 ps | func 18.5 / 66.4 ps, shift 39.6 / 76.3 ps |
+| Utilization (floorplan), txe_port / txe_top | 58% / 53% | 52.48% / 52.41% | 52.48% / 52.41% | 56.90% / 52.41% |
+| Channels between partitions | at most 12 um | 6.0 um | not listed | 6.0 um |
+| SLVT share, txe_port / txe_top | at most 28% | 6.53% / 8.71% | 6.53% / 8.03% | 6.58% / 7.13% |
+| Static IR drop per rail, partition + top | 3% (0.5% + 2.5%) | VDD 2.239%, VSS 2.289% over both levels | VDD 1.857%, VSS 2.299% | VDD 2.245%, VSS 2.356% |
+| DRC, LVS | no error beyond a stock block's | pass, pass at both levels | pass, pass | pass, pass |
 
-The SRAMs have only a typical timing view, so every top-level timing, power and IR figure that rests on their arcs is an estimate. Cell counts: `txe_port` synthesizes to 36,837 cells with 7,150 flops (40,348 placed with clock and hold buffers), `txe_top` to 14,529 cells of its own (18,460 placed).
+Figures of the Measured column come from sign-off and the own scripts on P20 and T16 (sign-off for setup, hold, power, coverage, mutants, IR at each level, DRC and LVS; own scripts for flat timing, the hold report, clocks, utilization, SLVT and IR over both levels). The bench figures are from the same sign-off runs. The SRAMs have only a typical timing view, so every top-level timing, power and IR figure that rests on their arcs is an estimate. Cell counts: `txe_top` synthesizes to 14,506 cells of its own and places 18,694 with clock and hold buffers in T16, and `txe_port` places 37,987 in P20.
 
-In release 1.0 the margins that were thinnest are written down with their causes: the top's clock insertion stands 8.8 ps under its limit and partition-to-top hold at FF has 4.3 ps, both from the delay cell ahead of the top's register tree root that brought shift skew across the levels from 111.0 ps down to 76.3 ps (Design review, row C-1, and `runs/top_tree_delay.rst`). `lock` read N/A in P14 and T11, because that checkout had no locked copy beside it. The release check of 1254ddb ran it, and it passed at both levels. The committed copies under `signoff/` are the locked files.
+In release 1.0 the margins that were thinnest are written down with their causes in `runs/release_1_0.rst` and the Design review, row C-1. The committed copies under `signoff/` are the locked files, and `lock` passed at both levels in P20 and T16.
 
 ## Release 1.1
 
-Release 1.1 is commit b89e5c0 with the documents and records after it. It was signed off by runs P19 and T15, a clean `make signoff` from a clean clone beside the checkout, with `lock` and `record` passing at both levels. The release record is `runs/release_1_1.rst`. `runs/signoff.csv` holds the figures of P18 and T14, which P19 and T15 repeated.
+Release 1.1 is commit b89e5c0 with the documents and records after it. It was signed off by runs P19 and T15, a clean `make signoff` from a clean clone beside the checkout, with `lock` and `record` passing at both levels. The release record is `runs/release_1_1.rst`. P19 and T15 repeated the figures that P18 and T14 had written to `runs/signoff.csv`. That file now holds the figures of P20 and T16.
 
 ## Release 1.0
 
