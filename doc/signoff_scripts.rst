@@ -151,18 +151,18 @@ Negative runs
 Last figures
 ------------
 
-From the ``make signoff`` of commit 7525259 (partition run P14, top run T11, ``runs/signoff_run_3.rst``), on the sign-off outputs of both levels (netlists, SPEF and ``report.json``) and their final databases. Every step passes.
+From runs P20 and T16 (``runs/read_reset_scan_en.rst``), on the outputs of ``signoff run --record`` at both levels (netlists, SPEF and ``report.json``) and their final databases. Every step passes, and every spoiled input is caught.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - P14
-     - T11 (flat with P14 where timed)
+     - P20
+     - T16 (flat with P20 where timed)
      - Limit
    * - scan shift
      - 3 chains, no mismatch
-     - 16 chains, no mismatch
+     - 16 chains, 2,652 shift cycles, no mismatch
      -
    * - four-state
      - no unknown control output in 400 cycles
@@ -170,42 +170,42 @@ From the ``make signoff`` of commit 7525259 (partition run P14, top run T11, ``r
      -
    * - flat timing, worst setup / hold
      -
-     - +11.7 ps (func, SS) / +5.1 ps (FF, both modes)
+     - +19.9 ps (func, SS) / +4.2 ps (FF, both modes)
      - 0 ps
    * - utilization, scan netlist
-     - 56.90%
+     - 52.48%
      - 52.41%
      - 58.5% and 53.5%
    * - utilization, routed (note)
-     - 63.72%
-     - 53.32%
+     - 61.23%
+     - 53.34%
      -
    * - widest channel
      -
      - 6.000 um
      - 12 um
    * - SLVT
-     - 6.58%
-     - 7.13%
+     - 6.53%
+     - 8.71%
      - 28%
    * - hold buffers
-     - 1,934 cells, 184.5 um2, 3.14%
-     - 4.58%
+     - 3,370 cells, 323.4 um2, 5.73%
+     - 1,617 cells, 165.0 um2, 5.60%
      - 8% and 10%
    * - TT hold, func / shift
-     - +14.9 / +14.9 ps
-     - +14.7 / +14.7 ps
+     - +16.1 / +14.9 ps
+     - +13.9 / +14.6 ps
      - 0 ps
-   * - IR drop VDD, P14 plus T11
-     - 0.467%
-     - 1.778%, sum 2.245%
+   * - IR drop VDD, P20 plus T16
+     - 0.354%
+     - 1.885%, sum 2.239%
      - 3%
-   * - IR drop VSS, P14 plus T11
-     - 0.322%
-     - 2.034%, sum 2.356%
+   * - IR drop VSS, P20 plus T16
+     - 0.299%
+     - 1.990%, sum 2.289%
      - 3%
 
-Clock figures at SS, flat, ``core_clk`` in both modes and the port clocks in func. In shift the partitions' port trees run from ``core_clk`` behind their clock multiplexer, so they count as ``core_clk`` flops there.
+Clock figures at SS, flat, ``core_clk`` in both modes and the port clocks in func. In shift the partitions' port trees run from ``core_clk`` behind their clock multiplexer, so they count as ``core_clk`` there. Both modes read the same ``core_clk`` figures.
 
 .. list-table::
    :header-rows: 1
@@ -216,29 +216,23 @@ Clock figures at SS, flat, ``core_clk`` in both modes and the port clocks in fun
      - Root to partition flop (ps)
      - Skew in a partition (ps)
      - Skew across levels (ps)
-   * - ``core_clk``, func
-     - 276.4 to 341.2, 94.2 to 109.3
-     - up to 233.5
-     - 342.8
-     - 18.5
-     - 66.4
-   * - ``core_clk``, shift
-     - 276.4 to 341.2, 94.2 to 109.3
-     - 203.5 to 243.6
-     - 352.7
-     - 39.6
-     - 76.3
+   * - ``core_clk``, func and shift
+     - 282.3 to 342.8, 110.3 to 125.9
+     - 185.8 to 223.2
+     - 349.1
+     - 36.9
+     - 66.8
    * - ``port_clk0`` to ``port_clk3``, func
-     - no top flops, pin 11.7
-     - up to 212.5
-     - 224.2
-     - 39.6
-     - 39.6
+     - no top flops, pin 5.9 to 6.0
+     - 167.9 to 187.8
+     - 193.7
+     - 19.8
+     - 19.8
    * - ``cfg_clk``
-     - 323.4 to 326.0
+     - 313.9 to 316.9
      -
      -
      -
-     - 2.5
+     - 3.0
 
 Two faults of earlier versions of the clock script are worth knowing when reading old records. It once took the 18 SRAM macros that ``all_registers`` returns as flops, so the early SRAM clock set the low end of the hierarchy skew (119.9 ps on T4), and it took all roots of a partition together in shift. Its NULL warnings came from the parasitics check, which passed the NULL net of an unconnected CTS dummy load to ``get_pins``. Both were fixed before the figures above.
