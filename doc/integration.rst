@@ -188,7 +188,7 @@ The block's port delays are those of the specification (Timing constraints, sect
      - the mean ``core_clk`` arrival at the top's own registers
      - 500, input only
 
-On T6 the mean ``core_clk`` arrival at the top's registers is 243.4, 200.2 and 179.0 ps after the pin at SS, TT and FF, and that of ``cfg_clk`` 280.8, 197.5 and 149.9 ps. The link layer therefore sees the partition's whole port tree inside its 350 ps, while the crossbar's 445 ps start about a quarter of a period after the ``core_clk`` edge at the pin. In ``shift``, ``scan_en`` drives the test enables of the partitions' clock gates through the top's buffer tree and then each partition's, and those enables are checked against the gates' clock pins. Its budget is therefore 500 ps, a tenth of the test period, and not the 2,000 ps of the other shift inputs. A test protocol that changes ``scan_en`` later than 500 ps after the test clock edge must leave one dead test-clock cycle after each change. The reset inputs carry no budget. Each is an asynchronous input with a bound of 888 ps to its synchronizer (below).
+On T6 the mean ``core_clk`` arrival at the top's registers is 243.4, 200.2 and 179.0 ps after the pin at SS, TT and FF, and that of ``cfg_clk`` 280.8, 197.5 and 149.9 ps. The link layer therefore sees the partition's whole port tree inside its 350 ps, while the crossbar's 445 ps start about a quarter of a period after the ``core_clk`` edge at the pin. In ``shift``, ``scan_en`` drives the test enables of the partitions' clock gates through the top's buffer tree and then each partition's, and those enables are checked against the gates' clock pins. Its budget is therefore 500 ps, a tenth of the test period, and not the 2,000 ps of the other shift inputs. A tester that cannot change ``scan_en`` within 500 ps of the test clock edge must leave out the next test clock pulse after each change, which gives the path a second period. The reset inputs carry no budget. Each is an asynchronous input with a bound of 888 ps to its synchronizer (below).
 
 Reset
 -----

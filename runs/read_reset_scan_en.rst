@@ -97,5 +97,5 @@ Not run, and left
 
 - No clean ``make signoff`` of this commit from a clean clone, so ``record`` was not compared in these runs. The partition's hand-off views differ from P19's only by the ``scan_en`` arcs. They were not compared byte for byte with P19's, whose build is gone.
 - The partition's final stage counts 37,987 cells in P20, where the run table's rows of P18 and P19 give 37,988. Every figure that ``record`` keeps is equal (cell area 5,642.27 um2, wire length 341,451 um, setup, hold and power), and the difference of one cell was not traced, since P19's build is gone.
-- The top's scan_en chain takes 2.37 ns at SS. It meets the 500 ps budget, but a test protocol needs that budget or a dead cycle after each change (integration notes, section Port budgets). The flow leaves this net untimed.
+- The top's scan_en chain takes 2.37 ns at SS. It meets the 500 ps budget, but a tester must keep to that budget or leave out one test clock pulse after each change (integration notes, section Port budgets). The flow leaves this net untimed.
 - At the top's placement, before the tree, the placement-stage abstract gives each partition's ``port_clk`` pin a macro clock-tree delay of -1,845 ps, so the 259 link-layer inputs of each port read -1,576 ps there. From the clock tree on the top reads the routed views, which have no such value. This was seen in T16 and not compared with earlier runs.
