@@ -59,11 +59,17 @@ signoff:
 	@! grep -q FAIL $(SIGNOFF_SUMMARY)
 
 # A level passes only on SIGNOFF PASS. OPEN (every miss listed as pending) still fails here.
-signoff-port: port-final port-views
+# The top's run reads the partition's report (levels, and the partition's power), so it starts only once
+# the partition's run has ended, whatever its verdict. On a build with nothing left to make, both would
+# otherwise start together, and the top's run found no partition report.
+.PHONY: signoff-port-run
+signoff-port-run: port-final port-views
 	signoff run signoff/txe_port.toml --out $(BUILD)/signoff/txe_port -j $(JOBS) | tee $(BUILD)/signoff/txe_port.log
+
+signoff-port: signoff-port-run
 	tail -1 $(BUILD)/signoff/txe_port.log | grep -q "^SIGNOFF PASS"
 
-signoff-top: top-final
+signoff-top: top-final signoff-port-run
 	signoff run signoff/txe_top.toml --out $(BUILD)/signoff/txe_top -j $(JOBS) | tee $(BUILD)/signoff/txe_top.log
 	tail -1 $(BUILD)/signoff/txe_top.log | grep -q "^SIGNOFF PASS"
 
