@@ -92,10 +92,24 @@ Own scripts
 
 All pass, each with its spoiled input caught: scan shift (16 chains, 2,652 shift cycles), four-state simulation, flat timing (worst setup +19.9 ps at SS func, worst hold +4.2 ps at FF), targets (utilization 52.48% and 52.41%, channels 6.0 um, SLVT 6.53% and 8.71%, top insertion 342.8 ps, partition 223.2 ps, root to partition flop 349.1 ps, skew 36.9 and 66.8 ps), hold report (TT hold +16.1 / +14.9 ps in the partition, +13.9 / +14.6 ps flat at the top), IR over both levels (VDD 2.239%, VSS 2.289%) and the power breakdown.
 
+The make signoff in the same build
+----------------------------------
+
+After these figures were committed, ``make signoff JOBS=6`` ran in the same checkout and build from 16:37 to 17:47, with nothing left for the flow to make. It printed:
+
+.. code-block:: text
+
+   txe_port: pass
+   txe_top: FAIL
+   views: pass
+   own-signoff: pass
+
+The partition read ``SIGNOFF PASS txe_port: 29 passed`` with ``record`` (21 of 21 items). The top read ``SIGNOFF FAIL txe_top: 28 passed; failed: levels, record``, because both levels' runs had started together and the top's run found no partition report: ``levels`` gave ``txe_port: no run of its own has judged this GDS``, and ``record`` gave ``power_mw: 102.56, recorded as 175.15``, the top without its four partitions' 18.147 mW each. In a build from scratch the top's flow still runs when the partition's sign-off ends (in this build, 29 minutes of top stages after the partition's views against 19 minutes of partition sign-off), and ``levels`` passed in both release runs. The Makefile now starts the top's run only after the partition's has ended. The top's run alone, on the same build with the partition's report of that make signoff in place (``--out build/signoff/txe_top_rerun``, ``-j 10``, 17:27 to 17:58), read ``SIGNOFF PASS txe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults``, with ``levels`` (1 of 1) and ``record`` (23 of 23) passing. The views and own scripts of the make signoff passed on the failed top run's outputs, whose netlist, SPEF and figures are those of the same database.
+
 Not run, and left
 -----------------
 
-- No clean ``make signoff`` of this commit from a clean clone, so ``record`` was not compared in these runs. The partition's hand-off views differ from P19's only by the ``scan_en`` arcs. They were not compared byte for byte with P19's, whose build is gone.
+- No clean ``make signoff`` of this commit from a clean clone. The partition's hand-off views differ from P19's only by the ``scan_en`` arcs. They were not compared byte for byte with P19's, whose build is gone.
 - The partition's final stage counts 37,987 cells in P20, where the run table's rows of P18 and P19 give 37,988. Every figure that ``record`` keeps is equal (cell area 5,642.27 um2, wire length 341,451 um, setup, hold and power), and the difference of one cell was not traced, since P19's build is gone.
 - The top's scan_en chain takes 2.37 ns at SS. It meets the 500 ps budget, but a tester must keep to that budget or leave out one test clock pulse after each change (integration notes, section Port budgets). The flow leaves this net untimed.
 - At the top's placement, before the tree, the placement-stage abstract gives each partition's ``port_clk`` pin a macro clock-tree delay of -1,845 ps, so the 259 link-layer inputs of each port read -1,576 ps there. From the clock tree on the top reads the routed views, which have no such value. This was seen in T16 and not compared with earlier runs.
