@@ -48,7 +48,7 @@ The bench (``tests/scan/``) drives the 5 ns test clock on every clock pin, holds
 Four-state simulation
 ---------------------
 
-The benches in ``tests/xcheck/`` run the RTL of each level in Icarus (``iverilog -g2012``). Every reset is held low for its minimum length from the specification (8 cycles of ``core_clk`` and of each port clock, 4 of ``cfg_clk``), with the inputs idle and the crossbar and flag bus ready. From the release of the last reset, the control outputs are sampled on every falling edge of ``core_clk`` for 400 cycles in the partition and 600 at the top, which covers the 128-cycle slot table initialization. An X or Z on any of them fails. The control outputs are the ready and valid bits of every bus, ``acc_ce``, ``acc_we``, the event strobes and ``scan_out`` in the partition, and at the top also ``xf_valid`` and ``cfg_ack``. The top bench also makes one register read, which must be acknowledged.
+The benches in ``tests/xcheck/`` run the RTL of each level in Icarus (``iverilog -g2012``). The top's bench holds every reset low for its minimum length from the specification (10 cycles of ``core_clk``, 8 of each port clock and 4 of ``cfg_clk``), and the partition's bench holds its two resets for 8 cycles of their clocks, with the inputs idle and the crossbar and flag bus ready. From the release of the last reset, the control outputs are sampled on every falling edge of ``core_clk`` for 400 cycles in the partition and 600 at the top, which covers the 128-cycle slot table initialization. An X or Z on any of them fails. The control outputs are the ready and valid bits of every bus, ``acc_ce``, ``acc_we``, the event strobes and ``scan_out`` in the partition, and at the top also ``xf_valid`` and ``cfg_ack``. The top bench also makes one register read, which must be acknowledged.
 
 Icarus 13 reads the RTL once three constructs that it does not support were written in another form (a declaration used before it appeared, whole-element copies of unpacked arrays, and an enum chosen by a conditional operator). On the RTL of commit 5c8459b both benches pass, and the top's register read is acknowledged with data 32'h00000003.
 

@@ -115,7 +115,7 @@ Each reset is active low and belongs to one clock domain. It enters through a ``
 
 The distribution registers of the top and of the partitions are loaded from the same synchronizer output, so both levels leave reset on the same ``core_clk`` edge.
 
-An effect that must outlast the reset pulse in another domain is carried by a level that the sending logic holds until the other side has answered. After a port reset the port side reports itself live again only once it has seen the core side close its FIFOs, so the core side always sees the port go away before the pointers move. A port reset that falls wholly inside a core reset starts no flush, because the core reset has already cleared everything that a flush would clear, and STATUS bit 4 + *i* then stays clear. The cfg side learns of a core reset from ``core_up``, which falls with the reset and rises when the initialization after it ends. It therefore stays low for at least 136 core cycles (121 ns, 12 ``cfg_clk`` cycles) whatever the length of the reset pulse.
+An effect that must outlast the reset pulse in another domain is carried by a level that the sending logic holds until the other side has answered. After a port reset the port side reports itself live again only once it has seen the core side close its FIFOs, so the core side always sees the port go away before the pointers move. A port reset that falls wholly inside a core reset starts no flush, because the core reset has already cleared everything that a flush would clear, and STATUS bit 4 + *i* then stays clear. The cfg side learns of a core reset from ``core_up``, which falls with the reset and rises when the initialization after it ends. It therefore stays low for at least 138 core cycles (123 ns, over 12 ``cfg_clk`` cycles) whatever the length of the reset pulse.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~

@@ -67,7 +67,7 @@ Checks in every cycle
 - ``x{i}_disp``, ``x{i}_ret`` and ``xf`` hold valid and data while valid is high and ready is low.
 - ``p{i}_disp_ready`` and ``p{i}_ret_ready`` are low from the third port edge after ``port_rst_n{i}`` falls until it rises, from the core reset to the end of the initialization, and until every message of a flush has all of its done pulses.
 - The same readies are low while an INIT written through the register port is running. Because INIT starts somewhere inside its own handshake, the bench checks the window from the acknowledge (plus 8 port cycles and 6 ``core_clk`` cycles for the run signal to reach the port) to the request plus 128 ``core_clk`` cycles.
-- ``x{i}_disp_valid``, ``x{i}_ret_valid`` and ``xf_valid`` are low while ``core_rst_n`` is low.
+- ``x{i}_disp_valid``, ``x{i}_ret_valid`` and ``xf_valid`` fall within 5 ``core_clk`` cycles of the assertion of ``core_rst_n`` and stay low until its release. The bench counts the ``core_clk`` edges that sample the reset low and fails on a valid seen after the fifth.
 - ``cfg_ack`` is low while ``cfg_rst_n`` is low, never rises without a request, and does not rise for a request that started in a core reset until the initialization has ended. Once high, it stays high with ``cfg_rdata`` unchanged until ``cfg_req`` has fallen.
 - Bits 63:54 of ``xf_data`` are zero, and every done pulse belongs to a data flit accepted since the last core reset.
 

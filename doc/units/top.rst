@@ -200,7 +200,7 @@ A cfg reset clears the front end, and both of its toggles restart at 0. The sync
 
 The held registers on both sides have no reset, because the other side may be reading them when a reset comes. A read that the core finished just before a core reset is still acknowledged while the front end sees ``core_up`` high, and it captures ``core_rdata`` at that point, up to two ``cfg_clk`` edges after the reset has reached the core. ``core_rdata`` therefore keeps the old core's answer through the reset, and the read returns the value that the register held before it. In the same way a cfg reset leaves ``held_write``, ``held_addr`` and ``held_wdata`` unchanged while the core may still be capturing them.
 
-These rules rest on two margins. The core is not up for at least 136 core cycles (8 of reset and 128 of initialization), which covers the three ``cfg_clk`` cycles the front end needs to see it. A cfg reset lasts at least four ``cfg_clk`` cycles, far longer than any core access.
+These rules rest on two margins. The core is not up for at least 138 core cycles (10 of reset and 128 of initialization), which covers the three ``cfg_clk`` cycles the front end needs to see it. A cfg reset lasts at least four ``cfg_clk`` cycles, far longer than any core access.
 
 SRAM pins
 ---------

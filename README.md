@@ -8,7 +8,9 @@ The picture shows `txe_top` routed (run T16, fill and power grid hidden), 444.9 
 
 ## Status
 
-The design at this commit mends three faults of release 1.1: a register read acknowledged just after a core reset could return 0 (the core-side read data had a reset, and now has none), `scan_en` into the partitions' clock gates was not timed at the top in shift (the top's shift SDC now holds the scan flops' SE pins and gives `scan_en` 500 ps outside, and the partition's views carry the gates' checks), and the hold-buffer report left out the shift ECO's delay cells. Both levels were rebuilt with it from an empty build folder (runs P20 and T16, the flow inputs of commit fca5769) and read **SIGNOFF PASS at `txe_port` and at `txe_top`** in `signoff run --record` on that build, with `lock`. A `make signoff` in the same build then passed the partition with `record`, the views and every own script, and failed the top only on `levels` and `record`, because both levels' runs had started together and the top's found no partition report. The Makefile now orders them, and the top's run alone on that build read SIGNOFF PASS with `levels` and `record` (`runs/read_reset_scan_en.rst`). A clean `make signoff` of this commit from a clean clone has not been run, so this state is not a release. `signoff/pending` is empty.
+At this commit both levels are signed off in `signoff run --record`: **SIGNOFF PASS at `txe_port` and at `txe_top`**, `lock` and `record` included, on runs P20 and T16 (`runs/read_reset_scan_en.rst`). They were built from an empty build folder at commit fca5769, whose RTL, constraints and flow scripts are this commit's. Every own sign-off script passes on the same build. A clean `make signoff` of this commit from a clean clone has not been run, so this state is not a release until one passes. `signoff/pending` is empty.
+
+Against release 1.1 this commit returns the old core's data for a register read acknowledged just after a core reset, times `scan_en` into the partitions' clock gates at the top in shift (500 ps outside), and counts the shift ECO's delay cells in the hold-buffer report.
 
 Release 1.1 (commit b89e5c0) is the last release, signed off by a clean `make signoff` (runs P19 and T15, `runs/release_1_1.rst`). It added clock gating to the partition (Design specification, section Clock gating). Release 1.0 (commit 7525259) stays buildable from its commit.
 
