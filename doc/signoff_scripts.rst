@@ -151,14 +151,14 @@ Negative runs
 Last figures
 ------------
 
-From runs P20 and T16 (``runs/read_reset_scan_en.rst``), on the outputs of ``signoff run --record`` at both levels (netlists, SPEF and ``report.json``) and their final databases. Every step passes, and every spoiled input is caught.
+From runs P21 and T17 of release 1.2 (``runs/release_1_2.rst``), in its ``make signoff``, on the outputs of ``signoff run`` at both levels (netlists, SPEF and ``report.json``) and their final databases. Every step passes, and every spoiled input is caught.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - P20
-     - T16 (flat with P20 where timed)
+     - P21
+     - T17 (flat with P21 where timed)
      - Limit
    * - scan shift
      - 3 chains, no mismatch
@@ -170,7 +170,7 @@ From runs P20 and T16 (``runs/read_reset_scan_en.rst``), on the outputs of ``sig
      -
    * - flat timing, worst setup / hold
      -
-     - +19.9 ps (func, SS) / +4.2 ps (FF, both modes)
+     - +13.1 ps (shift, SS, ``scan_en``) / +4.3 ps (FF, both modes)
      - 0 ps
    * - utilization, scan netlist
      - 52.48%
@@ -178,7 +178,7 @@ From runs P20 and T16 (``runs/read_reset_scan_en.rst``), on the outputs of ``sig
      - 58.5% and 53.5%
    * - utilization, routed (note)
      - 61.23%
-     - 53.34%
+     - 53.33%
      -
    * - widest channel
      -
@@ -186,21 +186,21 @@ From runs P20 and T16 (``runs/read_reset_scan_en.rst``), on the outputs of ``sig
      - 12 um
    * - SLVT
      - 6.53%
-     - 8.71%
+     - 8.72%
      - 28%
    * - hold buffers
      - 3,370 cells, 323.4 um2, 5.73%
-     - 1,617 cells, 165.0 um2, 5.60%
+     - 1,608 cells, 164.1 um2, 5.58%
      - 8% and 10%
    * - TT hold, func / shift
      - +16.1 / +14.9 ps
-     - +13.9 / +14.6 ps
+     - +13.5 / +15.6 ps
      - 0 ps
-   * - IR drop VDD, P20 plus T16
+   * - IR drop VDD, P21 plus T17
      - 0.354%
-     - 1.885%, sum 2.239%
+     - 1.887%, sum 2.241%
      - 3%
-   * - IR drop VSS, P20 plus T16
+   * - IR drop VSS, P21 plus T17
      - 0.299%
      - 1.990%, sum 2.289%
      - 3%
@@ -217,22 +217,22 @@ Clock figures at SS, flat, ``core_clk`` in both modes and the port clocks in fun
      - Skew in a partition (ps)
      - Skew across levels (ps)
    * - ``core_clk``, func and shift
-     - 282.3 to 342.8, 110.3 to 125.9
+     - 283.0 to 341.6, 110.3 to 125.8
      - 185.8 to 223.2
-     - 349.1
+     - 349.0
      - 36.9
-     - 66.8
+     - 66.0
    * - ``port_clk0`` to ``port_clk3``, func
      - no top flops, pin 5.9 to 6.0
      - 167.9 to 187.8
-     - 193.7
+     - 193.8
      - 19.8
      - 19.8
    * - ``cfg_clk``
-     - 313.9 to 316.9
+     - 314.6 to 317.1
      -
      -
      -
-     - 3.0
+     - 2.5
 
 Two faults of earlier versions of the clock script are worth knowing when reading old records. It once took the 18 SRAM macros that ``all_registers`` returns as flops, so the early SRAM clock set the low end of the hierarchy skew (119.9 ps on T4), and it took all roots of a partition together in shift. Its NULL warnings came from the parasitics check, which passed the NULL net of an unconnected CTS dummy load to ``get_pins``. Both were fixed before the figures above.

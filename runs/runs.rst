@@ -424,6 +424,28 @@ Each row is one run of the flow. Timing is at SS (0.63 V, 100 C) with placement 
      - 0
      - 18,694
      - 2,944.7
+   * - P21
+     - 70c024d, clean ``make signoff`` from a clean clone beside the checkout (release 1.2)
+     - txe_port
+     - routed, ECO, Vt ECO, whole signoff run: SIGNOFF PASS with lock and record (``runs/release_1_2.rst``), repeats every figure and database of P20
+     - +6.2
+     - 0
+     - +7.6 (FF, shift)
+     - 0
+     - 0
+     - 37,987
+     - 5,642.3
+   * - T17
+     - 70c024d, same make signoff, partition views of P21
+     - txe_top
+     - routed, whole signoff run: SIGNOFF PASS with lock, levels and record (``runs/release_1_2.rst``), power 175.15 mW, own cells 13.467 mW, shift setup +11.5 ps on scan_en; differs from T16 from the placement timing stage on
+     - +23.1
+     - 0
+     - +5.0 (FF, func and shift)
+     - 0
+     - 0
+     - 18,676
+     - 2,941.2
 
 Records of the runs that decided something are in this folder, one file a decision.
 
@@ -453,3 +475,4 @@ Records of the runs that decided something are in this folder, one file a decisi
    gated_signoff_3
    release_1_1
    read_reset_scan_en
+   release_1_2
